@@ -1,0 +1,172 @@
+Interface
+=========
+
+Every port of ``wcc`` is on the west edge. The core clock ``clk`` runs at
+117.5 MHz and the fabric clock ``hclk`` at 50 MHz, asynchronous to it. Scan
+shift runs both at 25 MHz.
+
+Ports
+-----
+
+========================  =====  ==========  ====================================
+Port                      Dir    Clock       Function
+========================  =====  ==========  ====================================
+``clk``                   in                 core clock
+``rst_n``                 in     async       core reset, active low
+``hclk``                  in                 fabric clock
+``hresetn``               in     async       fabric reset, active low
+``s_axis_tdata[31:0]``    in     ``clk``     input pixel, I in 15:0, Q in 31:16
+``s_axis_tuser[15:0]``    in     ``clk``     tile column (5:0) and row (15:6),
+                                             read on a packet's first beat
+``s_axis_tlast``          in     ``clk``     last beat of a packet
+``s_axis_tvalid``         in     ``clk``
+``s_axis_tready``         out    ``clk``
+``m_axis_tdata[31:0]``    out    ``clk``     finished pixel
+``m_axis_tuser[15:0]``    out    ``clk``     the tile's TUSER, on every beat
+``m_axis_tlast``          out    ``clk``     last of the tile's 576 beats
+``m_axis_tvalid``         out    ``clk``
+``m_axis_tready``         in     ``clk``
+``ahb_hsel``              in     ``hclk``    AHB-Lite slave select
+``ahb_haddr[11:0]``       in     ``hclk``
+``ahb_htrans[1:0]``       in     ``hclk``
+``ahb_hwrite``            in     ``hclk``
+``ahb_hsize[2:0]``        in     ``hclk``
+``ahb_hburst[2:0]``       in     ``hclk``    ignored
+``ahb_hprot[3:0]``        in     ``hclk``    ignored
+``ahb_hwdata[31:0]``      in     ``hclk``
+``ahb_hready``            in     ``hclk``
+``ahb_hrdata[31:0]``      out    ``hclk``
+``ahb_hreadyout``         out    ``hclk``
+``ahb_hresp``             out    ``hclk``
+``test_mode``             in     static      0 in functional mode
+``scan_en``               in     static      scan shift enable
+``scan_in[29:0]``         in     shift       chains 0 to 23 are engine k's
+                                             chains 6*k to 6*k+5, 24 to 28 the
+                                             top's core chains, 29 the fabric
+                                             chain
+``scan_out[29:0]``        out    shift
+========================  =====  ==========  ====================================
+
+Streams
+-------
+
+Both streams follow AXI4-Stream: a beat moves in a cycle in which TVALID and
+TREADY are high. ``m_axis_tvalid`` never falls before its beat is taken, and
+the beat is held unchanged meanwhile. ``s_axis_tready`` may fall and rise in any
+cycle. Input beats may come every cycle. The input and output packet formats are
+in the specification.
+
+Registers
+---------
+
+The registers are in the core domain and reached over AHB-Lite. Only 32-bit
+accesses (``hsize`` = 2) to word-aligned addresses are served. Other sizes and
+unmapped addresses get an ERROR response and change nothing. Writes to
+read-only registers are ignored with an OKAY response. Counters are 16 bits,
+saturate at 65,535 and clear on a core reset.
+
+========================  =====  ========  =========================================
+Address                   Name   Access    Content
+========================  =====  ========  =========================================
+0x000                     CTRL   RW        bit 0 COMMIT: a write of 1 requests the
+                                           shadow copy, which reads 1 until it is
+                                           taken. A write of 0 changes nothing.
+0x004                     WIDTH  RW        bits 5:0, stripe width in tiles, reset 40.
+                                           A value outside 1 to 40 gets ERROR and is
+                                           not taken.
+0x008                     STATUS RO        bit 0 idle (all eight buffer credits held,
+                                           no input packet open, collector empty),
+                                           bit 1 commit pending, bit 2 input packet
+                                           open, bits 7:4 engine holds a tile
+0x010                     RANGE_DROPS  RO  packets discarded for tc >= WIDTH
+0x014                     SHORT_TILES  RO  packets padded after an early TLAST
+0x018                     LONG_TILES   RO  packets cut at beat 1023
+0x01C                     TABLE_REFUSED RO table writes refused while busy
+0x020                     TILES_IN     RO  tiles dispatched to an engine
+0x024                     TILES_OUT    RO  tiles whose last output beat was taken
+0x100 + 4*(6*i + j)       QUAD_i_j RW      term j (0 to 5) of phase coefficient i
+                                           (0 to 4), reset 0
+0x400 + 4*n               TABLE_n  WO      entry n (0 to 255) of all four engines'
+                                           tables
+========================  =====  ========  =========================================
+
+A read of ``TABLE_n`` gets ERROR. A write of ``TABLE_n`` is taken only while
+the block is idle (STATUS bit 0) and is then written into all four engines'
+tables before the next access is served. Otherwise it gets ERROR, changes no
+table and increments ``TABLE_REFUSED``.
+
+Access timing
+~~~~~~~~~~~~~
+
+Each access is carried to the core domain by a four-phase request and
+acknowledge handshake with two-flop synchronizers. ``ahb_hreadyout`` is low
+from the data phase until the core has answered, so an access takes about ten
+``hclk`` cycles. An ERROR response takes the usual two cycles, with
+``ahb_hreadyout`` low in the first. Accesses are served one at a time, in
+order.
+
+Requests that meet
+------------------
+
+================================================  ==================================
+Case                                              Outcome
+================================================  ==================================
+QUAD write in the cycle of a first beat that      the shadow copy takes the old
+takes the shadow copy                             value, the write lands in the live
+                                                  register
+COMMIT write in the cycle of a first beat         the commit is pending after that
+                                                  cycle and is taken at the next
+                                                  packet's first beat
+WIDTH write during a packet                       the packet keeps the range check
+                                                  made at its first beat
+TABLE write while not idle                        ERROR, counted, no table changes
+TABLE write while idle, input beat offered        the write completes first;
+                                                  ``s_axis_tready`` stays low until
+                                                  it has reached every engine
+Output backpressure                               credits stop the engines, no
+                                                  pixel is lost, input stops when
+                                                  every engine's two buffers are
+                                                  full
+================================================  ==================================
+
+Resets
+------
+
+Both resets assert asynchronously and are released synchronously to their own
+clock by a reset synchronizer.
+
+Core reset alone (``rst_n`` low)
+  The core domain and the four engines are cleared: tiles in flight are lost,
+  registers and counters take their reset values, the band tags become
+  invalid. The tables keep their content. ``s_axis_tready`` and
+  ``m_axis_tvalid`` are low from the cycle after ``rst_n`` falls until the
+  core is running again. Every AHB access that starts while the core is not
+  running gets ERROR and is not performed. An access already waiting for the
+  core gets ERROR. It is not performed if the reset came before the core took
+  it; a register write that the core took before the reset is cleared by it.
+
+First access after a core reset
+  The bridge learns that the core runs again through a synchronizer, about
+  three ``clk`` and three ``hclk`` cycles after ``rst_n`` rises. An access that
+  starts in that window gets either ERROR (not performed) or OKAY (performed);
+  the order is free. Every later access is performed.
+
+Fabric reset alone (``hresetn`` low)
+  The bridge is cleared and ``ahb_hreadyout`` is high. An access in flight is
+  abandoned: if the core has taken it, the core performs it and its answer is
+  discarded. Tiles keep flowing. The bridge raises its next request only after
+  it has seen the core's acknowledge low, so a one-cycle ``hresetn`` while the
+  acknowledge is high never completes a later access with a stale answer.
+
+First access after a fabric reset
+  It is performed, with wait states until the acknowledge synchronizer has
+  seen the acknowledge low.
+
+Scan
+----
+
+``test_mode`` high bypasses the reset synchronizers, so ``rst_n`` and
+``hresetn`` reach the flip-flops directly, and opens every clock gate.
+``scan_en`` high shifts every chain by one bit per clock edge. No chain is
+longer than 1,000 flip-flops, and each chain has flip-flops of one clock
+domain only. The RTL drives ``scan_out`` low; the flow stitches the chains.
