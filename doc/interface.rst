@@ -140,27 +140,34 @@ Core reset alone (``rst_n`` low)
   registers and counters take their reset values, the band tags become
   invalid. The tables keep their content. ``s_axis_tready`` and
   ``m_axis_tvalid`` are low from the cycle after ``rst_n`` falls until the
-  core is running again. Every AHB access that starts while the core is not
-  running gets ERROR and is not performed. An access already waiting for the
-  core gets ERROR. It is not performed if the reset came before the core took
-  it; a register write that the core took before the reset is cleared by it.
+  core is running again. The bridge learns of the reset through a
+  synchronizer, two to three ``hclk`` cycles late. An access that starts
+  while the bridge sees the core in reset, or that waits for the core when
+  the bridge sees the reset, gets ERROR and has no effect. An access whose
+  request the core had not yet taken when a short reset ended is performed
+  after the reset and gets OKAY. An ERROR answer never leaves a write in
+  place.
 
 First access after a core reset
-  The bridge learns that the core runs again through a synchronizer, about
-  three ``clk`` and three ``hclk`` cycles after ``rst_n`` rises. An access that
-  starts in that window gets either ERROR (not performed) or OKAY (performed);
-  the order is free. Every later access is performed.
+  The bridge sees the core running again about three ``clk`` and three
+  ``hclk`` cycles after ``rst_n`` rises. An access that starts in that
+  window gets either ERROR (no effect) or OKAY (performed); the order is
+  free. Every later access is performed.
 
 Fabric reset alone (``hresetn`` low)
-  The bridge is cleared and ``ahb_hreadyout`` is high. An access in flight is
-  abandoned: if the core has taken it, the core performs it and its answer is
-  discarded. Tiles keep flowing. The bridge raises its next request only after
-  it has seen the core's acknowledge low, so a one-cycle ``hresetn`` while the
+  The bridge is cleared and ``ahb_hreadyout`` is high. The fabric reset ends
+  at the second rising edge of ``hclk`` after ``hresetn`` rises, when the
+  reset synchronizer releases the bridge. A transfer whose address phase
+  comes before that edge is not taken. An access in flight is abandoned: if
+  the core has taken it, the core performs it and its answer is discarded.
+  Tiles keep flowing. The bridge raises its next request only after it has
+  seen the core's acknowledge low, so a one-cycle ``hresetn`` while the
   acknowledge is high never completes a later access with a stale answer.
 
 First access after a fabric reset
-  It is performed, with wait states until the acknowledge synchronizer has
-  seen the acknowledge low.
+  An access whose address phase is at or after the second ``hclk`` edge
+  after ``hresetn`` rises is performed, with wait states until the
+  acknowledge synchronizer has seen the acknowledge low.
 
 Scan
 ----

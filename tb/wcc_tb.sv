@@ -1,0 +1,1376 @@
+`timescale 1ns/1ps
+
+module wcc_tb;
+
+  localparam int SCRIPT_DEPTH = 131072;
+  localparam int EXPECT_DEPTH = 65536;
+  localparam int TILE_BEATS = 1024;
+  localparam int OUT_BEATS = 576;
+  localparam int MAX_TILES = 256;
+  localparam int MAX_SEGMENTS = 4096;
+  localparam int STREAM_DEPTH = 16;
+  localparam real HCLK_PERIOD = 20.0;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] WIDTH = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] RANGE_DROPS = 12'h010;
+  localparam logic [11:0] SHORT_TILES = 12'h014;
+  localparam logic [11:0] LONG_TILES = 12'h018;
+  localparam logic [11:0] TABLE_REFUSED = 12'h01C;
+  localparam logic [11:0] TILES_IN = 12'h020;
+  localparam logic [11:0] TILES_OUT = 12'h024;
+  localparam logic [11:0] QUAD_BASE = 12'h100;
+  localparam logic [11:0] TABLE_BASE = 12'h400;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic hclk;
+  logic hresetn;
+  logic [31:0] s_axis_tdata;
+  logic [15:0] s_axis_tuser;
+  logic s_axis_tlast;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [31:0] m_axis_tdata;
+  logic [15:0] m_axis_tuser;
+  logic m_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic test_mode;
+  logic scan_en;
+  logic [29:0] scan_in;
+  logic [29:0] scan_out;
+
+  // single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  wcc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  string case_name;
+  string run_name;
+  int seed;
+  real period_ns;
+  real clk_half;
+
+  // results
+  int errors;
+  int mismatches;
+  int protocol_errors;
+  int notes;
+  int cycle;
+  int cycle_limit;
+  int last_progress;
+  logic checks_on;
+
+  // case data
+  logic [63:0] script_mem [0:SCRIPT_DEPTH-1];
+  logic [63:0] expect_mem [0:EXPECT_DEPTH-1];
+  int script_count;
+  int expect_count;
+  int last_write_index;
+  string loaded_case;
+
+  // output checker state
+  int out_index;
+  int tiles_out;
+  real tile_end_ns [0:MAX_TILES-1];
+  int max_abs_diff;
+  int last_mismatch_tile;
+  int mismatch_tiles;
+
+  // player state
+  logic abort_play;
+  logic play_done;
+  int play_index;
+  int beats_in;
+  int packet_beat;
+  logic packet_dropped;
+  int dispatched;
+  int range_drops;
+  int short_tiles;
+  int long_tiles;
+  int table_refused;
+  logic length_ambiguous;
+  logic [5:0] width_mirror;
+  logic commit_pending;
+  int segment;
+  int tile_segment [0:MAX_TILES-1];
+  int segment_first_tile [0:MAX_SEGMENTS-1];
+  logic pad_armed;
+  real pad_from_ns;
+  int pad_cycles;
+
+  // stream driver
+  logic [63:0] stream_fifo [0:STREAM_DEPTH-1];
+  int stream_pushed;
+  int stream_popped;
+  logic stream_staged;
+  logic stream_busy;
+  int stream_gap;
+  logic [63:0] stream_beat;
+  logic next_is_first;
+
+  // stimulus options
+  int in_gap_mode;
+  int in_gap_percent;
+  logic idle_between_tiles;
+  int idle_gap_cycles;
+  logic overlap_table_write;
+  int out_mode;
+  int out_ready_percent;
+  int out_hold;
+  logic [31:0] in_random;
+  logic [31:0] out_random;
+  logic [31:0] misc_random;
+
+  // ahb master state
+  logic ahb_busy;
+  logic trace_ahb;
+  int ahb_state;
+  logic ahb_cmd_valid;
+  logic ahb_cmd_done;
+  logic ahb_cmd_select;
+  logic ahb_cmd_write;
+  logic [11:0] ahb_cmd_addr;
+  logic [31:0] ahb_cmd_data;
+  logic [2:0] ahb_cmd_size;
+  logic [1:0] ahb_cmd_trans;
+  logic [31:0] ahb_cmd_rdata;
+  logic ahb_cmd_error;
+  logic ahb_cmd_aborted;
+  logic ahb_in_data;
+  int ahb_data_edges;
+  int ahb_accesses;
+  logic overlap_request;
+  logic overlap_done;
+  logic [11:0] overlap_addr;
+  logic [31:0] overlap_data;
+
+  // protocol monitor state
+  logic rst_n_seen;
+  logic m_hold;
+  logic [48:0] m_hold_beat;
+  logic ahb_data_phase;
+  logic ahb_error_first;
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 200) $display("error: %s: %s", run_name, message);
+    if (errors == 200) $display("error: %s: further errors are counted only", run_name);
+  endfunction
+
+  function automatic void note(input string message);
+    notes++;
+    $display("note: %s: %s", run_name, message);
+  endfunction
+
+  function automatic string choose(input logic condition, input string when_true, input string when_false);
+    if (condition) return when_true;
+    return when_false;
+  endfunction
+
+  function automatic logic [11:0] quad_address(input int i, input int j);
+    return QUAD_BASE + 12'(4 * (6 * i + j));
+  endfunction
+
+  function automatic string pixel_text(input logic [31:0] data);
+    return $sformatf("%08h (I %0d Q %0d)", data, $signed(data[15:0]), $signed(data[31:16]));
+  endfunction
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    period_ns = 8.51;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    clk_half = period_ns / 2.0;
+    forever begin
+      #(clk_half);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #3.7;
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // cycle count and watchdog
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run limit of %0d cycles reached (script command %0d of %0d, beats in %0d, out %0d of %0d)",
+                     cycle_limit, play_index, script_count, beats_in, out_index, expect_count));
+      finish_bench();
+    end
+    if (checks_on && cycle - last_progress > 60000) begin
+      fail($sformatf("watchdog: no stream beat and no AHB answer for 60000 cycles (script command %0d of %0d, beats in %0d, out %0d of %0d, s_axis_tvalid %0b tready %0b, m_axis_tvalid %0b tready %0b)",
+                     play_index, script_count, beats_in, out_index, expect_count, s_axis_tvalid, s_axis_tready, m_axis_tvalid, m_axis_tready));
+      finish_bench();
+    end
+  end
+
+  // output checker
+  always @(posedge clk) begin
+    logic [63:0] expected;
+    int tile;
+    int position;
+    int difference;
+    if (checks_on && rst_n && m_axis_tvalid && m_axis_tready) begin
+      last_progress = cycle;
+      if (out_index >= expect_count) begin
+        mismatches++;
+        if (out_index - expect_count < 8) $display("error: %s: extra output beat %0d (expected %0d beats): data %s tuser %04h tlast %0b",
+                       run_name, out_index, expect_count, pixel_text(m_axis_tdata), m_axis_tuser, m_axis_tlast);
+      end
+      else begin
+        expected = expect_mem[out_index];
+        if (m_axis_tdata != expected[31:0] || m_axis_tuser != expected[47:32] || m_axis_tlast != expected[48]) begin
+          mismatches++;
+          tile = out_index / OUT_BEATS;
+          position = out_index % OUT_BEATS;
+          difference = $signed(m_axis_tdata[15:0]) - $signed(expected[15:0]);
+          if (difference < 0) difference = -difference;
+          if (difference > max_abs_diff) max_abs_diff = difference;
+          difference = $signed(m_axis_tdata[31:16]) - $signed(expected[31:16]);
+          if (difference < 0) difference = -difference;
+          if (difference > max_abs_diff) max_abs_diff = difference;
+          if (tile != last_mismatch_tile) mismatch_tiles++;
+          if (mismatches <= 8 || (tile != last_mismatch_tile && mismatch_tiles <= 24)) $display("error: %s: %s", run_name, $sformatf("case %s beat %0d (tile %0d, y %0d, x %0d): expected data %s tuser %04h tlast %0b, got data %s tuser %04h tlast %0b",
+                         loaded_case, out_index, tile, position / 24, position % 24, pixel_text(expected[31:0]), expected[47:32], expected[48],
+                         pixel_text(m_axis_tdata), m_axis_tuser, m_axis_tlast));
+          last_mismatch_tile = tile;
+        end
+      end
+      if (m_axis_tlast) begin
+        if (tiles_out < MAX_TILES) tile_end_ns[tiles_out] = $realtime;
+        tiles_out++;
+      end
+      out_index++;
+    end
+  end
+
+  // output ready
+  always @(posedge clk) begin
+    out_random = next_random(out_random);
+    if (out_hold > 0) begin
+      out_hold = out_hold - 1;
+      m_axis_tready <= 1'b0;
+    end
+    else if (out_mode == 1) m_axis_tready <= (out_random % 100) < out_ready_percent;
+    else m_axis_tready <= 1'b1;
+  end
+
+  // stream protocol
+  always @(posedge clk) begin
+    if (checks_on) begin
+      if (rst_n && rst_n_seen && m_hold) begin
+        if (!m_axis_tvalid || {m_axis_tlast, m_axis_tuser, m_axis_tdata} != m_hold_beat) begin
+          protocol_errors++;
+          fail($sformatf("m_axis beat %0d changed or withdrawn before it was taken: held %013h, now tvalid %0b beat %013h",
+                         out_index, m_hold_beat, m_axis_tvalid, {m_axis_tlast, m_axis_tuser, m_axis_tdata}));
+        end
+      end
+      if (!rst_n && !rst_n_seen && (s_axis_tready || m_axis_tvalid)) begin
+        protocol_errors++;
+        fail($sformatf("during core reset s_axis_tready %0b m_axis_tvalid %0b", s_axis_tready, m_axis_tvalid));
+      end
+      if (rst_n && rst_n_seen && $isunknown({s_axis_tready, m_axis_tvalid})) begin
+        protocol_errors++;
+        fail("unknown value on s_axis_tready or m_axis_tvalid");
+      end
+      if (rst_n && rst_n_seen && m_axis_tvalid && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast})) begin
+        protocol_errors++;
+        fail("unknown value on an m_axis beat");
+      end
+    end
+    m_hold = rst_n && m_axis_tvalid && !m_axis_tready;
+    m_hold_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+    rst_n_seen = rst_n;
+  end
+
+  // ahb protocol
+  always @(posedge hclk) begin
+    if (checks_on) begin
+      if (!hresetn) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          protocol_errors++;
+          fail($sformatf("during fabric reset hreadyout %0b hresp %0b", ahb_hreadyout, ahb_hresp));
+        end
+      end
+      else begin
+        if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+          protocol_errors++;
+          fail("unknown value on hreadyout or hresp");
+        end
+        if (ahb_error_first && !(ahb_hresp && ahb_hreadyout)) begin
+          protocol_errors++;
+          fail($sformatf("ERROR response not completed in its second cycle: hresp %0b hreadyout %0b", ahb_hresp, ahb_hreadyout));
+        end
+        if (!ahb_error_first && ahb_hresp && ahb_hreadyout) begin
+          protocol_errors++;
+          fail("ERROR response without its first cycle (hreadyout low)");
+        end
+        if (!ahb_data_phase && (!ahb_hreadyout || ahb_hresp)) begin
+          protocol_errors++;
+          fail($sformatf("no transfer in data phase but hreadyout %0b hresp %0b", ahb_hreadyout, ahb_hresp));
+        end
+        if (ahb_data_phase && ahb_hreadyout && !ahb_hresp && $isunknown(ahb_hrdata)) begin
+          protocol_errors++;
+          fail("unknown value on hrdata");
+        end
+      end
+    end
+    if (!hresetn) begin
+      ahb_data_phase = 1'b0;
+      ahb_error_first = 1'b0;
+    end
+    else begin
+      ahb_error_first = ahb_hresp && !ahb_hreadyout;
+      if (ahb_hreadyout) ahb_data_phase = ahb_hsel && ahb_htrans[1];
+    end
+  end
+
+  // ahb master
+  task automatic ahb_acquire();
+    while (ahb_busy) @(posedge hclk);
+    ahb_busy = 1'b1;
+  endtask
+
+  task automatic ahb_release();
+    ahb_busy = 1'b0;
+  endtask
+
+  // Pins are driven on the falling edge of hclk, so no bench assignment meets a sampling edge of the design.
+  always @(negedge hclk) begin
+    if (ahb_state != 0 && !hresetn) begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_in_data = 1'b0;
+      ahb_cmd_aborted = 1'b1;
+      ahb_state = 0;
+      ahb_cmd_done = 1'b1;
+    end
+    else begin
+      case (ahb_state)
+        0: if (ahb_cmd_valid && !ahb_cmd_done) begin
+          ahb_hsel = ahb_cmd_select;
+          ahb_htrans = ahb_cmd_trans;
+          ahb_haddr = ahb_cmd_addr;
+          ahb_hwrite = ahb_cmd_write;
+          ahb_hsize = ahb_cmd_size;
+          ahb_state = ahb_hreadyout ? 2 : 1;
+        end
+        1: if (ahb_hreadyout) ahb_state = 2;
+        2: begin
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+          ahb_hwdata = ahb_cmd_write ? ahb_cmd_data : ~ahb_cmd_data;
+          if (ahb_cmd_select && ahb_cmd_trans[1]) begin
+            ahb_in_data = 1'b1;
+            ahb_data_edges = 0;
+            ahb_state = 3;
+          end
+          else begin
+            ahb_state = 0;
+            ahb_cmd_done = 1'b1;
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (ahb_state == 3) begin
+        if (ahb_hreadyout) begin
+          ahb_cmd_rdata = ahb_hrdata;
+          ahb_cmd_error = ahb_hresp;
+          ahb_in_data = 1'b0;
+          ahb_state = 0;
+          ahb_cmd_done = 1'b1;
+          last_progress = cycle;
+        end
+        else begin
+          ahb_data_edges++;
+          if (ahb_data_edges > 1000) begin
+            fail($sformatf("AHB access to %03h never completed", ahb_cmd_addr));
+            ahb_hsel = 1'b0;
+            ahb_in_data = 1'b0;
+            ahb_cmd_aborted = 1'b1;
+            ahb_state = 0;
+            ahb_cmd_done = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic ahb_transfer(input logic select, input logic write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, input logic [1:0] trans, output logic [31:0] read_data, output logic error,
+                              output logic aborted);
+    ahb_cmd_select = select;
+    ahb_cmd_write = write;
+    ahb_cmd_addr = address;
+    ahb_cmd_data = data;
+    ahb_cmd_size = size;
+    ahb_cmd_trans = trans;
+    ahb_cmd_rdata = 32'h0;
+    ahb_cmd_error = 1'b0;
+    ahb_cmd_aborted = 1'b0;
+    ahb_cmd_done = 1'b0;
+    ahb_cmd_valid = 1'b1;
+    wait (ahb_cmd_done);
+    ahb_cmd_valid = 1'b0;
+    read_data = ahb_cmd_rdata;
+    error = ahb_cmd_error;
+    aborted = ahb_cmd_aborted;
+    ahb_accesses++;
+    if (trace_ahb)
+      $display("ahb %0.1f ns: %s %03h wdata %08h hsize %0d htrans %0d: %s rdata %08h after %0d wait cycles", $realtime,
+               choose(write, "write", "read"), address, data, size, trans,
+               choose(aborted, "abandoned", choose(error, "ERROR", "OKAY")), read_data, ahb_data_edges);
+  endtask
+
+  task automatic ahb_access(input logic write, input logic [11:0] address, input logic [31:0] data, input logic [2:0] size,
+                            input logic [1:0] trans, output logic [31:0] read_data, output logic error, output logic aborted);
+    ahb_transfer(1'b1, write, address, data, size, trans, read_data, error, aborted);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic expect_error, input string what);
+    logic [31:0] read_data;
+    logic error;
+    logic aborted;
+    ahb_access(1'b1, address, data, 3'd2, 2'b10, read_data, error, aborted);
+    if (aborted) fail($sformatf("%s: write of %08h to %03h abandoned", what, data, address));
+    else if (error != expect_error) fail($sformatf("%s: write of %08h to %03h answered %s, expected %s", what, data, address,
+                                                   choose(error, "ERROR", "OKAY"), choose(expect_error, "ERROR", "OKAY")));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, input string what);
+    logic error;
+    logic aborted;
+    ahb_access(1'b0, address, 32'h0, 3'd2, 2'b10, data, error, aborted);
+    if (aborted || error) fail($sformatf("%s: read of %03h answered %s", what, address, choose(aborted, "nothing", "ERROR")));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    reg_read(address, data, what);
+    if ((data & mask) != (value & mask)) fail($sformatf("%s: register %03h reads %08h, expected %08h (mask %08h)", what, address, data, value, mask));
+  endtask
+
+  task automatic reg_error(input logic write, input logic [11:0] address, input logic [2:0] size, input string what);
+    logic [31:0] data;
+    logic error;
+    logic aborted;
+    ahb_access(write, address, 32'hDEAD_0000 | 32'(address), size, 2'b10, data, error, aborted);
+    if (aborted || !error) fail($sformatf("%s: %s of %03h with hsize %0d answered OKAY, expected ERROR", what, choose(write, "write", "read"), address, size));
+  endtask
+
+  // a write that the player starts and leaves running while it offers the next beat
+  initial begin
+    overlap_request = 1'b0;
+    overlap_done = 1'b0;
+    forever begin
+      @(posedge hclk);
+      if (overlap_request) begin
+        overlap_request = 1'b0;
+        reg_write(overlap_addr, overlap_data, 1'b0, "table write overlapping an input beat");
+        ahb_release();
+        overlap_done = 1'b1;
+      end
+    end
+  end
+
+  // case files
+  task automatic load_case(input string name);
+    string path;
+    for (int i = 0; i < SCRIPT_DEPTH; i++) script_mem[i] = {4'hE, 60'h0};
+    for (int i = 0; i < EXPECT_DEPTH; i++) expect_mem[i] = {4'hE, 60'h0};
+    path = {"tests/cases/", name, "/script.hex"};
+    $readmemh(path, script_mem);
+    path = {"tests/cases/", name, "/expect.hex"};
+    $readmemh(path, expect_mem);
+    script_count = -1;
+    last_write_index = -1;
+    for (int i = 0; i < SCRIPT_DEPTH; i++) begin
+      if (script_mem[i][63:60] == 4'hF) begin
+        script_count = i;
+        break;
+      end
+      if (script_mem[i][63:60] == 4'h1) last_write_index = i;
+      if (script_mem[i][63:60] > 4'h3) begin
+        fail($sformatf("case %s: script line %0d has unknown command %016h", name, i + 1, script_mem[i]));
+        finish_bench();
+      end
+    end
+    expect_count = -1;
+    for (int i = 0; i < EXPECT_DEPTH; i++) begin
+      if (expect_mem[i][63:60] == 4'hF) begin
+        expect_count = i;
+        break;
+      end
+      if (expect_mem[i][63:60] != 4'h0) begin
+        fail($sformatf("case %s: expect line %0d is not a beat: %016h", name, i + 1, expect_mem[i]));
+        finish_bench();
+      end
+    end
+    if (script_count < 0 || expect_count < 0) begin
+      fail($sformatf("case %s: tests/cases/%s/script.hex or expect.hex missing or without its end line", name, name));
+      finish_bench();
+    end
+    loaded_case = name;
+    $display("case %s: %0d script commands, %0d expected beats", name, script_count, expect_count);
+  endtask
+
+  // fresh accounting after a core reset
+  task automatic restart_accounting();
+    out_index = 0;
+    tiles_out = 0;
+    play_index = 0;
+    beats_in = 0;
+    packet_beat = 0;
+    packet_dropped = 1'b0;
+    dispatched = 0;
+    range_drops = 0;
+    short_tiles = 0;
+    long_tiles = 0;
+    table_refused = 0;
+    length_ambiguous = 1'b0;
+    width_mirror = 6'd40;
+    commit_pending = 1'b0;
+    segment = 0;
+    segment_first_tile[0] = 0;
+    pad_armed = 1'b0;
+    play_done = 1'b0;
+    next_is_first = 1'b1;
+  endtask
+
+  // input beats
+  task automatic account_beat(input logic [63:0] command);
+    real elapsed;
+    if (packet_beat == 0) begin
+      if (pad_armed) begin
+        elapsed = ($realtime - pad_from_ns) / period_ns;
+        if (elapsed < real'(pad_cycles) - 0.5)
+          fail($sformatf("beat %0d taken %0.0f cycles after a short packet's TLAST, but padding it takes %0d cycles", beats_in, elapsed, pad_cycles));
+        pad_armed = 1'b0;
+      end
+      commit_pending = 1'b0;
+      packet_dropped = command[37:32] >= width_mirror;
+      if (packet_dropped) range_drops++;
+      else begin
+        if (dispatched < MAX_TILES) tile_segment[dispatched] = segment;
+        dispatched++;
+      end
+    end
+    packet_beat++;
+    beats_in++;
+    last_progress = cycle;
+    if (command[48]) begin
+      if (packet_dropped) begin
+        if (packet_beat != TILE_BEATS) length_ambiguous = 1'b1;
+      end
+      else if (packet_beat < TILE_BEATS) begin
+        short_tiles++;
+        pad_armed = 1'b1;
+        pad_from_ns = $realtime;
+        pad_cycles = TILE_BEATS - packet_beat;
+      end
+      else if (packet_beat > TILE_BEATS) long_tiles++;
+      packet_beat = 0;
+    end
+  endtask
+
+  // The player queues beats and this driver offers them, so every pin change is a nonblocking assignment at the edge.
+  always @(posedge clk) begin
+    if (stream_busy && s_axis_tvalid && s_axis_tready && rst_n) begin
+      account_beat(stream_beat);
+      stream_busy = 1'b0;
+    end
+    if (abort_play) begin
+      stream_popped = stream_pushed;
+      stream_staged = 1'b0;
+      stream_busy = 1'b0;
+      stream_gap = 0;
+      s_axis_tvalid <= 1'b0;
+    end
+    else if (!stream_busy) begin
+      if (!stream_staged && stream_pushed != stream_popped) begin
+        stream_beat = stream_fifo[stream_popped % STREAM_DEPTH];
+        stream_popped++;
+        stream_staged = 1'b1;
+        if (in_gap_mode == 1) begin
+          in_random = next_random(in_random);
+          if ((in_random % 100) < in_gap_percent) stream_gap = 1 + (in_random >> 8) % 6;
+          if ((in_random >> 20) % 1000 == 0) stream_gap = 50 + (in_random >> 10) % 400;
+        end
+      end
+      if (stream_staged && stream_gap == 0) begin
+        s_axis_tdata <= stream_beat[31:0];
+        s_axis_tuser <= stream_beat[47:32];
+        s_axis_tlast <= stream_beat[48];
+        s_axis_tvalid <= 1'b1;
+        stream_staged = 1'b0;
+        stream_busy = 1'b1;
+      end
+      else begin
+        s_axis_tvalid <= 1'b0;
+        if (stream_gap > 0) stream_gap--;
+      end
+    end
+  end
+
+  task automatic stream_drain();
+    while (!abort_play && (stream_pushed != stream_popped || stream_staged || stream_busy)) @(posedge clk);
+  endtask
+
+  task automatic send_beat(input logic [63:0] command);
+    if (idle_between_tiles && next_is_first && beats_in > 0) begin
+      stream_drain();
+      wait_drain();
+      repeat (idle_gap_cycles) @(posedge clk);
+      new_segment();
+    end
+    while (!abort_play && stream_pushed - stream_popped >= STREAM_DEPTH - 1) @(posedge clk);
+    if (abort_play) return;
+    stream_fifo[stream_pushed % STREAM_DEPTH] = command;
+    stream_pushed++;
+    next_is_first = command[48];
+  endtask
+
+  task automatic new_segment();
+    segment++;
+    if (segment < MAX_SEGMENTS) segment_first_tile[segment] = dispatched;
+  endtask
+
+  task automatic wait_drain();
+    logic [31:0] status;
+    int polls;
+    int waited;
+    waited = 0;
+    while (!abort_play && out_index < OUT_BEATS * dispatched) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200000) begin
+        fail($sformatf("waiting for output: %0d of %0d beats after 200000 cycles", out_index, OUT_BEATS * dispatched));
+        finish_bench();
+      end
+    end
+    polls = 0;
+    status = 32'h0;
+    while (!abort_play && !status[0]) begin
+      ahb_acquire();
+      reg_read(STATUS, status, "idle poll");
+      ahb_release();
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("STATUS never reads idle after the output drained (last %08h)", status));
+        finish_bench();
+      end
+      if (!status[0]) repeat (16) @(posedge clk);
+    end
+  endtask
+
+  task automatic script_write(input int index);
+    logic [63:0] command;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic expect_error;
+    logic [31:0] read_data;
+    logic error;
+    logic aborted;
+    command = script_mem[index];
+    address = command[43:32];
+    data = command[31:0];
+    expect_error = command[56];
+    ahb_acquire();
+    if (overlap_table_write && address >= TABLE_BASE && !expect_error && index + 1 < script_count && script_mem[index + 1][63:60] == 4'h0
+        && packet_beat == 0) begin
+      overlap_addr = address;
+      overlap_data = data;
+      overlap_done = 1'b0;
+      overlap_request = 1'b1;
+      while (!overlap_done && !(ahb_in_data && ahb_data_edges >= 5)) @(posedge hclk);
+      return;
+    end
+    ahb_access(1'b1, address, data, 3'd2, 2'b10, read_data, error, aborted);
+    ahb_release();
+    if (aborted) fail($sformatf("script line %0d: write of %08h to %03h abandoned", index + 1, data, address));
+    else if (error != expect_error)
+      fail($sformatf("script line %0d: write of %08h to %03h answered %s, expected %s", index + 1, data, address,
+                     choose(error, "ERROR", "OKAY"), choose(expect_error, "ERROR", "OKAY")));
+    if (!aborted && !error) begin
+      if (address == WIDTH) width_mirror = data[5:0];
+      if (address == CTRL && data[0]) commit_pending = 1'b1;
+    end
+    if (!aborted && error && address >= TABLE_BASE) table_refused++;
+  endtask
+
+  task automatic play();
+    logic [63:0] command;
+    play_done = 1'b0;
+    for (int i = 0; i < script_count && !abort_play; i++) begin
+      command = script_mem[i];
+      play_index = i;
+      if (command[63:60] != 4'h0) stream_drain();
+      case (command[63:60])
+        4'h0: send_beat(command);
+        4'h1: begin
+          script_write(i);
+          new_segment();
+        end
+        4'h2: begin
+          wait_drain();
+          new_segment();
+        end
+        4'h3: begin
+          repeat (command[31:0]) @(posedge clk);
+          new_segment();
+        end
+        default: fail($sformatf("script line %0d: unknown command %016h", i + 1, command));
+      endcase
+    end
+    stream_drain();
+    if (!abort_play) begin
+      play_index = script_count;
+      play_done = 1'b1;
+    end
+  endtask
+
+  // end of a case: all output, nothing extra, counters and status
+  task automatic finish_case(input logic check_counters);
+    int waited;
+    logic [31:0] status;
+    int stalled;
+    int last_out;
+    stalled = 0;
+    last_out = out_index;
+    while (out_index < expect_count) begin
+      @(posedge clk);
+      if (out_index != last_out) begin
+        last_out = out_index;
+        stalled = 0;
+      end
+      else stalled++;
+      if (stalled > 40000) begin
+        fail($sformatf("output stopped at beat %0d of %0d (tile %0d)", out_index, expect_count, out_index / OUT_BEATS));
+        return;
+      end
+    end
+    repeat (300) @(posedge clk);
+    if (OUT_BEATS * dispatched != expect_count)
+      fail($sformatf("case %s: the script dispatches %0d tiles (%0d beats), but expect.hex holds %0d beats",
+                     loaded_case, dispatched, OUT_BEATS * dispatched, expect_count));
+    if (!check_counters) return;
+    ahb_acquire();
+    waited = 0;
+    status = 32'h0;
+    while (!status[0] && waited < 100) begin
+      reg_read(STATUS, status, "final status");
+      waited++;
+    end
+    if ((status & 32'hF7) != {24'h0, 4'h0, 1'b0, 1'b0, commit_pending, 1'b1})
+      fail($sformatf("STATUS reads %08h at the end, expected idle, no packet open, no engine busy, commit pending %0b", status, commit_pending));
+    reg_expect(CTRL, {31'h0, commit_pending}, 32'h1, "final CTRL");
+    reg_expect(RANGE_DROPS, range_drops, 32'hFFFF, "RANGE_DROPS");
+    if (!length_ambiguous) begin
+      reg_expect(SHORT_TILES, short_tiles, 32'hFFFF, "SHORT_TILES");
+      reg_expect(LONG_TILES, long_tiles, 32'hFFFF, "LONG_TILES");
+    end
+    else note("a range-dropped packet had a malformed length, so SHORT_TILES and LONG_TILES are not checked");
+    reg_expect(TABLE_REFUSED, table_refused, 32'hFFFF, "TABLE_REFUSED");
+    reg_expect(TILES_IN, dispatched, 32'hFFFF, "TILES_IN");
+    reg_expect(TILES_OUT, dispatched, 32'hFFFF, "TILES_OUT");
+    reg_expect(WIDTH, width_mirror, 32'h3F, "final WIDTH");
+    ahb_release();
+  endtask
+
+  task automatic summary(input string what);
+    $display("SUMMARY %s case %s: beats in %0d, out %0d of %0d, tiles %0d, mismatches %0d, protocol errors %0d, errors %0d, AHB accesses %0d, cycles %0d",
+             what, loaded_case, beats_in, out_index, expect_count, tiles_out, mismatches, protocol_errors, errors, ahb_accesses, cycle);
+  endtask
+
+  task automatic finish_bench();
+    if (mismatches > 0) $display("mismatches %0d in %0d tiles, largest I or Q difference %0d", mismatches, mismatch_tiles, max_abs_diff);
+    $display("RESULT %s: %0d errors, %0d mismatches, %0d protocol errors, %0d notes, %0d cycles", run_name, errors, mismatches,
+             protocol_errors, notes, cycle);
+    if (errors == 0 && mismatches == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // resets
+  task automatic reset_both();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (12) @(posedge clk);
+    repeat (3) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (30) @(posedge clk);
+    last_progress = cycle;
+    checks_on = 1'b1;
+  endtask
+
+  // called a few ns after a rising edge, so the release leaves the next address phase a whole cycle
+  task automatic fabric_pulse(input int edges);
+    hresetn = 1'b0;
+    repeat (edges) @(posedge hclk);
+    #5.0;
+    hresetn = 1'b1;
+  endtask
+
+  // waits in the player's own terms
+  task automatic wait_traffic(input int min_beats_in, input int min_out, input int min_packet_beat);
+    while (!(play_index > last_write_index && beats_in >= min_beats_in && out_index >= min_out
+             && packet_beat >= min_packet_beat && packet_beat < TILE_BEATS - 100) && !play_done)
+      @(posedge clk);
+    if (play_done) fail($sformatf("the case ended before the traffic point (beats %0d, out %0d)", min_beats_in, min_out));
+  endtask
+
+  // core reset while an AHB write waits, then an access in the first cycle after
+  task automatic core_reset_during_access(input int offset, input string next_case);
+    logic [31:0] read_data;
+    logic error;
+    logic aborted;
+    logic waiting;
+    logic first_error;
+    logic [31:0] first_value;
+    ahb_acquire();
+    waiting = 1'b0;
+    fork
+      ahb_access(1'b1, quad_address(4, 5), 32'h5A5A_0000 + 32'(offset), 3'd2, 2'b10, read_data, error, aborted);
+      begin
+        while (!ahb_in_data) @(posedge hclk);
+        repeat (offset) @(posedge hclk);
+        #5.0;
+        waiting = ahb_in_data && !ahb_hreadyout;
+        abort_play = 1'b1;
+        rst_n = 1'b0;
+        $display("core reset at %0.1f ns with an AHB write %s, %0d beats in, %0d beats out", $realtime,
+                 choose(waiting, "waiting", "already answered"), beats_in, out_index);
+        load_case(next_case);
+        restart_accounting();
+        repeat (8) @(posedge clk);
+        @(posedge hclk);
+        #2.0;
+        rst_n = 1'b1;
+      end
+    join
+    if (aborted) fail("the write waiting at the core reset was abandoned");
+    else if (waiting && !error) fail("the write waiting at the core reset ended OKAY, expected ERROR");
+    else if (!waiting) note("the write had been answered before the core reset, so its ERROR is not checked");
+
+    // first access after the core reset, performed or refused as a whole
+    first_value = 32'hC0DE_0000 + 32'(offset);
+    ahb_access(1'b1, quad_address(0, 1), first_value, 3'd2, 2'b10, read_data, first_error, aborted);
+    if (aborted) fail("the first access after the core reset was abandoned");
+    repeat (12) @(posedge hclk);
+    reg_expect(quad_address(0, 1), first_error ? 32'h0 : first_value, 32'hFFFF_FFFF,
+               choose(first_error, "first write after core reset answered ERROR, so no effect", "first write after core reset answered OKAY, so performed"));
+    reg_expect(quad_address(4, 5), 32'h0, 32'hFFFF_FFFF, "write waiting at the core reset leaves the reset value");
+    reg_expect(WIDTH, 32'd40, 32'h3F, "WIDTH after core reset");
+    reg_expect(TILES_IN, 32'd0, 32'hFFFF, "TILES_IN after core reset");
+    reg_write(quad_address(0, 1), 32'h0, 1'b0, "restore QUAD_0_1");
+    $display("core reset: waiting write %s, first write after it %s", choose(error, "ERROR", "OKAY"), choose(first_error, "ERROR (no effect)", "OKAY (performed)"));
+    ahb_release();
+  endtask
+
+  // fabric resets while tiles flow
+  task automatic fabric_reset_sequence();
+    logic [31:0] read_data;
+    logic error;
+    logic aborted;
+    logic [31:0] mirror [0:5];
+    logic [31:0] value;
+    int performed;
+    performed = 0;
+    ahb_acquire();
+    reg_write(quad_address(2, 0), 32'h2000_0001, 1'b0, "fabric reset setup");
+    reg_write(quad_address(2, 1), 32'h2100_0002, 1'b0, "fabric reset setup");
+    for (int j = 0; j < 6; j++) begin
+      reg_read(quad_address(3, j), mirror[j], "fabric reset setup");
+    end
+
+    // long fabric reset during a read
+    fork
+      ahb_access(1'b0, quad_address(2, 0), 32'h0, 3'd2, 2'b10, read_data, error, aborted);
+      begin
+        while (!ahb_in_data) @(posedge hclk);
+        repeat (2) @(posedge hclk);
+        #5.0;
+        if (!ahb_in_data) note("the read had been answered before the fabric reset");
+        fabric_pulse(5);
+      end
+    join
+    ahb_access(1'b1, quad_address(2, 2), 32'h2200_0003, 3'd2, 2'b10, read_data, error, aborted);
+    if (aborted || error) fail("first access after a 5-cycle fabric reset was not performed (ERROR or abandoned)");
+    reg_expect(quad_address(2, 2), 32'h2200_0003, 32'hFFFF_FFFF, "first write after a 5-cycle fabric reset");
+
+    // one-cycle fabric resets at every point of a waiting access
+    for (int k = 1; k <= 8; k++) begin
+      value = 32'h3000_0000 | (32'(k) << 8);
+      fork
+        if (k % 2 == 1) ahb_access(1'b1, quad_address(3, k % 6), value, 3'd2, 2'b10, read_data, error, aborted);
+        else ahb_access(1'b0, quad_address(2, 0), 32'h0, 3'd2, 2'b10, read_data, error, aborted);
+        begin
+          while (!ahb_in_data) @(posedge hclk);
+          repeat (k - 1) @(posedge hclk);
+          #5.0;
+          fabric_pulse(1);
+        end
+      join
+      if (!aborted) note($sformatf("access %0d had been answered before its one-cycle fabric reset", k));
+      if (k % 2 == 1) begin
+        ahb_access(1'b0, quad_address(2, 1), 32'h0, 3'd2, 2'b10, read_data, error, aborted);
+        if (aborted || error || read_data != 32'h2100_0002)
+          fail($sformatf("first access after one-cycle fabric reset %0d (read QUAD_2_1): %s data %08h, expected OKAY 21000002", k,
+                         choose(aborted, "abandoned", choose(error, "ERROR", "OKAY")), read_data));
+        reg_read(quad_address(3, k % 6), read_data, "abandoned write read back");
+        if (read_data == value) performed++;
+        else if (read_data != mirror[k % 6])
+          fail($sformatf("abandoned write to QUAD_3_%0d: reads %08h, expected old %08h or new %08h", k % 6, read_data, mirror[k % 6], value));
+        mirror[k % 6] = read_data;
+      end
+      else begin
+        ahb_access(1'b1, quad_address(2, 3), value, 3'd2, 2'b10, read_data, error, aborted);
+        if (aborted || error) fail($sformatf("first access after one-cycle fabric reset %0d (write QUAD_2_3) not performed", k));
+        reg_expect(quad_address(2, 3), value, 32'hFFFF_FFFF, "first write after a one-cycle fabric reset");
+      end
+    end
+    $display("fabric resets: %0d of 4 abandoned writes were performed by the core", performed);
+
+    // restore the live copy
+    for (int j = 0; j < 4; j++) reg_write(quad_address(2, j), 32'h0, 1'b0, "restore QUAD_2");
+    for (int j = 0; j < 6; j++) reg_write(quad_address(3, j), 32'h0, 1'b0, "restore QUAD_3");
+    ahb_release();
+  endtask
+
+  // register map checks from reset
+  task automatic register_checks();
+    logic [31:0] read_data;
+    logic error;
+    logic aborted;
+    ahb_acquire();
+    reg_expect(CTRL, 32'h0, 32'h1, "CTRL after reset");
+    reg_expect(WIDTH, 32'd40, 32'h3F, "WIDTH after reset");
+    reg_expect(STATUS, 32'h1, 32'hF7, "STATUS after reset");
+    for (int a = 'h10; a <= 'h24; a += 4) reg_expect(12'(a), 32'h0, 32'hFFFF, "counter after reset");
+    for (int i = 0; i < 30; i++) reg_expect(QUAD_BASE + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, "QUAD after reset");
+
+    // width range
+    reg_write(WIDTH, 32'd0, 1'b1, "WIDTH 0");
+    reg_write(WIDTH, 32'd41, 1'b1, "WIDTH 41");
+    reg_write(WIDTH, 32'd63, 1'b1, "WIDTH 63");
+    reg_expect(WIDTH, 32'd40, 32'h3F, "WIDTH after refused writes");
+    reg_write(WIDTH, 32'd1, 1'b0, "WIDTH 1");
+    reg_expect(WIDTH, 32'd1, 32'h3F, "WIDTH 1");
+    reg_write(WIDTH, 32'd40, 1'b0, "WIDTH 40");
+
+    // sizes, alignment and holes
+    reg_error(1'b0, WIDTH, 3'd0, "byte read");
+    reg_error(1'b1, WIDTH, 3'd1, "halfword write");
+    reg_error(1'b1, WIDTH + 12'd2, 3'd2, "unaligned write");
+    reg_error(1'b0, QUAD_BASE + 12'd1, 3'd2, "unaligned read");
+    reg_error(1'b0, 12'h00C, 3'd2, "unmapped read");
+    reg_error(1'b1, 12'h028, 3'd2, "unmapped write");
+    reg_error(1'b0, 12'h0FC, 3'd2, "unmapped read");
+    reg_error(1'b1, QUAD_BASE + 12'd120, 3'd2, "write past the last QUAD");
+    reg_error(1'b0, 12'h3FC, 3'd2, "unmapped read");
+    reg_error(1'b0, TABLE_BASE, 3'd2, "TABLE read");
+    reg_error(1'b0, TABLE_BASE + 12'h3FC, 3'd2, "TABLE read");
+    reg_error(1'b1, TABLE_BASE + 12'h1, 3'd2, "unaligned TABLE write");
+    reg_expect(WIDTH, 32'd40, 32'h3F, "WIDTH after refused accesses");
+
+    // read-only registers
+    reg_write(STATUS, 32'hFFFF_FFFF, 1'b0, "STATUS write");
+    reg_write(RANGE_DROPS, 32'h1234, 1'b0, "RANGE_DROPS write");
+    reg_write(TILES_OUT, 32'h55, 1'b0, "TILES_OUT write");
+    reg_expect(STATUS, 32'h1, 32'hF7, "STATUS after write");
+    reg_expect(RANGE_DROPS, 32'h0, 32'hFFFF, "RANGE_DROPS after write");
+    reg_expect(TILES_OUT, 32'h0, 32'hFFFF, "TILES_OUT after write");
+
+    // idle transfer and a deselected one
+    ahb_access(1'b1, WIDTH, 32'd5, 3'd2, 2'b00, read_data, error, aborted);
+    ahb_transfer(1'b0, 1'b1, WIDTH, 32'd6, 3'd2, 2'b10, read_data, error, aborted);
+    reg_expect(WIDTH, 32'd40, 32'h3F, "WIDTH after idle and deselected transfers");
+
+    // quadratic registers
+    for (int i = 0; i < 30; i++) reg_write(QUAD_BASE + 12'(4 * i), 32'h9E37_79B9 * 32'(i + 1), 1'b0, "QUAD pattern");
+    for (int i = 0; i < 30; i++) reg_expect(QUAD_BASE + 12'(4 * i), 32'h9E37_79B9 * 32'(i + 1), 32'hFFFF_FFFF, "QUAD pattern");
+    for (int i = 0; i < 30; i++) reg_write(QUAD_BASE + 12'(4 * i), 32'h0, 1'b0, "QUAD clear");
+
+    // commit request
+    reg_write(CTRL, 32'h0, 1'b0, "CTRL 0");
+    reg_expect(CTRL, 32'h0, 32'h1, "CTRL after writing 0");
+    reg_write(CTRL, 32'h1, 1'b0, "CTRL commit");
+    reg_expect(CTRL, 32'h1, 32'h1, "CTRL commit pending");
+    reg_expect(STATUS, 32'h3, 32'hF7, "STATUS commit pending");
+    commit_pending = 1'b1;
+    ahb_release();
+  endtask
+
+  // refused table writes while a packet is open
+  task automatic refuse_table_writes(input int count);
+    int done;
+    int last;
+    logic [31:0] read_data;
+    logic error;
+    logic aborted;
+    logic [7:0] entry;
+    done = 0;
+    last = -100000;
+    while (done < count && !play_done) begin
+      @(posedge clk);
+      if (!packet_dropped && packet_beat >= 200 && packet_beat < 700 && beats_in - last > 1500) begin
+        ahb_acquire();
+        if (!packet_dropped && packet_beat >= 200 && packet_beat < 800) begin
+          entry = 8'(64 * done);
+          ahb_access(1'b1, TABLE_BASE + 12'(4 * entry), 32'h7FFF_8000 ^ 32'(done), 3'd2, 2'b10, read_data, error, aborted);
+          if (aborted || !error) fail($sformatf("TABLE_%0d write in mid-packet (beat %0d) answered OKAY, expected ERROR", entry, packet_beat));
+          else table_refused++;
+          done++;
+          last = beats_in;
+        end
+        ahb_release();
+      end
+    end
+    if (done < count) fail($sformatf("only %0d of %0d busy table writes could be placed", done, count));
+    $display("table: %0d table writes refused while a packet was open", done);
+  endtask
+
+  // sustained rate from the tile ends of one unbroken segment
+  task automatic report_rate();
+    int windows;
+    real total;
+    real worst;
+    real span;
+    int first_window;
+    int last_window;
+    int limit;
+    windows = 0;
+    total = 0.0;
+    worst = 0.0;
+    first_window = -1;
+    last_window = -1;
+    limit = tiles_out < dispatched ? tiles_out : dispatched;
+    if (limit > MAX_TILES) limit = MAX_TILES;
+    for (int n = limit - 5; n >= 0 && windows < 8; n--) begin
+      if (tile_segment[n] == tile_segment[n + 4] && tile_segment[n] < MAX_SEGMENTS && n - segment_first_tile[tile_segment[n]] >= 4) begin
+        span = (tile_end_ns[n + 4] - tile_end_ns[n]) / period_ns;
+        total += span;
+        if (span > worst) worst = span;
+        windows++;
+        if (last_window < 0) last_window = n;
+        first_window = n;
+      end
+    end
+    if (windows == 0) begin
+      fail("no steady-state window of five tiles in one unbroken run of input");
+      return;
+    end
+    $display("four_tile_cycles over %0d windows (tiles %0d to %0d): mean %0.1f, worst %0.0f", windows, first_window, last_window + 4,
+             total / windows, worst);
+    $display("FIGURE four_tile_cycles %0d", $rtoi(total / windows + 0.999));
+    $display("FIGURE steady_from_ns %0d", $rtoi(tile_end_ns[first_window]));
+    $display("FIGURE steady_to_ns %0d", $rtoi(tile_end_ns[last_window + 4]));
+  endtask
+
+  // runs
+  task automatic run_workload();
+    real idle_from;
+    load_case(case_name == "" ? "workload" : case_name);
+    restart_accounting();
+    play();
+    finish_case(1'b1);
+    report_rate();
+    repeat (200) @(posedge clk);
+    idle_from = $realtime;
+    repeat (2000) @(posedge clk);
+    $display("FIGURE idle_from_ns %0d", $rtoi(idle_from));
+    $display("FIGURE idle_to_ns %0d", $rtoi($realtime));
+  endtask
+
+  task automatic run_backpressure();
+    int accepted_before;
+    load_case(case_name == "" ? "workload" : case_name);
+    restart_accounting();
+    out_mode = 1;
+    out_ready_percent = 75;
+    fork
+      play();
+      begin
+        // long stop in mid-unload of the fifth tile
+        while (out_index < 4 * OUT_BEATS + 300 && !play_done) @(posedge clk);
+        out_hold = 2000;
+        $display("backpressure: m_axis_tready low for 2000 cycles from beat %0d, %0d beats in", out_index, beats_in);
+        while (out_hold > 0) @(posedge clk);
+
+        // longer stop until the input must stop
+        while (out_index < 10 * OUT_BEATS + 100 && !play_done) @(posedge clk);
+        if (!play_done) begin
+          out_hold = 9000;
+          $display("backpressure: m_axis_tready low for 9000 cycles from beat %0d, %0d beats in", out_index, beats_in);
+          repeat (8000) @(posedge clk);
+          accepted_before = beats_in;
+          repeat (900) @(posedge clk);
+          if (beats_in != accepted_before && !play_done)
+            fail($sformatf("input still taken %0d beats in the last 900 cycles of a 9000-cycle output stop", beats_in - accepted_before));
+          while (out_hold > 0) @(posedge clk);
+        end
+        out_ready_percent = 40;
+      end
+    join
+    finish_case(1'b1);
+  endtask
+
+  task automatic run_idle();
+    load_case(case_name == "" ? "table" : case_name);
+    restart_accounting();
+    idle_between_tiles = 1'b1;
+    idle_gap_cycles = 300;
+    play();
+    finish_case(1'b1);
+  endtask
+
+  task automatic run_plain(input string default_case);
+    load_case(case_name == "" ? default_case : case_name);
+    restart_accounting();
+    play();
+    finish_case(1'b1);
+  endtask
+
+  task automatic run_table();
+    restart_accounting();
+    register_checks();
+    load_case(case_name == "" ? "table" : case_name);
+    overlap_table_write = 1'b1;
+    fork
+      play();
+      refuse_table_writes(4);
+    join
+    finish_case(1'b1);
+  endtask
+
+  task automatic run_core_reset();
+    string second;
+    second = case_name == "" ? "short" : case_name;
+    load_case("workload");
+    restart_accounting();
+    fork
+      play();
+      begin
+        wait_traffic(0, 700, 100);
+        core_reset_during_access(1, second);
+      end
+    join
+    abort_play = 1'b0;
+    play_done = 1'b0;
+    fork
+      play();
+      begin
+        wait_traffic(2600, 0, 100);
+        core_reset_during_access(3, second);
+      end
+    join
+    abort_play = 1'b0;
+    play_done = 1'b0;
+    play();
+    finish_case(1'b1);
+  endtask
+
+  task automatic run_fabric_reset();
+    load_case(case_name == "" ? "short" : case_name);
+    restart_accounting();
+    fork
+      play();
+      begin
+        wait_traffic(300, 0, 100);
+        fabric_reset_sequence();
+      end
+    join
+    finish_case(1'b1);
+  endtask
+
+  task automatic run_random();
+    load_case(case_name == "" ? "workload" : case_name);
+    restart_accounting();
+    in_gap_mode = 1;
+    in_gap_percent = 20 + seed % 30;
+    out_mode = 1;
+    out_ready_percent = 50 + seed % 40;
+    play();
+    finish_case(1'b1);
+  endtask
+
+  // main
+  initial begin
+    errors = 0;
+    mismatches = 0;
+    protocol_errors = 0;
+    notes = 0;
+    cycle = 0;
+    cycle_limit = 400000;
+    last_progress = 0;
+    checks_on = 1'b0;
+    max_abs_diff = 0;
+    last_mismatch_tile = -1;
+    mismatch_tiles = 0;
+    abort_play = 1'b0;
+    in_gap_mode = 0;
+    in_gap_percent = 0;
+    idle_between_tiles = 1'b0;
+    idle_gap_cycles = 0;
+    overlap_table_write = 1'b0;
+    out_mode = 0;
+    out_ready_percent = 100;
+    out_hold = 0;
+    stream_pushed = 0;
+    stream_popped = 0;
+    stream_staged = 1'b0;
+    stream_busy = 1'b0;
+    stream_gap = 0;
+    stream_beat = 64'h0;
+    next_is_first = 1'b1;
+    ahb_busy = 1'b0;
+    ahb_state = 0;
+    ahb_cmd_valid = 1'b0;
+    ahb_cmd_done = 1'b1;
+    ahb_cmd_select = 1'b0;
+    ahb_cmd_write = 1'b0;
+    ahb_cmd_addr = 12'h0;
+    ahb_cmd_data = 32'h0;
+    ahb_cmd_size = 3'd2;
+    ahb_cmd_trans = 2'b00;
+    ahb_cmd_rdata = 32'h0;
+    ahb_cmd_error = 1'b0;
+    ahb_cmd_aborted = 1'b0;
+    ahb_in_data = 1'b0;
+    ahb_data_edges = 0;
+    ahb_accesses = 0;
+    rst_n_seen = 1'b0;
+    m_hold = 1'b0;
+    m_hold_beat = '0;
+    ahb_data_phase = 1'b0;
+    ahb_error_first = 1'b0;
+    loaded_case = "";
+    script_count = 0;
+    expect_count = 0;
+    last_write_index = -1;
+    restart_accounting();
+
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    s_axis_tdata = 32'h0;
+    s_axis_tuser = 16'h0;
+    s_axis_tlast = 1'b0;
+    s_axis_tvalid = 1'b0;
+    m_axis_tready = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 12'h0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = 32'h0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 30'h0;
+
+    test_name = "workload";
+    case_name = "";
+    seed = 1;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("case=%s", case_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    trace_ahb = $test$plusargs("trace_ahb");
+    run_name = {"test=", test_name};
+    in_random = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
+    out_random = 32'h8765_4321 ^ (32'(seed) * 32'h85EB_CA6B);
+    misc_random = 32'h0BAD_F00D ^ 32'(seed);
+    if (in_random == 0) in_random = 1;
+    if (out_random == 0) out_random = 1;
+
+    reset_both();
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "idle": run_idle();
+      "stripes": run_plain("stripes");
+      "malformed": run_plain("malformed");
+      "table": run_table();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    summary(run_name);
+    finish_bench();
+  end
+
+endmodule
