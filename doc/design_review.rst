@@ -25,7 +25,7 @@ the finding.
        forward word until after the last one, and during reset and 8 cycles
        after. The collector grants exactly 1,024 credits a tile, so an
        engine's count is zero between tiles.
-     - ``gaps``, ``backpressure``, ``table``; gate-level ``workload``
+     - ``idle``, ``backpressure``, ``table``; gate-level ``workload``
    * - R2
      - An unload stopped by output backpressure while the next tile loads
        into the same buffer overwrites unread words.

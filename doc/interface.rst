@@ -142,11 +142,13 @@ Core reset alone (``rst_n`` low)
   ``m_axis_tvalid`` are low from the cycle after ``rst_n`` falls until the
   core is running again. The bridge learns of the reset through a
   synchronizer, two to three ``hclk`` cycles late. An access that starts
-  while the bridge sees the core in reset, or that waits for the core when
-  the bridge sees the reset, gets ERROR and has no effect. An access whose
-  request the core had not yet taken when a short reset ended is performed
-  after the reset and gets OKAY. An ERROR answer never leaves a write in
-  place.
+  while the bridge sees the core in reset, or that still waits for the core
+  when the bridge sees the reset, gets ERROR and has no effect. An access
+  that the core answered before the bridge saw the reset ends with that
+  answer, and a register write it performed is cleared by the reset. An
+  access whose request the core had not yet taken when a short reset ended
+  is performed after the reset and gets OKAY. An ERROR answer never leaves a
+  write in place.
 
 First access after a core reset
   The bridge sees the core running again about three ``clk`` and three

@@ -16,12 +16,23 @@ module wcc_blend (
 );
 
   localparam int COLUMNS = 40;
+  // queue and output register cover the nine cycles from acceptance to a taken beat
   localparam int DEPTH = 9;
   localparam int CAPACITY = DEPTH + 1;
 
-  localparam logic [14:0] WEIGHT [8] = '{
-    15'd315, 15'd2761, 15'd7282, 15'd13188, 15'd19580, 15'd25486, 15'd30007, 15'd32453
-  };
+  // raised-cosine weights, 1.0 = 32768
+  function automatic logic [14:0] weight(input logic [2:0] index);
+    case (index)
+      3'd0: weight = 15'd315;
+      3'd1: weight = 15'd2761;
+      3'd2: weight = 15'd7282;
+      3'd3: weight = 15'd13188;
+      3'd4: weight = 15'd19580;
+      3'd5: weight = 15'd25486;
+      3'd6: weight = 15'd30007;
+      default: weight = 15'd32453;
+    endcase
+  endfunction
 
   logic        running;
   logic [9:0]  position;
@@ -41,10 +52,10 @@ module wcc_blend (
 
   logic [15:0] column_tag;
   logic        column_tag_valid;
-  logic [9:0]  row_tag [COLUMNS];
   logic [COLUMNS-1:0] row_tag_valid;
-  logic [9:0]  row_tag_now;
-  logic        row_tag_valid_now;
+  logic        row_tag_valid_input;
+  logic        row_tag_seen;
+  logic [9:0]  row_tag_stored;
   logic        column_match;
   logic        row_match;
   logic        column_hit;
@@ -58,20 +69,26 @@ module wcc_blend (
   logic [8:0]  column_address;
   logic        row_read_request;
   logic        row_write_request;
+  logic        tag_request;
+  logic [2:0]  tag_sram;
+  logic [8:0]  tag_address;
   logic [31:0] column_pair;
   logic [31:0] row_pair;
   logic [63:0] column_wdata;
   logic [63:0] row_wdata;
+  logic [63:0] tag_wdata;
+  logic [31:0] horizontal_held;
   logic [7:0]  column_select;
   logic [7:0]  row_read_select;
   logic [7:0]  row_write_select;
+  logic [7:0]  tag_select;
 
   logic [7:0]  sram_enable;
   logic [7:0]  sram_write;
   logic [7:0]  sram_source;
   logic [8:0]  sram_address [8];
+  logic [63:0] sram_wdata [8];
   logic [63:0] sram_rdata [8];
-  logic [7:0]  capture_load;
   logic [63:0] capture [8];
 
   logic        s1_valid;
@@ -81,21 +98,23 @@ module wcc_blend (
   logic [31:0] s1_pixel;
   logic [8:0]  s1_address;
 
+  logic        s2_first;
   logic        s2_output;
   logic        s2_last;
   logic        s2_row_write;
   logic        s2_mix_column;
-  logic        s2_mix_row;
+  logic        s2_row_zone;
   logic [2:0]  s2_x;
   logic [2:0]  s2_y;
   logic [31:0] s2_pixel;
   logic [8:0]  s2_address;
 
+  logic        s3_first;
   logic        s3_output;
   logic        s3_last;
   logic        s3_row_write;
   logic        s3_mix_column;
-  logic        s3_mix_row;
+  logic        s3_row_zone;
   logic [2:0]  s3_x;
   logic [2:0]  s3_y;
   logic [31:0] s3_pixel;
@@ -188,34 +207,40 @@ module wcc_blend (
   // band requests at acceptance
   assign column_request = accept && ((in_x[4:3] == 2'b00 && !in_x[0]) || (in_x[4:3] == 2'b11 && in_x[0]));
   assign column_write = in_x[4:3] == 2'b11;
-  assign column_sram = {!in_y[2], in_y[1:0]};
-  assign column_address = {5'b11110, in_y[4:3], in_x[2:1]};
+  assign column_sram = {1'b0, in_y[1], !in_y[0]};
+  assign column_address = {4'b1111, in_y[4:2], in_x[2:1]};
   assign row_read_request = accept && in_y < 5'd8 && in_x < 5'd24 && !in_x[0] && band_inside;
   assign row_write_request = s6_row_write && s6_odd;
 
+  // row tag of the tile column, read with pixel 0 and written with pixel 1
+  assign tag_request = accept && ((in_first && input_inside) || (position == 10'd1 && tile_inside));
+  assign tag_sram = in_first ? {2'b10, pix_tuser[5]} : {2'b10, tile_user[5]};
+  assign tag_address = in_first ? {4'b1111, pix_tuser[4:0]} : {4'b1111, tile_user[4:0]};
+
+  // Write data comes straight from the stage and pair registers in the cycle of the write.
+  // A pair register changes at the earliest on the edge that writes the SRAM.
   always_ff @(posedge clk) begin
     if (accept && in_x[4:3] == 2'b11 && !in_x[0]) begin
       column_pair <= pix_data;
     end
-    if (column_request && column_write) begin
-      column_wdata <= {pix_data, column_pair};
-    end
     if (s6_row_write && !s6_odd) begin
       row_pair <= horizontal;
     end
-    if (row_write_request) begin
-      row_wdata <= {horizontal, row_pair};
-    end
   end
+
+  assign column_wdata = {s1_pixel, column_pair};
+  assign row_wdata = {horizontal_held, row_pair};
+  assign tag_wdata = {54'd0, tile_user[15:6]};
 
   // sram ports
   // The row band write of row y comes six cycles after its acceptance, when the input is at
-  // most six pixels further along the same row, whose other accesses use SRAM (y+4) mod 8.
+  // most six pixels further along the same row. The column band of row y is never in SRAM y mod 8.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       column_select[s] = column_request && column_sram == 3'(s);
       row_read_select[s] = row_read_request && in_y[2:0] == 3'(s);
       row_write_select[s] = row_write_request && s6_y == 3'(s);
+      tag_select[s] = tag_request && tag_sram == 3'(s);
     end
   end
 
@@ -224,12 +249,10 @@ module wcc_blend (
       sram_enable <= 8'd0;
       sram_write <= 8'd0;
       sram_source <= 8'd0;
-      capture_load <= 8'd0;
     end else begin
-      sram_enable <= column_select | row_read_select | row_write_select;
-      sram_write <= (column_write ? column_select : 8'd0) | row_write_select;
+      sram_enable <= column_select | row_read_select | row_write_select | tag_select;
+      sram_write <= (column_write ? column_select : 8'd0) | row_write_select | (in_first ? 8'd0 : tag_select);
       sram_source <= row_write_select;
-      capture_load <= sram_enable & ~sram_write;
     end
   end
 
@@ -239,8 +262,23 @@ module wcc_blend (
         sram_address[s] <= s6_address;
       end else if (column_select[s]) begin
         sram_address[s] <= column_address;
-      end else if (row_read_select[s]) begin
+      end else if (tag_select[s]) begin
+        sram_address[s] <= tag_address;
+      end else begin
         sram_address[s] <= band_address;
+      end
+    end
+  end
+
+  // column band in SRAMs 0 to 3, row tags in SRAMs 4 and 5
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      if (sram_source[s]) begin
+        sram_wdata[s] = row_wdata;
+      end else if (s < 4) begin
+        sram_wdata[s] = column_wdata;
+      end else begin
+        sram_wdata[s] = tag_wdata;
       end
     end
   end
@@ -251,15 +289,14 @@ module wcc_blend (
       .en    (sram_enable[s]),
       .we    (sram_write[s]),
       .addr  (sram_address[s]),
-      .wdata (sram_source[s] ? row_wdata : column_wdata),
+      .wdata (sram_wdata[s]),
       .wmask ({64{1'b1}}),
       .rdata (sram_rdata[s])
     );
 
+    // the macro holds its output until the next read, so the capture needs no enable
     always_ff @(posedge clk) begin
-      if (capture_load[s]) begin
-        capture[s] <= sram_rdata[s];
-      end
+      capture[s] <= sram_rdata[s];
     end
   end
 
@@ -273,43 +310,39 @@ module wcc_blend (
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      s1_first <= in_first;
-      s1_x <= in_x;
-      s1_y <= in_y;
-      s1_pixel <= pix_data;
-      s1_address <= band_address;
-    end
+    s1_first <= in_first;
+    s1_x <= in_x;
+    s1_y <= in_y;
+    s1_pixel <= pix_data;
+    s1_address <= band_address;
   end
 
-  // band tags
-  always_comb begin
-    row_tag_now = '0;
-    row_tag_valid_now = 1'b0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (tile_user[5:0] == 6'(c)) begin
-        row_tag_now = row_tag[c];
-        row_tag_valid_now = row_tag_valid[c];
-      end
-    end
-  end
-
+  // column tag
   assign column_match = column_tag_valid && column_tag[15:6] == tile_user[15:6]
                         && {1'b0, column_tag[5:0]} + 7'd1 == {1'b0, tile_user[5:0]};
-  assign row_match = tile_inside && row_tag_valid_now && {1'b0, row_tag_now} + 11'd1 == {1'b0, tile_user[15:6]};
   assign column_hit_now = s1_first ? column_match : column_hit;
-  assign row_hit_now = s1_first ? row_match : row_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column_tag_valid <= 1'b0;
-      row_tag_valid <= '0;
       column_hit <= 1'b0;
-      row_hit <= 1'b0;
     end else if (s1_valid && s1_first) begin
       column_tag_valid <= 1'b1;
       column_hit <= column_match;
-      row_hit <= row_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid && s1_first) begin
+      column_tag <= tile_user;
+    end
+  end
+
+  // row tags, valid bits in flip-flops and tile rows in the band SRAMs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_tag_valid <= '0;
+    end else if (tag_request && !in_first) begin
       for (int c = 0; c < COLUMNS; c++) begin
         if (tile_user[5:0] == 6'(c)) begin
           row_tag_valid[c] <= 1'b1;
@@ -318,14 +351,30 @@ module wcc_blend (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid && s1_first) begin
-      column_tag <= tile_user;
-      for (int c = 0; c < COLUMNS; c++) begin
-        if (tile_user[5:0] == 6'(c)) begin
-          row_tag[c] <= tile_user[15:6];
-        end
+  always_comb begin
+    row_tag_valid_input = 1'b0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (pix_tuser[5:0] == 6'(c)) begin
+        row_tag_valid_input = row_tag_valid[c];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && in_first) begin
+      row_tag_seen <= row_tag_valid_input;
+    end
+  end
+
+  assign row_tag_stored = capture[{2'b10, tile_user[5]}][9:0];
+  assign row_match = row_tag_seen && {1'b0, row_tag_stored} + 11'd1 == {1'b0, tile_user[15:6]};
+  assign row_hit_now = s3_first ? row_match : row_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_hit <= 1'b0;
+    end else if (s3_first && s3_output) begin
+      row_hit <= row_match;
     end
   end
 
@@ -345,17 +394,19 @@ module wcc_blend (
   end
 
   always_ff @(posedge clk) begin
+    s2_first <= s1_first;
     s2_last <= s1_y == 5'd23 && s1_x == 5'd23;
     s2_mix_column <= s1_x < 5'd8 && column_hit_now;
-    s2_mix_row <= s1_y < 5'd8 && s1_x < 5'd24 && row_hit_now;
+    s2_row_zone <= s1_y < 5'd8 && s1_x < 5'd24;
     s2_x <= s1_x[2:0];
     s2_y <= s1_y[2:0];
     s2_pixel <= s1_pixel;
     s2_address <= s1_address;
 
+    s3_first <= s2_first;
     s3_last <= s2_last;
     s3_mix_column <= s2_mix_column;
-    s3_mix_row <= s2_mix_row;
+    s3_row_zone <= s2_row_zone;
     s3_x <= s2_x;
     s3_y <= s2_y;
     s3_pixel <= s2_pixel;
@@ -363,7 +414,7 @@ module wcc_blend (
   end
 
   // band words of the pixel pair
-  assign column_word = capture[{!s3_y[2], s3_y[1:0]}];
+  assign column_word = capture[{1'b0, s3_y[1], !s3_y[0]}];
   assign row_word = capture[s3_y];
   assign column_old = s3_x[0] ? column_word[63:32] : column_word[31:0];
   assign row_old = s3_x[0] ? row_word[63:32] : row_word[31:0];
@@ -391,11 +442,11 @@ module wcc_blend (
 
   always_ff @(posedge clk) begin
     s4_last <= s3_last;
-    s4_mix_row <= s3_mix_row;
+    s4_mix_row <= s3_row_zone && row_hit_now;
     s4_odd <= s3_x[0];
     s4_y <= s3_y;
     s4_address <= s3_address;
-    column_weight <= WEIGHT[s3_x];
+    column_weight <= weight(s3_x);
 
     s5_last <= s4_last;
     s5_mix_row <= s4_mix_row;
@@ -408,7 +459,7 @@ module wcc_blend (
     s6_odd <= s5_odd;
     s6_y <= s5_y;
     s6_address <= s5_address;
-    row_weight <= WEIGHT[s5_y];
+    row_weight <= weight(s5_y);
 
     s7_last <= s6_last;
     s7_mix_row <= s6_mix_row;
@@ -416,16 +467,17 @@ module wcc_blend (
 
   for (genvar k = 0; k < 2; k++) begin : g_lane
     wcc_blend_lane u_lane (
-      .clk           (clk),
-      .pixel         (s3_pixel[16*k +: 16]),
-      .column_old    (column_old[16*k +: 16]),
-      .row_old       (row_old[16*k +: 16]),
-      .mix_column    (s3_mix_column),
-      .column_weight (column_weight),
-      .row_weight    (row_weight),
-      .mix_row       (s7_mix_row),
-      .horizontal    (horizontal[16*k +: 16]),
-      .result        (result[16*k +: 16])
+      .clk             (clk),
+      .pixel           (s3_pixel[16*k +: 16]),
+      .column_old      (column_old[16*k +: 16]),
+      .row_old         (row_old[16*k +: 16]),
+      .mix_column      (s3_mix_column),
+      .column_weight   (column_weight),
+      .row_weight      (row_weight),
+      .mix_row         (s7_mix_row),
+      .horizontal      (horizontal[16*k +: 16]),
+      .horizontal_held (horizontal_held[16*k +: 16]),
+      .result          (result[16*k +: 16])
     );
   end
 
@@ -498,7 +550,7 @@ module wcc_blend (
   assign busy = s1_valid || s2_output || s2_row_write || s3_output || s3_row_write
                 || s4_output || s4_row_write || s5_output || s5_row_write
                 || s6_output || s6_row_write || s7_output
-                || sram_enable != 8'd0 || capture_load != 8'd0
+                || sram_enable != 8'd0
                 || fifo_count != 4'd0 || m_axis_tvalid || cnt_tile_out;
 
 endmodule

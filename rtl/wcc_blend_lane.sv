@@ -8,16 +8,17 @@ module wcc_blend_lane (
   input  logic [14:0] row_weight,
   input  logic        mix_row,
   output logic [15:0] horizontal,
+  output logic [15:0] horizontal_held,
   output logic [15:0] result
 );
 
   logic        [15:0] base;
-  logic signed [16:0] column_diff;
-  logic signed [16:0] row_diff;
-  logic signed [32:0] column_product;
-  logic signed [32:0] row_product;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [31:0] column_product;
+  logic signed [31:0] row_product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        [16:0] column_step;
-  logic        [16:0] row_step;
+  logic        [15:0] row_step;
 
   logic        [15:0] diff_base;
   logic signed [16:0] diff_column;
@@ -29,9 +30,9 @@ module wcc_blend_lane (
 
   logic signed [16:0] horizontal_row;
 
-  logic        [17:0] final_product;
+  logic        [16:0] final_product;
   logic        [15:0] final_horizontal;
-  logic        [16:0] final_row;
+  logic        [15:0] final_row;
 
   // difference stage
   // without a column mix the old value is the pixel itself, so the step is zero
@@ -64,13 +65,15 @@ module wcc_blend_lane (
   assign row_product = $signed({2'b00, row_weight}) * horizontal_row;
 
   always_ff @(posedge clk) begin
-    final_product    <= row_product[31:14];
+    final_product    <= row_product[30:14];
     final_horizontal <= horizontal;
-    final_row        <= horizontal_row;
+    final_row        <= horizontal_row[15:0];
   end
 
-  // the row band value is horizontal minus its distance, both exact modulo 2^16
-  assign row_step = final_product[17:1] + {16'd0, final_product[0]};
-  assign result = mix_row ? final_horizontal - final_row[15:0] + row_step[15:0] : final_horizontal;
+  assign horizontal_held = final_horizontal;
+
+  // the row band value is horizontal minus its distance, exact modulo 2^16
+  assign row_step = final_product[16:1] + {15'd0, final_product[0]};
+  assign result = mix_row ? final_horizontal - final_row + row_step : final_horizontal;
 
 endmodule

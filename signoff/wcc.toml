@@ -1,0 +1,46 @@
+include = "signoff/wcc.limits.toml"
+design = "designs/wcc.json"
+patience = 6
+
+[files]
+synth = "build/wcc/synth.v"
+odb = "build/wcc/final.odb"
+gds = "build/wcc/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "wcc_engine"
+lef = "build/wcc_engine/wcc_engine.lef"
+gds = "build/wcc_engine/final.gds"
+lib = { slow = "build/wcc_engine/wcc_engine_slow.lib", typical = "build/wcc_engine/wcc_engine_typ.lib", fast = "build/wcc_engine/wcc_engine_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/wcc/constraints.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/wcc/constraints.sdc"]
+vars = { MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req", "u_regs.ack", "u_regs.core_running"]
+reason = "request, acknowledge and running flag of the AHB handshake, each a level held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.req_write", "u_bridge.req_addr", "u_bridge.req_wdata", "u_regs.ack_error", "u_regs.ack_rdata"]
+reason = "request and answer words, loaded only while the handshake level is low and read only after it is seen high"
