@@ -10,6 +10,7 @@ module wcc_tb;
   localparam int MAX_SEGMENTS = 4096;
   localparam int STREAM_DEPTH = 16;
   localparam real HCLK_PERIOD = 20.0;
+  localparam logic [63:0] UNREAD = 64'hEEEE_EEEE_EEEE_EEEE;
 
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] WIDTH = 12'h004;
@@ -139,6 +140,7 @@ module wcc_tb;
   int table_refused;
   logic length_ambiguous;
   logic [5:0] width_mirror;
+  logic [31:0] quad_mirror [0:29];
   logic commit_pending;
   int segment;
   int tile_segment [0:MAX_TILES-1];
@@ -168,7 +170,6 @@ module wcc_tb;
   int out_hold;
   logic [31:0] in_random;
   logic [31:0] out_random;
-  logic [31:0] misc_random;
 
   // ahb master state
   logic ahb_busy;
@@ -187,6 +188,7 @@ module wcc_tb;
   logic ahb_cmd_aborted;
   logic ahb_in_data;
   int ahb_data_edges;
+  int waits_of_last;
   int ahb_accesses;
   logic overlap_request;
   logic overlap_done;
@@ -280,8 +282,9 @@ module wcc_tb;
       last_progress = cycle;
       if (out_index >= expect_count) begin
         mismatches++;
-        if (out_index - expect_count < 8) $display("error: %s: extra output beat %0d (expected %0d beats): data %s tuser %04h tlast %0b",
-                       run_name, out_index, expect_count, pixel_text(m_axis_tdata), m_axis_tuser, m_axis_tlast);
+        if (out_index - expect_count < 8)
+          $display("error: %s: extra output beat %0d (expected %0d beats): data %s tuser %04h tlast %0b",
+                   run_name, out_index, expect_count, pixel_text(m_axis_tdata), m_axis_tuser, m_axis_tlast);
       end
       else begin
         expected = expect_mem[out_index];
@@ -296,9 +299,10 @@ module wcc_tb;
           if (difference < 0) difference = -difference;
           if (difference > max_abs_diff) max_abs_diff = difference;
           if (tile != last_mismatch_tile) mismatch_tiles++;
-          if (mismatches <= 8 || (tile != last_mismatch_tile && mismatch_tiles <= 24)) $display("error: %s: %s", run_name, $sformatf("case %s beat %0d (tile %0d, y %0d, x %0d): expected data %s tuser %04h tlast %0b, got data %s tuser %04h tlast %0b",
-                         loaded_case, out_index, tile, position / 24, position % 24, pixel_text(expected[31:0]), expected[47:32], expected[48],
-                         pixel_text(m_axis_tdata), m_axis_tuser, m_axis_tlast));
+          if (mismatches <= 8 || (tile != last_mismatch_tile && mismatch_tiles <= 24))
+            $display("error: %s: case %s beat %0d (tile %0d, y %0d, x %0d): expected data %s tuser %04h tlast %0b, got data %s tuser %04h tlast %0b",
+                     run_name, loaded_case, out_index, tile, position / 24, position % 24, pixel_text(expected[31:0]), expected[47:32],
+                     expected[48], pixel_text(m_axis_tdata), m_axis_tuser, m_axis_tlast);
           last_mismatch_tile = tile;
         end
       end
@@ -401,7 +405,8 @@ module wcc_tb;
     ahb_busy = 1'b0;
   endtask
 
-  // Pins are driven on the falling edge of hclk, so no bench assignment meets a sampling edge of the design.
+  // ahb pins change on the falling edge of hclk, because verilator runs a nonblocking
+  // assignment of an initial process as a blocking one and the design would see it early
   always @(negedge hclk) begin
     if (ahb_state != 0 && !hresetn) begin
       ahb_hsel = 1'b0;
@@ -481,6 +486,7 @@ module wcc_tb;
     ahb_cmd_valid = 1'b0;
     read_data = ahb_cmd_rdata;
     error = ahb_cmd_error;
+    waits_of_last = ahb_data_edges;
     aborted = ahb_cmd_aborted;
     ahb_accesses++;
     if (trace_ahb)
@@ -543,8 +549,8 @@ module wcc_tb;
   // case files
   task automatic load_case(input string name);
     string path;
-    for (int i = 0; i < SCRIPT_DEPTH; i++) script_mem[i] = {4'hE, 60'h0};
-    for (int i = 0; i < EXPECT_DEPTH; i++) expect_mem[i] = {4'hE, 60'h0};
+    for (int i = 0; i < SCRIPT_DEPTH; i++) script_mem[i] = UNREAD;
+    for (int i = 0; i < EXPECT_DEPTH; i++) expect_mem[i] = UNREAD;
     path = {"tests/cases/", name, "/script.hex"};
     $readmemh(path, script_mem);
     path = {"tests/cases/", name, "/expect.hex"};
@@ -556,6 +562,7 @@ module wcc_tb;
         script_count = i;
         break;
       end
+      if (script_mem[i] == UNREAD) break;
       if (script_mem[i][63:60] == 4'h1) last_write_index = i;
       if (script_mem[i][63:60] > 4'h3) begin
         fail($sformatf("case %s: script line %0d has unknown command %016h", name, i + 1, script_mem[i]));
@@ -568,6 +575,7 @@ module wcc_tb;
         expect_count = i;
         break;
       end
+      if (expect_mem[i] == UNREAD) break;
       if (expect_mem[i][63:60] != 4'h0) begin
         fail($sformatf("case %s: expect line %0d is not a beat: %016h", name, i + 1, expect_mem[i]));
         finish_bench();
@@ -596,6 +604,7 @@ module wcc_tb;
     table_refused = 0;
     length_ambiguous = 1'b0;
     width_mirror = 6'd40;
+    for (int i = 0; i < 30; i++) quad_mirror[i] = 32'h0;
     commit_pending = 1'b0;
     segment = 0;
     segment_first_tile[0] = 0;
@@ -640,7 +649,7 @@ module wcc_tb;
     end
   endtask
 
-  // The player queues beats and this driver offers them, so every pin change is a nonblocking assignment at the edge.
+  // the player only queues beats, and this block drives the pins with true nonblocking assignments
   always @(posedge clk) begin
     if (stream_busy && s_axis_tvalid && s_axis_tready && rst_n) begin
       account_beat(stream_beat);
@@ -750,6 +759,7 @@ module wcc_tb;
       overlap_done = 1'b0;
       overlap_request = 1'b1;
       while (!overlap_done && !(ahb_in_data && ahb_data_edges >= 5)) @(posedge hclk);
+      $display("table: next input beat offered while the write to %03h is %s", address, choose(overlap_done, "already answered", "waiting"));
       return;
     end
     ahb_access(1'b1, address, data, 3'd2, 2'b10, read_data, error, aborted);
@@ -761,6 +771,7 @@ module wcc_tb;
     if (!aborted && !error) begin
       if (address == WIDTH) width_mirror = data[5:0];
       if (address == CTRL && data[0]) commit_pending = 1'b1;
+      if (address >= QUAD_BASE && address < QUAD_BASE + 12'd120) quad_mirror[(address - QUAD_BASE) / 4] = data;
     end
     if (!aborted && error && address >= TABLE_BASE) table_refused++;
   endtask
@@ -873,12 +884,16 @@ module wcc_tb;
     checks_on = 1'b1;
   endtask
 
-  // called a few ns after a rising edge, so the release leaves the next address phase a whole cycle
-  task automatic fabric_pulse(input int edges);
+  // called a few ns after a rising edge. The bridge leaves reset at the second hclk edge after
+  // hresetn rises, so release_edges of 2 puts the next address phase in the first cycle after
+  // the reset ends, and 1 puts it one cycle too early to be taken.
+  task automatic fabric_pulse(input int edges, input int release_edges);
     hresetn = 1'b0;
     repeat (edges) @(posedge hclk);
     #5.0;
     hresetn = 1'b1;
+    repeat (release_edges) @(posedge hclk);
+    #1.0;
   endtask
 
   // waits in the player's own terms
@@ -890,46 +905,78 @@ module wcc_tb;
   endtask
 
   // core reset while an AHB write waits, then an access in the first cycle after
-  task automatic core_reset_during_access(input int offset, input string next_case);
+  task automatic core_reset_during_access(input int offset, input int hold, input string next_case);
     logic [31:0] read_data;
     logic error;
     logic aborted;
     logic waiting;
+    logic finished;
+    int waited;
+    real released_ns;
+    real data_edge_ns;
+    real asserted_ns;
+    logic inside_error;
+    logic inside_aborted;
     logic first_error;
     logic [31:0] first_value;
+    int start;
     ahb_acquire();
     waiting = 1'b0;
+    finished = 1'b0;
     fork
-      ahb_access(1'b1, quad_address(4, 5), 32'h5A5A_0000 + 32'(offset), 3'd2, 2'b10, read_data, error, aborted);
+      begin
+        ahb_access(1'b1, quad_address(4, 5), 32'h5A5A_0000 + 32'(offset), 3'd2, 2'b10, read_data, error, aborted);
+        waited = waits_of_last;
+        finished = 1'b1;
+      end
       begin
         while (!ahb_in_data) @(posedge hclk);
+        data_edge_ns = $realtime;
         repeat (offset) @(posedge hclk);
         #5.0;
         waiting = ahb_in_data && !ahb_hreadyout;
         abort_play = 1'b1;
         rst_n = 1'b0;
+        asserted_ns = $realtime;
         $display("core reset at %0.1f ns with an AHB write %s, %0d beats in, %0d beats out", $realtime,
                  choose(waiting, "waiting", "already answered"), beats_in, out_index);
+        start = cycle;
         load_case(next_case);
         restart_accounting();
-        repeat (8) @(posedge clk);
+        if (hold > 30) begin
+          while (!finished) @(posedge hclk);
+          ahb_access(1'b1, quad_address(1, 1), 32'h1111_0000 + 32'(offset), 3'd2, 2'b10, read_data, inside_error, inside_aborted);
+          if (rst_n) fail("the access started inside the core reset outlasted it; make the reset longer");
+          else if (inside_aborted || !inside_error) fail("an access started while the core was in reset answered OKAY, expected ERROR");
+        end
+        while (cycle - start < hold) @(posedge clk);
         @(posedge hclk);
         #2.0;
         rst_n = 1'b1;
+        released_ns = $realtime;
       end
     join
+    // a waiting write may end OKAY only if the core answered it before the bridge saw the reset.
+    // Its data cross a two-flop synchronizer, so a reset within one clk period of the data edge
+    // leaves the core no time to answer, and a reset over three hclk cycles is seen while it waits.
     if (aborted) fail("the write waiting at the core reset was abandoned");
-    else if (waiting && !error) fail("the write waiting at the core reset ended OKAY, expected ERROR");
+    else if (waiting && !error && asserted_ns - data_edge_ns < period_ns && released_ns - asserted_ns > 3.0 * HCLK_PERIOD)
+      fail($sformatf("the write waiting at the core reset (asserted %0.1f ns after its data were sampled) ended OKAY after %0d wait cycles, expected ERROR",
+                     asserted_ns - data_edge_ns, waited));
     else if (!waiting) note("the write had been answered before the core reset, so its ERROR is not checked");
 
     // first access after the core reset, performed or refused as a whole
+    if ($realtime - released_ns > HCLK_PERIOD / 2.0)
+      note($sformatf("the waiting write ended %0.1f ns after the core reset, so the next access starts then", $realtime - released_ns));
     first_value = 32'hC0DE_0000 + 32'(offset);
     ahb_access(1'b1, quad_address(0, 1), first_value, 3'd2, 2'b10, read_data, first_error, aborted);
     if (aborted) fail("the first access after the core reset was abandoned");
     repeat (12) @(posedge hclk);
     reg_expect(quad_address(0, 1), first_error ? 32'h0 : first_value, 32'hFFFF_FFFF,
                choose(first_error, "first write after core reset answered ERROR, so no effect", "first write after core reset answered OKAY, so performed"));
-    reg_expect(quad_address(4, 5), 32'h0, 32'hFFFF_FFFF, "write waiting at the core reset leaves the reset value");
+    reg_expect(quad_address(4, 5), 32'h0, 32'hFFFF_FFFF,
+               $sformatf("write waiting at the core reset, answered %s, leaves the reset value", choose(error, "ERROR", "OKAY")));
+    if (hold > 30) reg_expect(quad_address(1, 1), 32'h0, 32'hFFFF_FFFF, "write started inside the core reset is not performed");
     reg_expect(WIDTH, 32'd40, 32'h3F, "WIDTH after core reset");
     reg_expect(TILES_IN, 32'd0, 32'hFFFF, "TILES_IN after core reset");
     reg_write(quad_address(0, 1), 32'h0, 1'b0, "restore QUAD_0_1");
@@ -944,6 +991,7 @@ module wcc_tb;
     logic aborted;
     logic [31:0] mirror [0:5];
     logic [31:0] value;
+    logic [31:0] old_value;
     int performed;
     performed = 0;
     ahb_acquire();
@@ -961,12 +1009,13 @@ module wcc_tb;
         repeat (2) @(posedge hclk);
         #5.0;
         if (!ahb_in_data) note("the read had been answered before the fabric reset");
-        fabric_pulse(5);
+        fabric_pulse(5, 2);
       end
     join
     ahb_access(1'b1, quad_address(2, 2), 32'h2200_0003, 3'd2, 2'b10, read_data, error, aborted);
     if (aborted || error) fail("first access after a 5-cycle fabric reset was not performed (ERROR or abandoned)");
-    reg_expect(quad_address(2, 2), 32'h2200_0003, 32'hFFFF_FFFF, "first write after a 5-cycle fabric reset");
+    reg_expect(quad_address(2, 2), 32'h2200_0003, 32'hFFFF_FFFF,
+               $sformatf("first write after a 5-cycle fabric reset, answered OKAY after %0d wait cycles", waits_of_last));
 
     // one-cycle fabric resets at every point of a waiting access
     for (int k = 1; k <= 8; k++) begin
@@ -978,15 +1027,15 @@ module wcc_tb;
           while (!ahb_in_data) @(posedge hclk);
           repeat (k - 1) @(posedge hclk);
           #5.0;
-          fabric_pulse(1);
+          fabric_pulse(1, 2);
         end
       join
       if (!aborted) note($sformatf("access %0d had been answered before its one-cycle fabric reset", k));
       if (k % 2 == 1) begin
         ahb_access(1'b0, quad_address(2, 1), 32'h0, 3'd2, 2'b10, read_data, error, aborted);
         if (aborted || error || read_data != 32'h2100_0002)
-          fail($sformatf("first access after one-cycle fabric reset %0d (read QUAD_2_1): %s data %08h, expected OKAY 21000002", k,
-                         choose(aborted, "abandoned", choose(error, "ERROR", "OKAY")), read_data));
+          fail($sformatf("first access after one-cycle fabric reset %0d (read QUAD_2_1): %s data %08h after %0d wait cycles, expected OKAY 21000002",
+                         k, choose(aborted, "abandoned", choose(error, "ERROR", "OKAY")), read_data, waits_of_last));
         reg_read(quad_address(3, k % 6), read_data, "abandoned write read back");
         if (read_data == value) performed++;
         else if (read_data != mirror[k % 6])
@@ -996,14 +1045,23 @@ module wcc_tb;
       else begin
         ahb_access(1'b1, quad_address(2, 3), value, 3'd2, 2'b10, read_data, error, aborted);
         if (aborted || error) fail($sformatf("first access after one-cycle fabric reset %0d (write QUAD_2_3) not performed", k));
-        reg_expect(quad_address(2, 3), value, 32'hFFFF_FFFF, "first write after a one-cycle fabric reset");
+        reg_expect(quad_address(2, 3), value, 32'hFFFF_FFFF,
+                   $sformatf("first write after one-cycle fabric reset %0d, answered OKAY after %0d wait cycles", k, waits_of_last));
       end
     end
     $display("fabric resets: %0d of 4 abandoned writes were performed by the core", performed);
 
+    // a transfer whose address phase ends at the release edge is not taken
+    reg_read(quad_address(2, 4), old_value, "early transfer setup");
+    @(posedge hclk);
+    #5.0;
+    fabric_pulse(1, 1);
+    ahb_access(1'b1, quad_address(2, 4), ~old_value, 3'd2, 2'b10, read_data, error, aborted);
+    reg_expect(quad_address(2, 4), old_value, 32'hFFFF_FFFF, "write with its address phase before the fabric reset ended");
+
     // restore the live copy
-    for (int j = 0; j < 4; j++) reg_write(quad_address(2, j), 32'h0, 1'b0, "restore QUAD_2");
-    for (int j = 0; j < 6; j++) reg_write(quad_address(3, j), 32'h0, 1'b0, "restore QUAD_3");
+    for (int j = 0; j < 6; j++) reg_write(quad_address(2, j), quad_mirror[12 + j], 1'b0, "restore QUAD_2");
+    for (int j = 0; j < 6; j++) reg_write(quad_address(3, j), quad_mirror[18 + j], 1'b0, "restore QUAD_3");
     ahb_release();
   endtask
 
@@ -1222,7 +1280,16 @@ module wcc_tb;
       play();
       begin
         wait_traffic(0, 700, 100);
-        core_reset_during_access(1, second);
+        core_reset_during_access(1, 8, second);
+      end
+    join
+    abort_play = 1'b0;
+    play_done = 1'b0;
+    fork
+      play();
+      begin
+        wait_traffic(1200, 0, 100);
+        core_reset_during_access(0, 8, second);
       end
     join
     abort_play = 1'b0;
@@ -1231,7 +1298,7 @@ module wcc_tb;
       play();
       begin
         wait_traffic(2600, 0, 100);
-        core_reset_during_access(3, second);
+        core_reset_during_access(3, 80, second);
       end
     join
     abort_play = 1'b0;
@@ -1308,6 +1375,7 @@ module wcc_tb;
     ahb_cmd_aborted = 1'b0;
     ahb_in_data = 1'b0;
     ahb_data_edges = 0;
+    waits_of_last = 0;
     ahb_accesses = 0;
     rst_n_seen = 1'b0;
     m_hold = 1'b0;
@@ -1352,7 +1420,6 @@ module wcc_tb;
     run_name = {"test=", test_name};
     in_random = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
     out_random = 32'h8765_4321 ^ (32'(seed) * 32'h85EB_CA6B);
-    misc_random = 32'h0BAD_F00D ^ 32'(seed);
     if (in_random == 0) in_random = 1;
     if (out_random == 0) out_random = 1;
 
