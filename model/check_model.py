@@ -153,12 +153,12 @@ def check_framing():
 # schedule
 
 def parse_array(text, name):
-    match = re.search(name + r"\s*\[\s*4\s*\]\s*=\s*'\{([^}]*)\}", text)
-    if match is None:
-        raise ValueError(f"{name} not found")
-    values = [int(value.strip()) for value in match.group(1).split(",")]
-    if len(values) != 4:
-        raise ValueError(f"{name} has {len(values)} values")
+    values = []
+    for index in range(1, 5):
+        match = re.search(r"localparam\s+int\s+" + name + "_" + str(index) + r"\s*=\s*(\d+)\s*;", text)
+        if match is None:
+            raise ValueError(f"{name}_{index} not found")
+        values.append(int(match.group(1)))
     return values
 
 

@@ -1,11 +1,38 @@
 package wcc_engine_pkg;
 
-  // cycles from the first in_valid of a pass to its first out_valid
-  localparam int PASS_LATENCY [4] = '{47, 78, 86, 47};
+  // Cycles from the first in_valid of a pass to its first out_valid.
+  localparam int PASS_LATENCY_1 = 50;
+  localparam int PASS_LATENCY_2 = 81;
+  localparam int PASS_LATENCY_3 = 89;
+  localparam int PASS_LATENCY_4 = 50;
 
-  // least spacing of first in_valid from pass p to the next pass (index 3: to pass 1 of the next tile)
-  // 1064 after the filtered pass drains its 32-sample delay line and the filter pipeline
-  // before the 1-sample first stage of the inverse row pass takes the rotator.
-  localparam int PASS_START_MIN [4] = '{1024, 1024, 1064, 1024};
+  // Least spacing of the first in_valid of a pass and that of the next pass
+  // (after pass 4, pass 1 of the next tile). After pass 3 the filter pipeline and
+  // the 32-sample delay line of the first stage must drain before pass 4 starts,
+  // because its first stage works with a delay of 1 and would reach the shared
+  // rotator first.
+  localparam int PASS_START_MIN_1 = 1024;
+  localparam int PASS_START_MIN_2 = 1024;
+  localparam int PASS_START_MIN_3 = 1064;
+  localparam int PASS_START_MIN_4 = 1024;
+
+  // by pass code 0 to 3, as on in_pass; Icarus takes no array parameters
+  function automatic int pass_latency(input logic [1:0] pass);
+    case (pass)
+      2'd0: return PASS_LATENCY_1;
+      2'd1: return PASS_LATENCY_2;
+      2'd2: return PASS_LATENCY_3;
+      default: return PASS_LATENCY_4;
+    endcase
+  endfunction
+
+  function automatic int pass_start_min(input logic [1:0] pass);
+    case (pass)
+      2'd0: return PASS_START_MIN_1;
+      2'd1: return PASS_START_MIN_2;
+      2'd2: return PASS_START_MIN_3;
+      default: return PASS_START_MIN_4;
+    endcase
+  endfunction
 
 endpackage

@@ -1,5 +1,5 @@
 module wcc_fft_rotate #(
-  parameter int FFT_WIDTH = 18,
+  parameter int FFT_WIDTH = 16,
   parameter int STAGE = 1
 ) (
   input  logic                        clk,
@@ -10,6 +10,9 @@ module wcc_fft_rotate #(
   input  logic [3:0]                  in_twiddle,
   input  logic signed [FFT_WIDTH:0]   in_re,
   input  logic signed [FFT_WIDTH:0]   in_im,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic signed [FFT_WIDTH+1:0] in_sum,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                        out_valid,
   output logic                        out_first,
   output logic [1:0]                  out_pass,
@@ -45,11 +48,13 @@ module wcc_fft_rotate #(
   end
 
   // rounding per stage: forward passes halve
-  function automatic logic signed [W-1:0] round_sat(input logic signed [SUM-1:0] value, input logic forward);
-    logic signed [SUM-1:0] rounded;
+  function automatic logic signed [SUM-1:0] rounding(input logic forward);
+    return forward ? SUM'(64'sd1 <<< 14) : SUM'(64'sd1 <<< 13);
+  endfunction
+
+  function automatic logic signed [W-1:0] shift_sat(input logic signed [SUM-1:0] value, input logic forward);
     logic signed [SUM-1:0] shifted;
-    rounded = value + (forward ? SUM'(64'sd1 <<< 14) : SUM'(64'sd1 <<< 13));
-    shifted = forward ? rounded >>> 15 : rounded >>> 14;
+    shifted = forward ? value >>> 15 : value >>> 14;
     if (shifted > MAX_VALUE) begin
       return MAX_VALUE[W-1:0];
     end
@@ -58,6 +63,28 @@ module wcc_fft_rotate #(
     end
     return shifted[W-1:0];
   endfunction
+
+  // rounded sum register, then shift and saturation
+  logic                  valid_c;
+  logic                  first_c;
+  logic [1:0]            pass_c;
+  logic signed [SUM-1:0] sum_re_c;
+  logic signed [SUM-1:0] sum_im_c;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= valid_c;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_first <= first_c;
+    out_pass <= pass_c;
+    out_re <= shift_sat(sum_re_c, !pass_c[1]);
+    out_im <= shift_sat(sum_im_c, !pass_c[1]);
+  end
 
   generate
     if (STAGE <= 2) begin : g_general
@@ -106,16 +133,20 @@ module wcc_fft_rotate #(
         twiddle_re_a <= twiddle_re;
         twiddle_sum_a <= 17'(twiddle_re) + 17'(twiddle_im);
         twiddle_difference_a <= 17'(twiddle_im) - 17'(twiddle_re);
-        data_sum_a <= (W+2)'(in_re) + (W+2)'(in_im);
+        data_sum_a <= in_sum;
       end
 
-      // products
+      // Products in two halves of the twiddle, low byte unsigned and high
+      // byte signed, so a multiplier fits one cycle. The halves meet in the sum.
       logic                 valid_b;
       logic                 first_b;
       logic [1:0]           pass_b;
-      logic signed [W+17:0] product_common;
-      logic signed [W+17:0] product_re;
-      logic signed [W+17:0] product_im;
+      logic signed [W+10:0] common_low;
+      logic signed [W+9:0]  common_high;
+      logic signed [W+9:0]  re_low;
+      logic signed [W+9:0]  re_high;
+      logic signed [W+9:0]  im_low;
+      logic signed [W+9:0]  im_high;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -128,36 +159,37 @@ module wcc_fft_rotate #(
       always_ff @(posedge clk) begin
         first_b <= first_a;
         pass_b <= pass_a;
-        product_common <= data_sum_a * twiddle_re_a;
-        product_im <= re_a * twiddle_difference_a;
-        product_re <= im_a * twiddle_sum_a;
+        common_low <= data_sum_a * signed'({1'b0, twiddle_re_a[7:0]});
+        common_high <= data_sum_a * signed'(twiddle_re_a[15:8]);
+        re_low <= im_a * signed'({1'b0, twiddle_sum_a[7:0]});
+        re_high <= im_a * signed'(twiddle_sum_a[16:8]);
+        im_low <= re_a * signed'({1'b0, twiddle_difference_a[7:0]});
+        im_high <= re_a * signed'(twiddle_difference_a[16:8]);
       end
 
-      // sum, round and saturate
-      logic signed [SUM-1:0] sum_re;
-      logic signed [SUM-1:0] sum_im;
+      // rounded sums
+      logic signed [SUM-1:0] common;
 
-      assign sum_re = SUM'(product_common) - SUM'(product_re);
-      assign sum_im = SUM'(product_common) + SUM'(product_im);
+      assign common = (SUM'(common_high) <<< 8) + SUM'(common_low);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          out_valid <= 1'b0;
+          valid_c <= 1'b0;
         end else begin
-          out_valid <= valid_b;
+          valid_c <= valid_b;
         end
       end
 
       always_ff @(posedge clk) begin
-        out_first <= first_b;
-        out_pass <= pass_b;
-        out_re <= round_sat(sum_re, !pass_b[1]);
-        out_im <= round_sat(sum_im, !pass_b[1]);
+        first_c <= first_b;
+        pass_c <= pass_b;
+        sum_re_c <= common - (SUM'(re_high) <<< 8) - SUM'(re_low) + rounding(!pass_b[1]);
+        sum_im_c <= common + (SUM'(im_high) <<< 8) + SUM'(im_low) + rounding(!pass_b[1]);
       end
 
     end else if (STAGE == 3) begin : g_eighth
 
-      // k is a multiple of 4 here
+      // k is a multiple of 4, so only bits 3:2 are used
       /* verilator lint_off UNUSEDSIGNAL */
       logic [3:0] twiddle_a;
       /* verilator lint_on UNUSEDSIGNAL */
@@ -194,7 +226,8 @@ module wcc_fft_rotate #(
         scaled_im <= im_a * 16'sd11585;
       end
 
-      // operand selection
+      // Operand selection. A negated operand enters as its complement, and
+      // the missing ones go with the rounding constant, to keep one adder.
       logic signed [SUM-1:0] unit_re;
       logic signed [SUM-1:0] unit_im;
       logic signed [SUM-1:0] p_term;
@@ -203,8 +236,8 @@ module wcc_fft_rotate #(
       logic signed [SUM-1:0] second_re;
       logic signed [SUM-1:0] first_im;
       logic signed [SUM-1:0] second_im;
-      logic signed [SUM-1:0] sum_re;
-      logic signed [SUM-1:0] sum_im;
+      logic [1:0]            negate_re;
+      logic [1:0]            negate_im;
       logic                  inverse;
 
       assign unit_re = SUM'(re_b) <<< 14;
@@ -214,75 +247,73 @@ module wcc_fft_rotate #(
       assign inverse = pass_b[1];
 
       always_comb begin
+        second_re = '0;
+        second_im = '0;
+        negate_re = 2'b00;
+        negate_im = 2'b00;
         case (octant_b)
           2'd0: begin
             first_re = unit_re;
-            second_re = '0;
             first_im = unit_im;
-            second_im = '0;
           end
           2'd1: begin
+            first_re = p_term;
+            second_re = q_term;
+            first_im = p_term;
+            second_im = q_term;
             if (inverse) begin
-              first_re = p_term;
-              second_re = -q_term;
-              first_im = p_term;
-              second_im = q_term;
+              negate_re = 2'b10;
             end else begin
-              first_re = p_term;
-              second_re = q_term;
               first_im = q_term;
-              second_im = -p_term;
+              second_im = p_term;
+              negate_im = 2'b10;
             end
           end
           2'd2: begin
+            first_re = unit_im;
+            first_im = unit_re;
             if (inverse) begin
-              first_re = -unit_im;
-              second_re = '0;
-              first_im = unit_re;
-              second_im = '0;
+              negate_re = 2'b01;
             end else begin
-              first_re = unit_im;
-              second_re = '0;
-              first_im = -unit_re;
-              second_im = '0;
+              negate_im = 2'b01;
             end
           end
           default: begin
+            first_re = p_term;
+            second_re = q_term;
+            first_im = p_term;
+            second_im = q_term;
             if (inverse) begin
-              first_re = -p_term;
-              second_re = -q_term;
-              first_im = p_term;
-              second_im = -q_term;
+              negate_re = 2'b11;
+              negate_im = 2'b10;
             end else begin
               first_re = q_term;
-              second_re = -p_term;
-              first_im = -p_term;
-              second_im = -q_term;
+              second_re = p_term;
+              negate_re = 2'b10;
+              negate_im = 2'b11;
             end
           end
         endcase
-        sum_re = first_re + second_re;
-        sum_im = first_im + second_im;
       end
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          out_valid <= 1'b0;
+          valid_c <= 1'b0;
         end else begin
-          out_valid <= valid_b;
+          valid_c <= valid_b;
         end
       end
 
       always_ff @(posedge clk) begin
-        out_first <= first_b;
-        out_pass <= pass_b;
-        out_re <= round_sat(sum_re, !pass_b[1]);
-        out_im <= round_sat(sum_im, !pass_b[1]);
+        first_c <= first_b;
+        pass_c <= pass_b;
+        sum_re_c <= (first_re ^ {SUM{negate_re[0]}}) + (second_re ^ {SUM{negate_re[1]}}) + (rounding(!pass_b[1]) + SUM'(negate_re[0]) + SUM'(negate_re[1]));
+        sum_im_c <= (first_im ^ {SUM{negate_im[0]}}) + (second_im ^ {SUM{negate_im[1]}}) + (rounding(!pass_b[1]) + SUM'(negate_im[0]) + SUM'(negate_im[1]));
       end
 
     end else begin : g_quarter
 
-      // k is 0 or 8 here
+      // only bit 3 of k is used
       /* verilator lint_off UNUSEDSIGNAL */
       logic [3:0] twiddle_a;
       /* verilator lint_on UNUSEDSIGNAL */
@@ -291,42 +322,37 @@ module wcc_fft_rotate #(
         twiddle_a <= in_twiddle;
       end
 
-      // quarter-turn twiddles: k is 0 or 8
+      // quarter-turn twiddles: k is 0 or 8, and a negated operand enters as its complement
       logic signed [SUM-1:0] unit_re;
       logic signed [SUM-1:0] unit_im;
-      logic signed [SUM-1:0] sum_re;
-      logic signed [SUM-1:0] sum_im;
+      logic signed [SUM-1:0] first_re;
+      logic signed [SUM-1:0] first_im;
+      logic                  negate_re;
+      logic                  negate_im;
 
       assign unit_re = SUM'(re_a) <<< 14;
       assign unit_im = SUM'(im_a) <<< 14;
 
       always_comb begin
+        negate_re = 1'b0;
+        negate_im = 1'b0;
         if (!twiddle_a[3]) begin
-          sum_re = unit_re;
-          sum_im = unit_im;
-        end else if (pass_a[1]) begin
-          sum_re = -unit_im;
-          sum_im = unit_re;
+          first_re = unit_re;
+          first_im = unit_im;
         end else begin
-          sum_re = unit_im;
-          sum_im = -unit_re;
+          first_re = unit_im;
+          first_im = unit_re;
+          negate_re = pass_a[1];
+          negate_im = !pass_a[1];
         end
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          out_valid <= 1'b0;
-        end else begin
-          out_valid <= valid_a;
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        out_first <= first_a;
-        out_pass <= pass_a;
-        out_re <= round_sat(sum_re, !pass_a[1]);
-        out_im <= round_sat(sum_im, !pass_a[1]);
-      end
+      // one adder here, so no sum register
+      assign valid_c = valid_a;
+      assign first_c = first_a;
+      assign pass_c = pass_a;
+      assign sum_re_c = (first_re ^ {SUM{negate_re}}) + (rounding(!pass_a[1]) + SUM'(negate_re));
+      assign sum_im_c = (first_im ^ {SUM{negate_im}}) + (rounding(!pass_a[1]) + SUM'(negate_im));
 
     end
   endgenerate

@@ -25,9 +25,9 @@ module wcc_pass_seq (
   import wcc_engine_pkg::*;
 
   // pass spacing rounded up to even, so every pass reads in the same slot
-  localparam int GAP_0 = (PASS_START_MIN[0] + 1) / 2 * 2;
-  localparam int GAP_1 = (PASS_START_MIN[1] + 1) / 2 * 2;
-  localparam int GAP_2 = (PASS_START_MIN[2] + 1) / 2 * 2;
+  localparam int GAP_0 = (PASS_START_MIN_1 + 1) / 2 * 2;
+  localparam int GAP_1 = (PASS_START_MIN_2 + 1) / 2 * 2;
+  localparam int GAP_2 = (PASS_START_MIN_3 + 1) / 2 * 2;
 
   logic        reading;
   logic [1:0]  read_pass;

@@ -1,5 +1,5 @@
 module wcc_spectrum_mul #(
-  parameter int FFT_WIDTH = 18
+  parameter int FFT_WIDTH = 16
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
