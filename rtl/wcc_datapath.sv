@@ -23,7 +23,7 @@ module wcc_datapath #(
 
   localparam int W = FFT_WIDTH;
   localparam int GUARD = FFT_WIDTH - 16;
-  localparam int FILTER_DELAY = 6;
+  localparam int FILTER_DELAY = 10;
   localparam logic [1:0] FILTER_PASS = 2'd2;
 
   // word split: low sample now, high sample next cycle

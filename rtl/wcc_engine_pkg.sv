@@ -1,10 +1,10 @@
 package wcc_engine_pkg;
 
   // Cycles from the first in_valid of a pass to its first out_valid.
-  localparam int PASS_LATENCY_1 = 50;
-  localparam int PASS_LATENCY_2 = 81;
-  localparam int PASS_LATENCY_3 = 89;
-  localparam int PASS_LATENCY_4 = 50;
+  localparam int PASS_LATENCY_1 = 52;
+  localparam int PASS_LATENCY_2 = 83;
+  localparam int PASS_LATENCY_3 = 96;
+  localparam int PASS_LATENCY_4 = 52;
 
   // Least spacing of the first in_valid of a pass and that of the next pass
   // (after pass 4, pass 1 of the next tile). After pass 3 the filter pipeline and
@@ -13,7 +13,7 @@ package wcc_engine_pkg;
   // rotator first.
   localparam int PASS_START_MIN_1 = 1024;
   localparam int PASS_START_MIN_2 = 1024;
-  localparam int PASS_START_MIN_3 = 1064;
+  localparam int PASS_START_MIN_3 = 1068;
   localparam int PASS_START_MIN_4 = 1024;
 
   // by pass code 0 to 3, as on in_pass; Icarus takes no array parameters

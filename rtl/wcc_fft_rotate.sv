@@ -10,9 +10,6 @@ module wcc_fft_rotate #(
   input  logic [3:0]                  in_twiddle,
   input  logic signed [FFT_WIDTH:0]   in_re,
   input  logic signed [FFT_WIDTH:0]   in_im,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic signed [FFT_WIDTH+1:0] in_sum,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic                        out_valid,
   output logic                        out_first,
   output logic [1:0]                  out_pass,
@@ -104,36 +101,58 @@ module wcc_fft_rotate #(
         endcase
       endfunction
 
-      // Twiddle lookup. The complex product takes three multipliers,
-      // tr*(dr+di) - di*(tr+ti) and tr*(dr+di) + dr*(ti-tr), with the twiddle
-      // sums from the table.
-      logic signed [15:0] cos_k;
-      logic signed [15:0] sin_k;
-      logic signed [15:0] twiddle_re;
-      logic signed [15:0] twiddle_im;
-
-      always_comb begin
-        if (in_twiddle <= 4'd8) begin
-          cos_k = quarter(in_twiddle);
-          sin_k = quarter(4'd8 - in_twiddle);
-        end else begin
-          cos_k = -quarter(4'(5'd16 - 5'(in_twiddle)));
-          sin_k = quarter(in_twiddle - 4'd8);
-        end
-        twiddle_re = cos_k;
-        twiddle_im = in_pass[1] ? sin_k : -sin_k;
-      end
-
-      logic signed [15:0]  twiddle_re_a;
-      logic signed [16:0]  twiddle_sum_a;
-      logic signed [16:0]  twiddle_difference_a;
-      logic signed [W+1:0] data_sum_a;
+      // Twiddle lookup and re + im, registered ahead of the products. The
+      // complex product takes three multipliers, tr*(dr+di) - di*(tr+ti) and
+      // tr*(dr+di) + dr*(ti-tr), with the twiddle sums from the table.
+      logic [3:0]          twiddle_a;
+      logic signed [15:0]  cos_k;
+      logic signed [15:0]  sin_k;
+      logic signed [15:0]  twiddle_re;
+      logic signed [15:0]  twiddle_im;
 
       always_ff @(posedge clk) begin
-        twiddle_re_a <= twiddle_re;
-        twiddle_sum_a <= 17'(twiddle_re) + 17'(twiddle_im);
-        twiddle_difference_a <= 17'(twiddle_im) - 17'(twiddle_re);
-        data_sum_a <= in_sum;
+        twiddle_a <= in_twiddle;
+      end
+
+      always_comb begin
+        if (twiddle_a <= 4'd8) begin
+          cos_k = quarter(twiddle_a);
+          sin_k = quarter(4'd8 - twiddle_a);
+        end else begin
+          cos_k = -quarter(4'(5'd16 - 5'(twiddle_a)));
+          sin_k = quarter(twiddle_a - 4'd8);
+        end
+        twiddle_re = cos_k;
+        twiddle_im = pass_a[1] ? sin_k : -sin_k;
+      end
+
+      logic                valid_s;
+      logic                first_s;
+      logic [1:0]          pass_s;
+      logic signed [W:0]   re_s;
+      logic signed [W:0]   im_s;
+      logic signed [15:0]  twiddle_re_s;
+      logic signed [16:0]  twiddle_sum_s;
+      logic signed [16:0]  twiddle_difference_s;
+      logic signed [W+1:0] data_sum_s;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          valid_s <= 1'b0;
+        end else begin
+          valid_s <= valid_a;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        first_s <= first_a;
+        pass_s <= pass_a;
+        re_s <= re_a;
+        im_s <= im_a;
+        twiddle_re_s <= twiddle_re;
+        twiddle_sum_s <= 17'(twiddle_re) + 17'(twiddle_im);
+        twiddle_difference_s <= 17'(twiddle_im) - 17'(twiddle_re);
+        data_sum_s <= (W+2)'(re_a) + (W+2)'(im_a);
       end
 
       // Products in two halves of the twiddle, low byte unsigned and high
@@ -152,19 +171,19 @@ module wcc_fft_rotate #(
         if (!rst_n) begin
           valid_b <= 1'b0;
         end else begin
-          valid_b <= valid_a;
+          valid_b <= valid_s;
         end
       end
 
       always_ff @(posedge clk) begin
-        first_b <= first_a;
-        pass_b <= pass_a;
-        common_low <= data_sum_a * signed'({1'b0, twiddle_re_a[7:0]});
-        common_high <= data_sum_a * signed'(twiddle_re_a[15:8]);
-        re_low <= im_a * signed'({1'b0, twiddle_sum_a[7:0]});
-        re_high <= im_a * signed'(twiddle_sum_a[16:8]);
-        im_low <= re_a * signed'({1'b0, twiddle_difference_a[7:0]});
-        im_high <= re_a * signed'(twiddle_difference_a[16:8]);
+        first_b <= first_s;
+        pass_b <= pass_s;
+        common_low <= data_sum_s * signed'({1'b0, twiddle_re_s[7:0]});
+        common_high <= data_sum_s * signed'(twiddle_re_s[15:8]);
+        re_low <= im_s * signed'({1'b0, twiddle_sum_s[7:0]});
+        re_high <= im_s * signed'(twiddle_sum_s[16:8]);
+        im_low <= re_s * signed'({1'b0, twiddle_difference_s[7:0]});
+        im_high <= re_s * signed'(twiddle_difference_s[16:8]);
       end
 
       // rounded sums

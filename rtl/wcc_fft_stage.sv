@@ -152,7 +152,6 @@ module wcc_fft_stage #(
   logic              out_second;
   logic signed [W:0] result_re;
   logic signed [W:0] result_im;
-  logic signed [W+1:0] result_sum;
   logic [3:0]        twiddle;
 
   assign wide_re = (W+1)'(in_re);
@@ -170,9 +169,6 @@ module wcc_fft_stage #(
   assign result_im = out_second ? tap_out_im : sum_im;
   assign twiddle = out_second ? twiddle_of(out_index, out_pass_now) : 4'd0;
 
-  // re + im for the three-multiplier rotation, summed in parallel with the butterfly
-  assign result_sum = out_second ? (W+2)'(tap_out_re) + (W+2)'(tap_out_im) : (W+2)'(tap_in_re) + (W+2)'(wide_re) + (W+2)'(tap_in_im) + (W+2)'(wide_im);
-
   wcc_fft_rotate #(
     .FFT_WIDTH (FFT_WIDTH),
     .STAGE     (STAGE)
@@ -185,7 +181,6 @@ module wcc_fft_stage #(
     .in_twiddle (twiddle),
     .in_re      (result_re),
     .in_im      (result_im),
-    .in_sum     (result_sum),
     .out_valid  (out_valid),
     .out_first  (out_first),
     .out_pass   (out_pass),

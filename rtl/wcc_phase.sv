@@ -24,25 +24,70 @@ module wcc_phase (
   logic [31:0] column_step [2];
   logic [4:0]  row;
 
-  // start values at kx = 0 and kx = -16
+  // The ky = -16 restart value phi - 16d + 272B of each column is kept as
+  // column state of its own, with its own step phi_step - 16C, so the
+  // recurrence has two-operand adders only.
+  logic [31:0] column_restart [2];
+  logic [31:0] column_restart_step [2];
+
+  // Start values are built from the coefficients in two register steps after
+  // start, with two-operand adders, and loaded in the third cycle. The steps
+  // are delayed to match. The coefficients are stable from start to the end of
+  // the pass.
+  logic        prepare;
+  logic        load;
+  logic        step_held;
+  logic        advance;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare <= 1'b0;
+      load <= 1'b0;
+      step_held <= 1'b0;
+      advance <= 1'b0;
+    end else begin
+      prepare <= start;
+      load <= prepare;
+      step_held <= step;
+      advance <= step_held;
+    end
+  end
+
+  // coefficient terms
   logic [31:0] delta_first;
   logic [31:0] step_first;
   logic [31:0] phi_second;
-  logic [31:0] delta_second;
-  logic [31:0] step_second;
-
-  assign delta_first = coef_e + coef_b;
-  assign step_first = coef_a + coef_d;
-  assign phi_second = (coef_a << 8) - (coef_d << 4);
-  assign delta_second = coef_e + coef_b - (coef_c << 4);
-  assign step_second = coef_d + coef_a - (coef_a << 5);
-
-  // 272B, the ky = -16 restart term, held to keep the restart to one adder
   logic [31:0] restart_offset;
+  logic [31:0] delta_increment;
+  logic [31:0] column_delta_increment;
+  logic [31:0] column_step_increment;
 
   always_ff @(posedge clk) begin
     if (start) begin
+      delta_first <= coef_e + coef_b;
+      step_first <= coef_a + coef_d;
+      phi_second <= (coef_a << 8) - (coef_d << 4);
       restart_offset <= (coef_b << 8) + (coef_b << 4);
+      delta_increment <= coef_b << 1;
+      column_delta_increment <= coef_c;
+      column_step_increment <= coef_a << 1;
+    end
+  end
+
+  // start values of the kx = -16 column and of the restart terms
+  logic [31:0] delta_second;
+  logic [31:0] step_second;
+  logic [31:0] restart_first;
+  logic [31:0] restart_base;
+  logic [31:0] restart_step_first;
+
+  always_ff @(posedge clk) begin
+    if (prepare) begin
+      delta_second <= delta_first - (column_delta_increment << 4);
+      step_second <= step_first - (column_step_increment << 4);
+      restart_first <= restart_offset - (delta_first << 4);
+      restart_base <= phi_second + restart_offset;
+      restart_step_first <= step_first - (column_delta_increment << 4);
     end
   end
 
@@ -52,23 +97,29 @@ module wcc_phase (
   logic [31:0] column_phi_next;
   logic [31:0] column_delta_next;
   logic [31:0] column_step_next;
+  logic [31:0] column_restart_next;
+  logic [31:0] column_restart_step_next;
 
   always_comb begin
     column_phi_next = column_phi[1];
     column_delta_next = column_delta[1];
     column_step_next = column_step[1];
+    column_restart_next = column_restart[1];
+    column_restart_step_next = column_restart_step[1];
     if (row == 5'd15) begin
-      phi_next = column_phi[1] - (column_delta[1] << 4) + restart_offset;
-      delta_next = column_delta[1] - (coef_b << 5);
+      phi_next = column_restart[1];
+      delta_next = column_delta[1] - (delta_increment << 4);
     end else if (row == 5'd31) begin
       column_phi_next = column_phi[1] + column_step[1];
-      column_delta_next = column_delta[1] + coef_c;
-      column_step_next = column_step[1] + (coef_a << 1);
+      column_delta_next = column_delta[1] + column_delta_increment;
+      column_step_next = column_step[1] + column_step_increment;
+      column_restart_next = column_restart[1] + column_restart_step[1];
+      column_restart_step_next = column_restart_step[1] + column_step_increment;
       phi_next = column_phi_next;
       delta_next = column_delta_next;
     end else begin
       phi_next = phi[1] + delta[1];
-      delta_next = delta[1] + (coef_b << 1);
+      delta_next = delta[1] + delta_increment;
     end
   end
 
@@ -79,10 +130,10 @@ module wcc_phase (
     if (!rst_n) begin
       row <= '0;
       column_odd <= 1'b0;
-    end else if (start) begin
+    end else if (load) begin
       row <= '0;
       column_odd <= 1'b0;
-    end else if (step) begin
+    end else if (advance) begin
       column_odd <= !column_odd;
       if (column_odd) begin
         row <= row + 5'd1;
@@ -90,29 +141,38 @@ module wcc_phase (
     end
   end
 
+  // the kx = -16 restart terms take their last 16d and 16C here
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (load) begin
       phi[1] <= '0;
       delta[1] <= delta_first;
       column_phi[1] <= '0;
       column_delta[1] <= delta_first;
       column_step[1] <= step_first;
+      column_restart[1] <= restart_first;
+      column_restart_step[1] <= restart_step_first;
       phi[0] <= phi_second;
       delta[0] <= delta_second;
       column_phi[0] <= phi_second;
       column_delta[0] <= delta_second;
       column_step[0] <= step_second;
-    end else if (step) begin
+      column_restart[0] <= restart_base - (delta_second << 4);
+      column_restart_step[0] <= step_second - (column_delta_increment << 4);
+    end else if (advance) begin
       phi[0] <= phi_next;
       delta[0] <= delta_next;
       column_phi[0] <= column_phi_next;
       column_delta[0] <= column_delta_next;
       column_step[0] <= column_step_next;
+      column_restart[0] <= column_restart_next;
+      column_restart_step[0] <= column_restart_step_next;
       phi[1] <= phi[0];
       delta[1] <= delta[0];
       column_phi[1] <= column_phi[0];
       column_delta[1] <= column_delta[0];
       column_step[1] <= column_step[0];
+      column_restart[1] <= column_restart[0];
+      column_restart_step[1] <= column_restart_step[0];
     end
   end
 
@@ -121,12 +181,12 @@ module wcc_phase (
     if (!rst_n) begin
       phase_valid <= 1'b0;
     end else begin
-      phase_valid <= step;
+      phase_valid <= advance;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (advance) begin
       phase <= phi[1][31:16];
     end
   end

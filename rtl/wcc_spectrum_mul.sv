@@ -54,32 +54,55 @@ module wcc_spectrum_mul #(
     filter_difference_a <= 17'(in_sin) - 17'(in_cos);
   end
 
-  // products
-  logic signed [32:0] product_common;
-  logic signed [32:0] product_re;
-  logic signed [32:0] product_im;
+  // Products in two halves of the cosine and filter sums, low byte unsigned
+  // and high byte signed, so each multiplier is 17x9 at most.
+  logic               valid_b;
+  logic               first_b;
+  logic signed [25:0] common_low;
+  logic signed [24:0] common_high;
+  logic signed [24:0] re_low;
+  logic signed [24:0] re_high;
+  logic signed [24:0] im_low;
+  logic signed [24:0] im_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_b <= 1'b0;
+    end else begin
+      valid_b <= valid_a;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_b <= first_a;
+    common_low <= sample_sum_a * signed'({1'b0, cos_a[7:0]});
+    common_high <= sample_sum_a * signed'(cos_a[15:8]);
+    re_low <= sample_im_a * signed'({1'b0, filter_sum_a[7:0]});
+    re_high <= sample_im_a * signed'(filter_sum_a[16:8]);
+    im_low <= sample_re_a * signed'({1'b0, filter_difference_a[7:0]});
+    im_high <= sample_re_a * signed'(filter_difference_a[16:8]);
+  end
+
+  // rounded sums, then shift and saturation into the transform input
+  logic signed [33:0] common;
+  logic signed [33:0] sum_re;
+  logic signed [33:0] sum_im;
+
+  assign common = (34'(common_high) <<< 8) + 34'(common_low);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= valid_a;
+      out_valid <= valid_b;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_first <= first_a;
-    product_common <= sample_sum_a * cos_a;
-    product_re <= sample_im_a * filter_sum_a;
-    product_im <= sample_re_a * filter_difference_a;
+    out_first <= first_b;
+    sum_re <= (common - (34'(re_high) <<< 8) - 34'(re_low) + (34'sd1 <<< (SHIFT - 1))) >>> SHIFT;
+    sum_im <= (common + (34'(im_high) <<< 8) + 34'(im_low) + (34'sd1 <<< (SHIFT - 1))) >>> SHIFT;
   end
-
-  // sum, round and saturate, registered at the transform input
-  logic signed [33:0] sum_re;
-  logic signed [33:0] sum_im;
-
-  assign sum_re = (34'(product_common) - 34'(product_re) + (34'sd1 <<< (SHIFT - 1))) >>> SHIFT;
-  assign sum_im = (34'(product_common) + 34'(product_im) + (34'sd1 <<< (SHIFT - 1))) >>> SHIFT;
 
   always_comb begin
     if (sum_re > MAX_VALUE) begin
