@@ -91,7 +91,79 @@ module wcc_phase (
     end
   end
 
-  // next values of the current column
+  // row counter, advanced after the second column of a pair
+  logic column_odd;
+  logic row_middle;
+  logic row_last;
+
+  // the row == 15 and row == 31 flags are decoded one row ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row <= '0;
+      column_odd <= 1'b0;
+      row_middle <= 1'b0;
+      row_last <= 1'b0;
+    end else if (load) begin
+      row <= '0;
+      column_odd <= 1'b0;
+      row_middle <= 1'b0;
+      row_last <= 1'b0;
+    end else if (advance) begin
+      column_odd <= !column_odd;
+      if (column_odd) begin
+        row <= row + 5'd1;
+        row_middle <= row == 5'd14;
+        row_last <= row == 5'd30;
+      end
+    end
+  end
+
+  // source selects of the entry 0 registers, one-hot
+  logic take_load;
+  logic take_hold;
+  logic take_restart;
+  logic take_column;
+  logic take_step;
+  logic take_copy;
+
+  assign take_load = load;
+  assign take_hold = !load && !advance;
+  assign take_restart = !load && advance && row_middle;
+  assign take_column = !load && advance && row_last;
+  assign take_step = !load && advance && !row_middle && !row_last;
+  assign take_copy = !load && advance && !row_last;
+
+  // sums of the current column
+  logic [31:0] phi_sum;
+  logic [31:0] delta_sum;
+  logic [31:0] delta_restart;
+  logic [31:0] column_phi_sum;
+  logic [31:0] column_delta_sum;
+  logic [31:0] column_step_sum;
+  logic [31:0] column_restart_sum;
+  logic [31:0] column_restart_step_sum;
+  logic [31:0] restart_load;
+  logic [31:0] restart_step_load;
+
+  assign phi_sum = phi[1] + delta[1];
+  assign delta_sum = delta[1] + delta_increment;
+  assign delta_restart = column_delta[1] - (delta_increment << 4);
+  assign column_phi_sum = column_phi[1] + column_step[1];
+  assign column_delta_sum = column_delta[1] + column_delta_increment;
+  assign column_step_sum = column_step[1] + column_step_increment;
+  assign column_restart_sum = column_restart[1] + column_restart_step[1];
+  assign column_restart_step_sum = column_restart_step[1] + column_step_increment;
+
+  // the kx = -16 restart terms take their last 16d and 16C here
+  assign restart_load = restart_base - (delta_second << 4);
+  assign restart_step_load = step_second - (column_delta_increment << 4);
+
+  // The entry 0 registers select their source with a single AND-OR level, load
+  // and hold included, so that each adder is followed by one select level only.
+  function automatic logic [31:0] pick(input logic select, input logic [31:0] value);
+    return {32{select}} & value;
+  endfunction
+
   logic [31:0] phi_next;
   logic [31:0] delta_next;
   logic [31:0] column_phi_next;
@@ -100,49 +172,45 @@ module wcc_phase (
   logic [31:0] column_restart_next;
   logic [31:0] column_restart_step_next;
 
-  always_comb begin
-    column_phi_next = column_phi[1];
-    column_delta_next = column_delta[1];
-    column_step_next = column_step[1];
-    column_restart_next = column_restart[1];
-    column_restart_step_next = column_restart_step[1];
-    if (row == 5'd15) begin
-      phi_next = column_restart[1];
-      delta_next = column_delta[1] - (delta_increment << 4);
-    end else if (row == 5'd31) begin
-      column_phi_next = column_phi[1] + column_step[1];
-      column_delta_next = column_delta[1] + column_delta_increment;
-      column_step_next = column_step[1] + column_step_increment;
-      column_restart_next = column_restart[1] + column_restart_step[1];
-      column_restart_step_next = column_restart_step[1] + column_step_increment;
-      phi_next = column_phi_next;
-      delta_next = column_delta_next;
-    end else begin
-      phi_next = phi[1] + delta[1];
-      delta_next = delta[1] + delta_increment;
-    end
-  end
+  assign phi_next = pick(take_load, phi_second)
+                  | pick(take_restart, column_restart[1])
+                  | pick(take_column, column_phi_sum)
+                  | pick(take_step, phi_sum)
+                  | pick(take_hold, phi[0]);
+  assign delta_next = pick(take_load, delta_second)
+                    | pick(take_restart, delta_restart)
+                    | pick(take_column, column_delta_sum)
+                    | pick(take_step, delta_sum)
+                    | pick(take_hold, delta[0]);
+  assign column_phi_next = pick(take_load, phi_second)
+                         | pick(take_copy, column_phi[1])
+                         | pick(take_column, column_phi_sum)
+                         | pick(take_hold, column_phi[0]);
+  assign column_delta_next = pick(take_load, delta_second)
+                           | pick(take_copy, column_delta[1])
+                           | pick(take_column, column_delta_sum)
+                           | pick(take_hold, column_delta[0]);
+  assign column_step_next = pick(take_load, step_second)
+                          | pick(take_copy, column_step[1])
+                          | pick(take_column, column_step_sum)
+                          | pick(take_hold, column_step[0]);
+  assign column_restart_next = pick(take_load, restart_load)
+                             | pick(take_copy, column_restart[1])
+                             | pick(take_column, column_restart_sum)
+                             | pick(take_hold, column_restart[0]);
+  assign column_restart_step_next = pick(take_load, restart_step_load)
+                                  | pick(take_copy, column_restart_step[1])
+                                  | pick(take_column, column_restart_step_sum)
+                                  | pick(take_hold, column_restart_step[0]);
 
-  // row counter, advanced after the second column of a pair
-  logic column_odd;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row <= '0;
-      column_odd <= 1'b0;
-    end else if (load) begin
-      row <= '0;
-      column_odd <= 1'b0;
-    end else if (advance) begin
-      column_odd <= !column_odd;
-      if (column_odd) begin
-        row <= row + 5'd1;
-      end
-    end
-  end
-
-  // the kx = -16 restart terms take their last 16d and 16C here
   always_ff @(posedge clk) begin
+    phi[0] <= phi_next;
+    delta[0] <= delta_next;
+    column_phi[0] <= column_phi_next;
+    column_delta[0] <= column_delta_next;
+    column_step[0] <= column_step_next;
+    column_restart[0] <= column_restart_next;
+    column_restart_step[0] <= column_restart_step_next;
     if (load) begin
       phi[1] <= '0;
       delta[1] <= delta_first;
@@ -151,21 +219,7 @@ module wcc_phase (
       column_step[1] <= step_first;
       column_restart[1] <= restart_first;
       column_restart_step[1] <= restart_step_first;
-      phi[0] <= phi_second;
-      delta[0] <= delta_second;
-      column_phi[0] <= phi_second;
-      column_delta[0] <= delta_second;
-      column_step[0] <= step_second;
-      column_restart[0] <= restart_base - (delta_second << 4);
-      column_restart_step[0] <= step_second - (column_delta_increment << 4);
     end else if (advance) begin
-      phi[0] <= phi_next;
-      delta[0] <= delta_next;
-      column_phi[0] <= column_phi_next;
-      column_delta[0] <= column_delta_next;
-      column_step[0] <= column_step_next;
-      column_restart[0] <= column_restart_next;
-      column_restart_step[0] <= column_restart_step_next;
       phi[1] <= phi[0];
       delta[1] <= delta[0];
       column_phi[1] <= column_phi[0];
