@@ -86,3 +86,67 @@ Every bus is registered at the top's port register, once at station S1 on the
 top's east edge, and at the engine's port register. A word takes two cycles from
 the top's port register to the engine's port register, and two cycles back, for
 all four engines. The scan field bypasses the stations.
+
+Budgets
+-------
+
+Every engine port has a budget against the engine clock, measured from the mean
+clock arrival at the engine's registers, or a maximum delay from port to port
+where the port is part of a feedthrough. The budgets are the same for all four
+positions, since the engines are copies of one hardened block.
+
+The forward bus is budgeted on its longest path, from station S1 to the port
+register of engine 3:
+
+=====================================  ========
+Part of the path                       ns
+=====================================  ========
+S1 clock to output and exit from S1    0.5
+three engine crossings of 1.2          3.6
+four channel crossings of 0.05         0.2
+arrival at the ``fwd_w0`` pins         4.3
+inside engine 3 to its port register   1.0
+total                                  5.3
+=====================================  ========
+
+The setup window is 8.51 - 0.25 = 8.26 ns, so the path keeps 2.96 ns of
+margin. The engine is given the arrival of 4.3 ns as its input delay, which
+leaves it 3.96 ns for the path to its port register. The return bus mirrors
+the forward bus: the engine's port register drives ``ret_w0``, and the top needs
+4.3 ns from the engine's west edge to the capture register of S1, so the output
+delay is 4.3 ns.
+
+A crossing of 1.2 ns holds a wire across one engine (1,165 um) with repeaters at
+the west pins, in the middle of the engine and at the east pins. The same
+figure binds the broadcast signals, which pass through every engine before they
+reach the last one.
+
+In scan shift the period is 40 ns and the scan field of each slot bypasses the
+stations. The top's scan ports have 12.0 ns outside the block, the route from
+the west edge to engine 0 is given 2.0 ns, and the crossings and channels add
+3.8 ns, so each engine sees 17.8 ns at its scan inputs, and the same before its
+scan outputs are captured at the top's ports.
+
+=============================================  =========  =======  ============
+Ports                                          Kind       Clock    Budget (ns)
+=============================================  =========  =======  ============
+``fwd_w0``                                     input      ``clk``  4.3
+``ret_w0``                                     output     ``clk``  4.3
+``fwd_wK`` to ``fwd_e(K-1)``, K = 1 to 3       through    none     1.2
+``ret_eK`` to ``ret_w(K+1)``, K = 0 to 2       through    none     1.2
+``rst_n`` to ``rst_n_thru``                    through    none     1.2
+``scan_en`` to ``scan_en_thru``                through    none     1.2
+``test_mode`` to ``test_mode_thru``            through    none     1.2
+``rst_n`` to every register                    async      none     4.3
+``scan_in``                                    input      ``clk``  17.8 (shift)
+``scan_out``                                   output     ``clk``  17.8 (shift)
+=============================================  =========  =======  ============
+
+Minimum delays are 0 ns on every clocked port. ``rst_n`` is asynchronous at the
+engine. It is bounded by the arrival of the forward bus and has no hold check,
+because the engine synchronizes it again before any register uses it outside
+test mode. ``scan_en`` and ``test_mode`` are held constant in both sign-off
+modes, so their feedthroughs are timed only while the implementation flow runs
+with them free. In functional mode the scan ports carry no data and are
+excluded from timing. Every input is driven by ``sg13g2_buf_4`` and every output
+drives 20 fF, as at the top's ports that have no budget of their own.

@@ -1,0 +1,128 @@
+# implementation flow, run from the repository root (make -f flow/Makefile, or included by the root Makefile)
+
+THREADS ?= 4
+YOSYS ?= yosys
+OPENROAD ?= openroad -exit -no_init
+FLOW_LEVELS := wcc_engine wcc
+
+export THREADS
+
+.DELETE_ON_ERROR:
+
+# content stamps: a stage reruns when the hash of its inputs changes, whatever their dates
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(sort $^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@echo "$(1) $(2)"
+	@start=$$(date +%s); \
+	LEVEL=$(1) $(3) > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > build/$(1)/$(2).time
+endef
+
+FLOW_COMMON := flow/lib.tcl
+
+# per level: settings, scripts and the stage chain
+define level_rules
+$(1)_SETTINGS := flow/$(1)/settings.tcl flow/$(1)/constraints.sdc
+$(1)_RTL := $$(shell sed -n '/^set rtl_files {/,/^}/p' flow/$(1)/settings.tcl | grep rtl/)
+
+# synthesis hashes only its own section of the settings, so that a floorplan change keeps the netlist
+build/$(1)/synth.sha: $$($(1)_RTL) flow/synth.tcl flow/$(1)/settings.tcl
+	@mkdir -p $$(dir $$@)
+	@{ sha256sum $$(sort $$($(1)_RTL)) flow/synth.tcl; sed -n '/^# synthesis/,/^# scan/p' flow/$(1)/settings.tcl | sha256sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+build/$(1)/synth.v: build/$(1)/synth.sha
+	$$(call run_stage,$(1),synth,$$(YOSYS) -c flow/synth.tcl)
+
+build/$(1)/scan.sha: build/$(1)/synth.v flow/scan.tcl flow/stitch.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS)
+	$$(content_stamp)
+build/$(1)/scan.odb: build/$(1)/scan.sha
+	$$(call run_stage,$(1),scan,$$(OPENROAD) flow/scan.tcl)
+
+build/$(1)/floorplan.sha: build/$(1)/scan.odb flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/tracks.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS)
+	$$(content_stamp)
+build/$(1)/floorplan.odb: build/$(1)/floorplan.sha
+	$$(call run_stage,$(1),floorplan,$$(OPENROAD) flow/$(1)/floorplan.tcl)
+
+build/$(1)/pdn.sha: build/$(1)/floorplan.odb flow/$(1)/pdn.tcl flow/pdn_connect.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS)
+	$$(content_stamp)
+build/$(1)/pdn.odb: build/$(1)/pdn.sha
+	$$(call run_stage,$(1),pdn,$$(OPENROAD) flow/$(1)/pdn.tcl)
+
+build/$(1)/global_place.sha: build/$(1)/pdn.odb flow/global_place.tcl flow/ties.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS)
+	$$(content_stamp)
+build/$(1)/global_place.odb: build/$(1)/global_place.sha
+	$$(call run_stage,$(1),global_place,$$(OPENROAD) flow/global_place.tcl)
+
+build/$(1)/place.sha: build/$(1)/global_place.odb flow/place.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS)
+	$$(content_stamp)
+build/$(1)/place.odb: build/$(1)/place.sha
+	$$(call run_stage,$(1),place,$$(OPENROAD) flow/place.tcl)
+
+.PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-global_place $(1)-place
+$(1)-synth: build/$(1)/synth.v
+$(1)-scan: build/$(1)/scan.odb
+$(1)-floorplan: build/$(1)/floorplan.odb
+$(1)-pdn: build/$(1)/pdn.odb
+$(1)-global_place: build/$(1)/global_place.odb
+$(1)-place: build/$(1)/place.odb
+endef
+
+# the top places each engine as a macro from its abstract and timing views
+wcc_engine_BLOCKS :=
+wcc_BLOCKS := build/wcc_engine/wcc_engine.lef build/wcc_engine/wcc_engine_slow.lib build/wcc_engine/wcc_engine_fast.lib
+wcc_VIEWS := $(wcc_BLOCKS) build/wcc_engine/wcc_engine_typ.lib
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# engine abstract and timing views, one corner a session
+build/wcc_engine/abstract.sha: build/wcc_engine/place.odb flow/abstract.tcl flow/views.tcl $(FLOW_COMMON) $(wcc_engine_SETTINGS)
+	$(content_stamp)
+build/wcc_engine/wcc_engine.lef: build/wcc_engine/abstract.sha
+	$(call run_stage,wcc_engine,abstract,$(OPENROAD) flow/abstract.tcl)
+build/wcc_engine/wcc_engine_slow.lib: build/wcc_engine/wcc_engine.lef
+	$(call run_stage,wcc_engine,views_slow,CORNER=slow $(OPENROAD) flow/views.tcl)
+build/wcc_engine/wcc_engine_fast.lib: build/wcc_engine/wcc_engine.lef
+	$(call run_stage,wcc_engine,views_fast,CORNER=fast $(OPENROAD) flow/views.tcl)
+build/wcc_engine/wcc_engine_typ.lib: build/wcc_engine/wcc_engine.lef
+	$(call run_stage,wcc_engine,views_typ,CORNER=typ $(OPENROAD) flow/views.tcl)
+
+.PHONY: flow wcc_engine-abstract flow-check check-floorplan images report-timing
+wcc_engine-abstract: $(wcc_VIEWS)
+flow: wcc_engine-place wcc-place
+
+# the engine through global placement, held to its constraints in both modes, its macros and supplies
+FLOW_CHECKS := func:constraints shift:constraints flow:layout
+flow-check: build/wcc_engine/global_place.odb
+	@for check in $(FLOW_CHECKS); do \
+	  mode=$${check%%:*}; part=$${check##*:}; log=build/wcc_engine/flow_check_$$mode.log; \
+	  LEVEL=wcc_engine MODE=$$mode CHECK_PART=$$part $(OPENROAD) flow/flow_check.tcl > $$log 2>&1 || { grep FAIL $$log | head -20; exit 1; }; \
+	  tail -1 $$log; \
+	done
+
+# floorplan and scan targets on each level, at its floorplan and once placed
+CHECK_LEVELS ?= wcc_engine
+check-floorplan: $(foreach level,$(CHECK_LEVELS),build/$(level)/place.odb)
+	@for level in $(CHECK_LEVELS); do for stage in floorplan place; do \
+	  log=build/$$level/check_$$stage.log; \
+	  LEVEL=$$level CHECK_STAGE=$$stage $(OPENROAD) flow/check_floorplan.tcl > $$log 2>&1 || { grep FAIL $$log | head -20; exit 1; }; \
+	  echo "$$level $$stage: $$(tail -1 $$log)"; \
+	done; done
+
+# placed pictures
+images: build/wcc_engine/place.odb build/wcc/place.odb
+	@for level in $(FLOW_LEVELS); do \
+	  LEVEL=$$level QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > build/$$level/image.log 2>&1 || exit 1; \
+	  echo build/$$level/place.png; \
+	done
+
+# placed timing in each sign-off mode, slow and fast corners
+report-timing: build/wcc_engine/place.odb build/wcc/place.odb
+	@for level in $(FLOW_LEVELS); do for mode in func shift; do \
+	  LEVEL=$$level MODE=$$mode $(OPENROAD) flow/report.tcl > build/$$level/timing_$$mode.log 2>&1 || exit 1; \
+	  echo build/$$level/timing_$$mode.log; \
+	done; done

@@ -1,0 +1,65 @@
+source flow/lib.tcl
+read_stage scan
+
+# outline
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site CoreSite
+source flow/tracks.tcl
+set block [ord::get_db_block]
+set core_box [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core_box xMin]]
+set core_y0 [ord::dbu_to_microns [$core_box yMin]]
+set core_x1 [ord::dbu_to_microns [$core_box xMax]]
+set core_y1 [ord::dbu_to_microns [$core_box yMax]]
+
+# engines in a row from the east end, west to east in name order, each the full core height
+proc place_fixed {name x y orientation} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+set engines [macros_of wcc_engine]
+set engine_y $core_y0
+set engine_pitch [expr {$engine_width + $engine_channel}]
+set engine_x0 [expr {$core_x1 - $east_strip - [llength $engines] * $engine_pitch + $engine_channel}]
+foreach engine $engines {
+  set index [lsearch $engines $engine]
+  place_fixed $engine [expr {$engine_x0 + $index * $engine_pitch}] $engine_y R0
+}
+set top_region_x1 $engine_x0
+
+# blend srams turned upright in facing pairs, pins to the pair channel, one pair column
+# north and south of the mid-height channel; the stream and bus logic keeps the west strip
+# and the ground between the srams and engine 0
+set srams_placed [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
+set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set sram_long [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_short [ord::dbu_to_microns [$sram_master getHeight]]
+set pair_width [expr {2 * $sram_short + $blend_channel}]
+set index 0
+foreach sram $srams_placed {
+  set pair [expr {$index / 4}]
+  set row [expr {($index / 2) % 2}]
+  set side [expr {$index % 2}]
+  set x [expr {$core_x0 + $west_strip + $pair * ($pair_width + 2 * $macro_halo) + $side * ($sram_short + $blend_channel)}]
+  set y [expr {$row == 0 ? $core_y0 : $core_y1 - $sram_long}]
+  place_fixed $sram [expr {round($x / 0.48) * 0.48}] $y [expr {$side == 0 ? "R90" : "R270"}]
+  incr index
+}
+
+# rows stop at the engines, whose channels keep their rows for ties and repeaters, and
+# a hard blockage keeps a halo clear around every sram
+cut_rows -halo_width_x 0 -halo_width_y 0
+foreach sram $srams_placed {
+  set box [[$block findInst $sram] getBBox]
+  set halo [ord::microns_to_dbu $macro_halo]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# all ports on the west edge
+source flow/wcc/pins.tcl
+
+write_db $out/floorplan.odb

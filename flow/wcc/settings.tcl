@@ -1,0 +1,71 @@
+# synthesis
+set top wcc
+set rtl_files {
+  rtl/wcc_engine_pkg.sv
+  rtl/wcc.sv
+  rtl/wcc_ahb_bridge.sv
+  rtl/wcc_regs.sv
+  rtl/wcc_coeff.sv
+  rtl/wcc_dispatch.sv
+  rtl/wcc_collect.sv
+  rtl/wcc_station.sv
+  rtl/wcc_blend.sv
+  rtl/wcc_blend_lane.sv
+  rtl/wcc_engine.sv
+  rtl/wcc_pass_seq.sv
+  rtl/wcc_xfer_seq.sv
+  rtl/wcc_datapath.sv
+  rtl/wcc_fft.sv
+  rtl/wcc_fft_stage.sv
+  rtl/wcc_fft_rotate.sv
+  rtl/wcc_phase.sv
+  rtl/wcc_interp.sv
+  rtl/wcc_spectrum_mul.sv
+  rtl/wcc_sram_256x32.sv
+  rtl/wcc_sram_512x64.sv
+  rtl/wcc_clock_gate.sv
+  rtl/wcc_sync.sv
+  rtl/wcc_reset_sync.sv
+}
+set blackboxes {wcc_engine}
+set blackbox_parameters {FFT_WIDTH}
+set srams {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set hard_blocks {wcc_engine}
+set abc_delay_ps 7500
+set keep_modules {}
+
+# scan
+set scan_chains 6
+set scan_domains {clk 24 5 hclk 29 1}
+set scan_max_length 1000
+
+# floorplan
+set die_width 6293.76
+set die_height 1620.0
+set core_margin 10.0
+set macro_halo 20.0
+set west_strip 200.0
+set blend_channel 120.0
+set engine_width 1165.44
+set engine_channel 40.0
+set east_strip 40.0
+set signal_layers {Metal1 TopMetal2}
+set pin_layers {Metal3 Metal5}
+
+# power grid
+set grid_layers {TopMetal1 TopMetal2}
+set supply_pin_layer TopMetal2
+set topmetal1_width 4.0
+set topmetal1_spacing 4.0
+set topmetal1_per_engine 16
+set topmetal2_width 5.0
+set topmetal2_pitch 75.6
+set topmetal2_offset 20.0
+set sram_topmetal1_pitch 25.0
+set sram_topmetal1_offset 10.0
+
+# placement
+# timing-driven placement adds buffers outside the fence, which then stay caught on the engines
+set place_modes {-routability_driven}
+set legalize_displacement {3000 400}
+set place_density 0.68

@@ -1,0 +1,55 @@
+# synthesis
+set top wcc_engine
+set rtl_files {
+  rtl/wcc_engine_pkg.sv
+  rtl/wcc_engine.sv
+  rtl/wcc_pass_seq.sv
+  rtl/wcc_xfer_seq.sv
+  rtl/wcc_datapath.sv
+  rtl/wcc_fft.sv
+  rtl/wcc_fft_stage.sv
+  rtl/wcc_fft_rotate.sv
+  rtl/wcc_phase.sv
+  rtl/wcc_interp.sv
+  rtl/wcc_spectrum_mul.sv
+  rtl/wcc_sram_512x64.sv
+  rtl/wcc_sram_256x32.sv
+  rtl/wcc_clock_gate.sv
+  rtl/wcc_sync.sv
+  rtl/wcc_reset_sync.sv
+}
+set blackboxes {}
+set blackbox_parameters {}
+set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set hard_blocks {}
+set abc_delay_ps 7500
+set keep_modules {}
+
+# scan
+set scan_chains 6
+set scan_domains {clk 0 6}
+set scan_max_length 1000
+
+# floorplan
+set die_width 1165.44
+set die_height 1595.16
+set core_margin 10.0
+set macro_halo 20.0
+set table_channel 60.0
+set signal_layers {Metal1 Metal5}
+set pin_layers {Metal3 Metal5}
+
+# power grid
+set grid_layers {Metal5 TopMetal1}
+set supply_pin_layer TopMetal1
+
+# placement
+set place_modes {-timing_driven -routability_driven}
+set legalize_displacement {500 100}
+set place_density 0.60
+set metal5_width 2.2
+set topmetal1_width 4.0
+set topmetal1_pitch 75.6
+set topmetal1_offset 20.0
+set sram_metal5_pitch 20.0
+set sram_metal5_offset 8.0
