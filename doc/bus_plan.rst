@@ -60,21 +60,21 @@ Slots
 Every engine has the same ports. Slot 0 is the engine's own bus. A slot shifts
 by one position at every engine, so engine k's bus arrives at engine k's slot 0.
 
-=============================  =====  =============================================
-Ports                          Edge   Connection inside the engine
-=============================  =====  =============================================
-``fwd_w0[37:0]``, ``scan_in``  west   own forward bus into the port register, own
-                                      scan inputs
-``fwd_w1`` to ``fwd_w3``       west   leave as ``fwd_e0`` to ``fwd_e2``
-``fwd_e0`` to ``fwd_e2``       east   buffered copies of ``fwd_w1`` to ``fwd_w3``
-``ret_e0`` to ``ret_e2``       east   leave as ``ret_w1`` to ``ret_w3``
-``ret_w0[34:0]``, ``scan_out`` west   own return bus from the port register, own
-                                      scan outputs
-``ret_w1`` to ``ret_w3``       west   buffered copies of ``ret_e0`` to ``ret_e2``
-``rst_n``, ``scan_en``,        west   enter the engine and leave as
-``test_mode``                         ``rst_n_thru``, ``scan_en_thru`` and
-                                      ``test_mode_thru`` on the east edge
-=============================  =====  =============================================
+===============================  =====  =============================================
+Ports                            Edge   Connection inside the engine
+===============================  =====  =============================================
+``fwd_w0[37:0]``, ``scan_in``    west   own forward bus into the port register, own
+                                        scan inputs
+``fwd_w1`` to ``fwd_w3``         west   leave as ``fwd_e0`` to ``fwd_e2``
+``fwd_e0`` to ``fwd_e2``         east   buffered copies of ``fwd_w1`` to ``fwd_w3``
+``ret_e0`` to ``ret_e2``         east   leave as ``ret_w1`` to ``ret_w3``
+``ret_w0[34:0]``, ``scan_out``   west   own return bus from the port register, own
+                                        scan outputs
+``ret_w1`` to ``ret_w3``         west   buffered copies of ``ret_e0`` to ``ret_e2``
+``rst_n``, ``scan_en``,          west   enter the engine and leave as
+``test_mode``                           ``rst_n_thru``, ``scan_en_thru`` and
+                                        ``test_mode_thru`` on the east edge
+===============================  =====  =============================================
 
 Slots that carry no bus are tied off by top-level tie cells: ``fwd_w3`` of
 engines 1 to 3, and ``ret_e0`` to ``ret_e2`` of engine 3.

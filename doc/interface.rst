@@ -65,30 +65,31 @@ unmapped addresses get an ERROR response and change nothing. Writes to
 read-only registers are ignored with an OKAY response. Counters are 16 bits,
 saturate at 65,535 and clear on a core reset.
 
-========================  =====  ========  =========================================
-Address                   Name   Access    Content
-========================  =====  ========  =========================================
-0x000                     CTRL   RW        bit 0 COMMIT: a write of 1 requests the
-                                           shadow copy, which reads 1 until it is
-                                           taken. A write of 0 changes nothing.
-0x004                     WIDTH  RW        bits 5:0, stripe width in tiles, reset 40.
-                                           A value outside 1 to 40 gets ERROR and is
-                                           not taken.
-0x008                     STATUS RO        bit 0 idle (all eight buffer credits held,
-                                           no input packet open, collector empty),
-                                           bit 1 commit pending, bit 2 input packet
-                                           open, bits 7:4 engine holds a tile
-0x010                     RANGE_DROPS  RO  packets discarded for tc >= WIDTH
-0x014                     SHORT_TILES  RO  packets padded after an early TLAST
-0x018                     LONG_TILES   RO  packets cut at beat 1023
-0x01C                     TABLE_REFUSED RO table writes refused while busy
-0x020                     TILES_IN     RO  tiles dispatched to an engine
-0x024                     TILES_OUT    RO  tiles whose last output beat was taken
-0x100 + 4*(6*i + j)       QUAD_i_j RW      term j (0 to 5) of phase coefficient i
-                                           (0 to 4), reset 0
-0x400 + 4*n               TABLE_n  WO      entry n (0 to 255) of all four engines'
-                                           tables
-========================  =====  ========  =========================================
+===================  =================  ======  ==========================================
+Address              Name               Access  Content
+===================  =================  ======  ==========================================
+0x000                ``CTRL``           RW      bit 0 COMMIT: a write of 1 requests the
+                                                shadow copy, which reads 1 until it is
+                                                taken. A write of 0 changes nothing.
+0x004                ``WIDTH``          RW      bits 5:0, stripe width in tiles, reset
+                                                40. A value outside 1 to 40 gets ERROR
+                                                and is not taken.
+0x008                ``STATUS``         RO      bit 0 idle (all eight buffer credits
+                                                held, no input packet open, collector
+                                                empty), bit 1 commit pending, bit 2
+                                                input packet open, bits 7:4 engine
+                                                holds a tile
+0x010                ``RANGE_DROPS``    RO      packets discarded for tc >= WIDTH
+0x014                ``SHORT_TILES``    RO      packets padded after an early TLAST
+0x018                ``LONG_TILES``     RO      packets cut at beat 1023
+0x01C                ``TABLE_REFUSED``  RO      table writes refused while busy
+0x020                ``TILES_IN``       RO      tiles dispatched to an engine
+0x024                ``TILES_OUT``      RO      tiles whose last output beat was taken
+0x100 + 4*(6*i + j)  ``QUAD_i_j``       RW      term j (0 to 5) of phase coefficient i
+                                                (0 to 4), reset 0
+0x400 + 4*n          ``TABLE_n``        WO      entry n (0 to 255) of all four engines'
+                                                tables
+===================  =================  ======  ==========================================
 
 A read of ``TABLE_n`` gets ERROR. A write of ``TABLE_n`` is taken only while
 the block is idle (STATUS bit 0) and is then written into all four engines'

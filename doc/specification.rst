@@ -11,8 +11,8 @@ rotation. The top dispatches tiles, computes each tile's phase coefficients,
 blends the overlap bands and streams the finished pixels out.
 
 This document is the functional specification. Ports and registers are listed
-in :doc:`interface`, the tile buses in :doc:`bus_plan`, and the floorplan and
-clocking in :doc:`floorplan`.
+in the Interface document, the tile buses in the Bus plan, and the floorplan and
+clocking in the Floorplan and clocking document.
 
 Data formats
 ------------

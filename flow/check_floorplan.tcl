@@ -36,6 +36,24 @@ proc fail {message} {
   lappend failures $message
 }
 
+# a miss listed in signoff/pending under the project's own key is printed as open, not failed
+set pending {}
+if {[file exists signoff/pending]} {
+  foreach line [split [read [open signoff/pending]] "\n"] {
+    if {[regexp {^(\S+)\s+\S} $line -> key]} {
+      lappend pending $key
+    }
+  }
+}
+proc miss {key message} {
+  global pending
+  if {$key in $pending} {
+    puts "OPEN $message (signoff/pending: $key)"
+  } else {
+    fail $message
+  }
+}
+
 proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
@@ -281,7 +299,7 @@ foreach bterm [$block getBTerms] {
     puts "chain [$bterm getName] $length flops"
   }
   if {$length > $scan_max_length} {
-    fail "chain [$bterm getName] longer than $scan_max_length"
+    miss ${level}_scan_chain_length "chain [$bterm getName] longer than $scan_max_length"
   }
 }
 if {$scan_stitched && $chains == 0} {

@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slack is at the slow corner in functional mode, with estimated
+parasitics and ideal clocks unless the row says otherwise; hold is at the fast
+corner on the same terms. Overflow and DRC columns stay empty until a level is
+routed. Area is standard-cell area from synthesis unless stated.
+
+=====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
+Run                    Commit    Level       Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflow   Area and cells
+=====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
+engine-size            3a2491a   wcc_engine  synthesis                                                datapath 30,003 / 32,180 /
+                                                                                                      34,245 cells at FFT_WIDTH
+                                                                                                      16 / 18 / 20
+engine-place-1         3a2491a   wcc_engine  placement     -2.425     -111.6    -0.464                593,736 um2, 37,121 cells
+engine-place-2         ad46025   wcc_engine  placement     -1.818     -54.58    -0.141                624,320 um2, 37,121 cells
+engine-place-3         see text  wcc_engine  placement     -0.035     -0.099    -0.040                648,000 um2, 39,828 cells
+top-place-1            see text  wcc         global place                                             477,250 um2, 23,030 cells;
+                                                                                                      detailed placement unfinished
+=====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
+
+Records:
+
+- engine_size.rst: the choice of ``FFT_WIDTH``.
+- engine_place_timing.rst: the engine's placed slack from -2.4 ns to -0.035 ns.
+- top_place.rst: the top's placement, which has not finished.
