@@ -15,8 +15,8 @@ engine-size            3a2491a   wcc_engine  synthesis                          
                                                                                                       16 / 18 / 20
 engine-place-1         3a2491a   wcc_engine  placement     -2.425     -111.6    -0.464                593,736 um2, 37,121 cells
 engine-place-2         ad46025   wcc_engine  placement     -1.818     -54.58    -0.141                624,320 um2, 37,121 cells
-engine-place-3         see text  wcc_engine  placement     -0.035     -0.099    -0.040                648,000 um2, 39,828 cells
-top-place-1            see text  wcc         global place                                             477,250 um2, 23,030 cells;
+engine-place-3         4d652d7   wcc_engine  placement     -0.035     -0.099    -0.040                648,000 um2, 39,828 cells
+top-place-1            4d652d7   wcc         global place                                             477,250 um2, 23,030 cells;
                                                                                                       detailed placement unfinished
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 

@@ -59,7 +59,7 @@ fast hold WNS          -0.141 ns         -0.040 ns
 cells (synthesis)      37,121            39,828
 =====================  ================  ================
 
-``engine-place-3`` was made from the files of the commit that adds this
-record, in a build folder of its own, with 6 threads. Hold is judged before the
+``engine-place-3`` was made from the files of commit 4d652d7, in a build
+folder of its own, with 6 threads. Hold is judged before the
 clock tree and is left to the tree's hold repair. Not run: clock tree, routing
 and extraction, so every figure here rests on estimated parasitics.

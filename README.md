@@ -17,7 +17,7 @@ mid-height of the west and east edges.
 
 ## Targets and measured results
 
-Figures come from commit `FIGURES_COMMIT` and the runs named in the last
+Figures come from commit `4d652d7` and the runs named in the last
 column; runs/README.rst lists every run. Slack at placement is at the slow
 corner with estimated parasitics and ideal clocks, not extracted.
 
