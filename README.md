@@ -95,5 +95,6 @@ its SRAM macros.
 | `make wcc_engine-place` | one level through one stage (any level and stage) |
 | `make cases` | regenerates tests/cases/ from the model |
 
-`build/` is the build folder; on a work machine it can be a link to a folder
+`make ci` took 21 minutes on a clean clone of commit `4d652d7` (run as `.ci/run`
+with an empty HOME). `build/` is the build folder; on a work machine it can be a link to a folder
 outside the checkout.
