@@ -7,7 +7,10 @@ JOBS ?= 4
 
 include flow/Makefile
 
-.PHONY: ci xcheck model-check cases bench-top bench-engine early-engine early-top signoff signoff-engine signoff-top scan-flush-engine scan-flush-top
+# the flat netlist's stage for the own scripts: place before routing, final once routed
+FLAT_STAGE ?= final
+
+.PHONY: ci xcheck bus-registers model-check cases bench-top bench-engine early-engine early-top signoff signoff-engine signoff-top scan-flush-engine scan-flush-top
 
 model-check:
 	python3 model/check_model.py
@@ -66,3 +69,14 @@ xcheck:
 	@echo "four-state run fails without hreadyout's reset, as it must"
 
 ci: model-check bench-top bench-engine flow-check early-engine early-top check-floorplan scan-flush-engine xcheck
+
+# register count along every tile bus of the flat netlist, and once with a station register of
+# engine 2 bypassed, which must fail
+bus-registers: build/wcc/$(FLAT_STAGE).v build/wcc_engine/$(FLAT_STAGE).v
+	@mkdir -p build/busreg
+	python3 scripts/bus_registers.py --top build/wcc/$(FLAT_STAGE).v --engine build/wcc_engine/$(FLAT_STAGE).v
+	@if python3 scripts/bus_registers.py --top build/wcc/$(FLAT_STAGE).v --engine build/wcc_engine/$(FLAT_STAGE).v --mutate bypass > build/busreg/mutate.log 2>&1; then \
+	  echo "bus register count passed a bypassed station"; exit 1; fi
+	@grep -q '^fwd2 .*MISS' build/busreg/mutate.log && grep -q '^BUS REGISTERS FAIL' build/busreg/mutate.log || \
+	  { echo "bus register count failed on the mutant for another reason"; tail -5 build/busreg/mutate.log; exit 1; }
+	@echo "bus register count fails with a station bypassed, as it must"

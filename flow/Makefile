@@ -73,7 +73,7 @@ build/$(1)/place.sha: build/$(1)/global_place.odb flow/place.tcl flow/repair.tcl
 build/$(1)/place.odb: build/$(1)/place.sha
 	$$(call run_stage,$(1),place,$$(OPENROAD) flow/place.tcl)
 
-build/$(1)/cts.sha: build/$(1)/place.odb flow/cts.tcl flow/hold.tcl flow/repair.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS)
+build/$(1)/cts.sha: build/$(1)/place.odb flow/cts.tcl flow/hold.tcl flow/repair.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS) $$($(1)_CLOCK)
 	$$(call stage_stamp,clock tree)
 build/$(1)/cts.odb: build/$(1)/cts.sha
 	$$(call run_stage,$(1),cts,$$(OPENROAD) flow/cts.tcl)
@@ -93,6 +93,7 @@ build/$(1)/final.sha: build/$(1)/route.odb flow/finish.tcl $$(FLOW_COMMON) $$($(
 	$$(call stage_stamp,routing)
 build/$(1)/final.odb: build/$(1)/final.sha
 	$$(call run_stage,$(1),finish,$$(OPENROAD) flow/finish.tcl)
+build/$(1)/final.v build/$(1)/final.def build/$(1)/final.spef: build/$(1)/final.odb ;
 
 build/$(1)/gds.sha: build/$(1)/final.odb flow/gds.py $$($(1)_LEF) $$($(1)_GDS)
 	$$(content_stamp)
@@ -126,6 +127,10 @@ wcc_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/s
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef build/wcc_engine/wcc_engine.lef
 wcc_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds build/wcc_engine/final.gds
+
+# a level with hard blocks builds its own clock structure
+wcc_engine_CLOCK :=
+wcc_CLOCK := flow/wcc/clock.tcl
 
 # the top places each engine as a macro from its abstract and timing views
 wcc_engine_BLOCKS :=

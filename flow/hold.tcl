@@ -9,6 +9,15 @@ read_sdc flow/$level/constraints.sdc
 set_parasitics
 apply_dont_use
 
+# scan_en and test_mode are constants in both sign-off modes, so only the free flow mode gives
+# them a buffer tree; scan_en alone reaches every flip-flop
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $legalize_displacement
+foreach port {scan_en test_mode} {
+  puts "$port loads on its port net: [llength [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]]"
+}
+
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $hold_margin

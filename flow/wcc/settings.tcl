@@ -70,3 +70,26 @@ set sram_topmetal1_offset 10.0
 set place_modes {-routability_driven}
 set legalize_displacement {600 200}
 set place_density 0.60
+
+# clock tree
+# leaves of at most eight sinks, as the kit's fanout limit binds the tree too
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set root_gates {u_gate_engine0 u_gate_engine1 u_gate_engine2 u_gate_engine3 u_gate_coeff u_gate_collect u_gate_blend}
+set branch_buffer sg13g2_buf_16
+set branch_spacing 500.0
+set delay_buffer sg13g2_buf_4
+set sram_tap_buffer sg13g2_buf_8
+set sram_tap_buffers 2
+set hold_margin 0.05
+
+# routing
+# the engine branches cross the engines on TopMetal2, the one layer the engines leave free
+set clock_layers {Metal2 TopMetal2}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
