@@ -10,7 +10,7 @@ include flow/Makefile
 # the flat netlist's stage for the own scripts: place before routing, final once routed
 FLAT_STAGE ?= final
 
-.PHONY: ci xcheck bus-registers model-check cases bench-top bench-engine early-engine early-top signoff signoff-engine signoff-top scan-flush-engine scan-flush-top
+.PHONY: ci xcheck bus-registers flat-timing model-check cases bench-top bench-engine early-engine early-top signoff signoff-engine signoff-top scan-flush-engine scan-flush-top
 
 model-check:
 	python3 model/check_model.py
@@ -80,3 +80,16 @@ bus-registers: build/wcc/$(FLAT_STAGE).v build/wcc_engine/$(FLAT_STAGE).v
 	@grep -q '^fwd2 .*MISS' build/busreg/mutate.log && grep -q '^BUS REGISTERS FAIL' build/busreg/mutate.log || \
 	  { echo "bus register count failed on the mutant for another reason"; tail -5 build/busreg/mutate.log; exit 1; }
 	@echo "bus register count fails with a station bypassed, as it must"
+
+# flat timing of both routed levels with extracted parasitics; a core clock at 80% and a missing
+# SPEF must both fail
+flat-timing: build/wcc/final.v build/wcc/final.spef build/wcc_engine/final.v build/wcc_engine/final.spef
+	python3 scripts/flat_timing.py --out build/flat/final --threads $(JOBS)
+	@if python3 scripts/flat_timing.py --out build/flat/tight --modes func --corners slow --period-scale 0.8 --threads $(JOBS) > build/flat/tight.log 2>&1; then \
+	  echo "flat timing passed a core clock at 80%"; exit 1; fi
+	@grep -q '^  setup wns -' build/flat/tight.log && grep -q '^flat timing FAIL' build/flat/tight.log || \
+	  { echo "flat timing failed the tighter clock for another reason"; tail -5 build/flat/tight.log; exit 1; }
+	@if python3 scripts/flat_timing.py --out build/flat/no_spef --engine-spef build/flat/none.spef > build/flat/no_spef.log 2>&1; then \
+	  echo "flat timing passed without the engine SPEF"; exit 1; fi
+	@grep -q '^missing build/flat/none.spef' build/flat/no_spef.log || { tail -5 build/flat/no_spef.log; exit 1; }
+	@echo "flat timing fails a tighter clock and a missing SPEF, as it must"

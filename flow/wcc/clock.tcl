@@ -180,9 +180,16 @@ proc mean {values} {
 set ::clock_tree_built 1
 read_sdc flow/$level/constraints.sdc
 set_propagated_clock [all_clocks]
+
+# the branches are routed on TopMetal2, so their arrivals are estimated with its wire; the top's
+# trees keep the flow's clock wire
+set_wire_rc -clock -layer TopMetal2
+estimate_parasitics -placement
+set engine_pins [engine_arrivals]
+set_parasitics
 estimate_parasitics -placement
 set insertion [view_insertion slow]
-set target [expr {[mean [engine_arrivals]] + $insertion}]
+set target [expr {[mean $engine_pins] + $insertion}]
 set delayed_pins [list [$top_root findITerm A]]
 foreach gate [lrange $root_gates [llength $engines] end] {
   lappend delayed_pins [[gate_cell $gate] findITerm CLK]
@@ -217,6 +224,6 @@ if {$top_arrival < $target} {
   estimate_parasitics -placement
 }
 puts "engine view insertion: $insertion ns slow, [view_insertion fast] ns fast"
-puts "engine pin arrivals: [engine_arrivals] ns slow"
+puts "engine pin arrivals: $engine_pins ns slow with TopMetal2 branches, [engine_arrivals] ns with the flow's clock wire"
 puts "top delay stages: $delay_stages"
 puts "top register arrival: [mean_clock_arrival clk slow] ns slow against [format %.3f $target] for the engines' registers"

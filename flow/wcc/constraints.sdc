@@ -115,8 +115,14 @@ if {$mode ne "func"} {
     set_output_delay {*}$clock -min 0.0 [get_ports "scan_out\[$chain\]"]
   }
 }
-# functional mode holds scan_en low, so the scan ports are static there and keep only a bound
+# functional mode holds scan_en low, so the scan ports are static there and keep only a bound;
+# the zero delays give the bound a start and an end at the ports
 if {$mode eq "func"} {
+  for {set chain 0} {$chain < 31} {incr chain} {
+    set clock [expr {$chain == 30 ? "hclk" : "clk"}]
+    set_input_delay 0.0 -clock $clock [get_ports "scan_in\[$chain\]"]
+    set_output_delay 0.0 -clock $clock [get_ports "scan_out\[$chain\]"]
+  }
   set_max_delay 8.51 -ignore_clock_latency -from $scan_inputs
   set_false_path -hold -from $scan_inputs
   set_max_delay 8.51 -ignore_clock_latency -to $scan_outputs
