@@ -10,7 +10,7 @@ include flow/Makefile
 # the flat netlist's stage for the own scripts: place before routing, final once routed
 FLAT_STAGE ?= final
 
-.PHONY: ci xcheck bus-registers flat-timing model-check cases bench-top bench-engine early-engine early-top signoff signoff-engine signoff-top scan-flush-engine scan-flush-top
+.PHONY: ci xcheck bus-registers flat-timing idle-power model-check cases bench-top bench-engine early-engine early-top signoff signoff-engine signoff-top scan-flush-engine scan-flush-top
 
 model-check:
 	python3 model/check_model.py
@@ -52,7 +52,7 @@ signoff-engine: build/wcc_engine/final.gds
 	python3 scripts/scan_flush.py --top wcc_engine --netlist build/wcc_engine/final.v --out build/flush/wcc_engine_final --threads $(JOBS)
 	signoff run signoff/wcc_engine.toml -j $(JOBS) --out build/signoff/wcc_engine
 
-signoff-top: build/wcc/final.gds signoff-engine
+signoff-top: build/wcc/final.gds signoff-engine bus-registers flat-timing idle-power
 	python3 scripts/scan_flush.py --top wcc --netlist build/wcc/final.v --block wcc_engine=build/wcc_engine/final.v --out build/flush/wcc_final --threads $(JOBS)
 	signoff run signoff/wcc.toml -j $(JOBS) --out build/signoff/wcc
 
@@ -93,3 +93,15 @@ flat-timing: build/wcc/final.v build/wcc/final.spef build/wcc_engine/final.v bui
 	  echo "flat timing passed without the engine SPEF"; exit 1; fi
 	@grep -q '^missing build/flat/none.spef' build/flat/no_spef.log || { tail -5 build/flat/no_spef.log; exit 1; }
 	@echo "flat timing fails a tighter clock and a missing SPEF, as it must"
+
+# idle power against the workload on the routed netlists, and once with every engine's root
+# clock gate held open, which must fail
+idle-power: build/wcc/final.v build/wcc_engine/final.v build/wcc/final.spef build/wcc_engine/final.spef
+	@mkdir -p build/idle
+	python3 scripts/idle_power.py --out build/idle/final --threads $(JOBS)
+	@if python3 scripts/idle_power.py --out build/idle/stuck --threads $(JOBS) \
+	    $(foreach engine,0 1 2 3,--stuck-gate u_gate_engine$(engine).u_cell) > build/idle/stuck.log 2>&1; then \
+	  echo "idle power passed with every engine's root clock gate stuck open"; exit 1; fi
+	@grep -q '^FAIL idle power is' build/idle/stuck.log && grep -q '^IDLE POWER FAIL' build/idle/stuck.log || \
+	  { echo "idle power failed on the stuck gates for another reason"; tail -5 build/idle/stuck.log; exit 1; }
+	@echo "idle power fails with the engines' root clock gates stuck open, as it must"

@@ -223,7 +223,53 @@ if {$top_arrival < $target} {
   }
   estimate_parasitics -placement
 }
+
+# the other way round, each branch takes the same number of stages beside its gate
+proc engine_pins_on_metal {} {
+  set_wire_rc -clock -layer TopMetal2
+  estimate_parasitics -placement
+  set arrivals [engine_arrivals]
+  set_parasitics
+  estimate_parasitics -placement
+  return $arrivals
+}
+set branch_pads 0
+proc add_branch_stage {} {
+  global branch_pads engines root_gates master_of top_start buffer_width delay_width
+  foreach engine $engines gate [lrange $root_gates 0 [expr {[llength $engines] - 1}]] {
+    set index [lsearch $engines $engine]
+    set gate_net [[[gate_cell $gate] findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gate_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set first [[lindex $loads 0] getInst]
+    set box [$first getBBox]
+    set net [add_buffer "clk_branch_${index}_pad_$branch_pads" [dict get $master_of delay_buffer] $gate_net \
+      [expr {$top_start + (4 + $branch_pads) * ($delay_width + 1.0)}] [ord::dbu_to_microns [$box yMin]]]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  incr branch_pads
+}
+set top_arrival [mean_clock_arrival clk slow]
+if {$top_arrival > $target} {
+  add_branch_stage
+  set engine_after [engine_pins_on_metal]
+  set stage_delay [expr {[mean $engine_after] - [mean $engine_pins]}]
+  set more [expr {max(0, int(round(($top_arrival - $target) / $stage_delay)) - 1)}]
+  for {set stage 0} {$stage < $more} {incr stage} {
+    add_branch_stage
+  }
+  set engine_pins [engine_pins_on_metal]
+  set target [expr {[mean $engine_pins] + $insertion}]
+}
+
 puts "engine view insertion: $insertion ns slow, [view_insertion fast] ns fast"
 puts "engine pin arrivals: $engine_pins ns slow with TopMetal2 branches, [engine_arrivals] ns with the flow's clock wire"
-puts "top delay stages: $delay_stages"
+puts "top delay stages: $delay_stages, stages added to each engine branch: $branch_pads"
 puts "top register arrival: [mean_clock_arrival clk slow] ns slow against [format %.3f $target] for the engines' registers"
