@@ -215,11 +215,28 @@ Clocking
 The core clock ``clk`` and the fabric clock ``hclk`` enter on the west edge,
 beside the stream and AHB ports. The root clock gates of the four engines and
 of the coefficient unit, collector and blend unit (``u_gate_*``,
-``sg13g2_slgcp_1``) sit beside the clock entry. Each engine branch runs east
-on TopMetal2 over the engines in front of it, with repeaters only in the top
-region and the channels, and enters its engine at ``clk`` in the middle of the
-slot corridor. The top's tree balances the four engine clock pins using the
-insertion delay in the engines' timing views.
+``sg13g2_slgcp_1``) stand in one column beside the clock entry. Each engine
+branch runs east on TopMetal2 over the engines in front of it, with repeaters
+only in the top region and the channels, and enters its engine at ``clk`` in
+the middle of the slot corridor. The top's tree balances the four engine clock
+pins using the insertion delay in the engines' timing views.
+
+The clock structure of the top is built by script (flow/wcc/clock.tcl) before
+the clock tree tool runs:
+
+- Every branch leaves its gate on an ``sg13g2_buf_16`` repeater, has repeaters
+  at most 500 um apart in the top region and one in the middle of each channel
+  it crosses. A branch that crosses fewer channels takes its missing stages
+  beside its gate, so every branch has eight stages.
+- The tree tool builds trees only for the top's own nets: the core clock's
+  registers behind a root buffer beside the entry, the fabric clock and every
+  gated net that is not an engine branch.
+- The top's registers must see the clock edge when the engines' registers do,
+  at the engine pin's arrival plus the engine view's insertion delay. Delay
+  stages (``sg13g2_buf_4``) go in ahead of the top's root buffer and the top
+  units' gates while the top is early, and equal stages go in beside every
+  engine gate while the engines are early. The branch arrivals are estimated
+  with TopMetal2 wire, the tree's with the flow's clock wire.
 
 The SRAM clock pins are tapped from the tree about 0.8 ns ahead of the
 registers, because a 512x64 SRAM needs about 1.0 ns of hold on its inputs and

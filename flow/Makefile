@@ -43,7 +43,7 @@ $(1)_RTL := $$(shell sed -n '/^set rtl_files {/,/^}/p' flow/$(1)/settings.tcl | 
 # synthesis hashes only its own section of the settings, so that a floorplan change keeps the netlist
 build/$(1)/synth.sha: $$($(1)_RTL) flow/synth.tcl flow/$(1)/settings.tcl
 	@mkdir -p $$(dir $$@)
-	@{ sha256sum $$(sort $$($(1)_RTL)) flow/synth.tcl; sed -n '/^# synthesis/,/^# scan/p' flow/$(1)/settings.tcl | sha256sum; } > $$@.new
+	@{ sha256sum $$(sort $$($(1)_RTL)) flow/synth.tcl; sed -n '/^# synthesis$$$$/,/^# scan$$$$/p' flow/$(1)/settings.tcl | sha256sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 build/$(1)/synth.v: build/$(1)/synth.sha
 	$$(call run_stage,$(1),synth,$$(YOSYS) -c flow/synth.tcl)
@@ -144,7 +144,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # the routed engine's
 ENGINE_VIEW_STAGE ?= final
 export VIEW_STAGE := $(ENGINE_VIEW_STAGE)
-build/wcc_engine/abstract.sha: build/wcc_engine/$(ENGINE_VIEW_STAGE).odb flow/abstract.tcl flow/views.tcl $(FLOW_COMMON) $(wcc_engine_SETTINGS)
+build/wcc_engine/abstract.sha: build/wcc_engine/$(ENGINE_VIEW_STAGE).odb $(if $(filter final,$(ENGINE_VIEW_STAGE)),build/wcc_engine/final.spef) flow/abstract.tcl flow/views.tcl $(FLOW_COMMON) $(wcc_engine_SETTINGS)
 	$(content_stamp)
 build/wcc_engine/wcc_engine.lef: build/wcc_engine/abstract.sha
 	$(call run_stage,wcc_engine,abstract,$(OPENROAD) flow/abstract.tcl)
@@ -177,11 +177,12 @@ check-floorplan: $(foreach level,$(CHECK_LEVELS),build/$(level)/place.odb)
 	  echo "$$level $$stage: $$(tail -1 $$log)"; \
 	done; done
 
-# placed pictures
-images: build/wcc_engine/place.odb build/wcc/place.odb
+# pictures of each level at a stage (IMAGE_STAGE=place or final)
+IMAGE_STAGE ?= place
+images: build/wcc_engine/$(IMAGE_STAGE).odb build/wcc/$(IMAGE_STAGE).odb
 	@for level in $(FLOW_LEVELS); do \
-	  LEVEL=$$level QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > build/$$level/image.log 2>&1 || exit 1; \
-	  echo build/$$level/place.png; \
+	  LEVEL=$$level STAGE=$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > build/$$level/image.log 2>&1 || exit 1; \
+	  echo build/$$level/$(IMAGE_STAGE).png; \
 	done
 
 # placed timing in each sign-off mode, slow and fast corners

@@ -14,7 +14,7 @@ read_stage $stage
 # scan ports keep their arcs
 set_case_analysis 0 [get_ports test_mode]
 if {$stage eq "final"} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  read_spef $out/final.spef
 } else {
   estimate_parasitics -placement
 }

@@ -73,3 +73,9 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
+# finishing
+# the change after routing repairs against extracted wires with some margin, since the new
+# wires are only estimated while it repairs
+set eco_slew_margin 20
+set eco_cap_margin 20
+set eco_passes 50
