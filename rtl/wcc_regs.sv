@@ -222,16 +222,18 @@ module wcc_regs (
     end
   end
 
-  // quadratic terms and their shadow copy, clocked only when written
+  // quadratic terms and their shadow copy, clocked only when written or in reset
   assign shadow_copy = first_beat && commit_pending;
 
+  // the gates are open in reset, because a reset synchronizer that powers up low gives these
+  // flops no falling reset edge, and a simulation then clears them only on a clock edge
   for (genvar i = 0; i < QUADS; i++) begin : g_quad
     logic [31:0] live;
     logic [31:0] shadow;
 
     wcc_clock_gate u_live_gate (
       .clk         (clk),
-      .enable      (quad_write && (quad_index == 5'(i))),
+      .enable      ((quad_write && (quad_index == 5'(i))) || !rst_n),
       .test_enable (test_enable),
       .gclk        (live_clk[i])
     );
@@ -258,7 +260,7 @@ module wcc_regs (
 
   wcc_clock_gate u_shadow_gate (
     .clk         (clk),
-    .enable      (shadow_copy),
+    .enable      (shadow_copy || !rst_n),
     .test_enable (test_enable),
     .gclk        (shadow_clk)
   );

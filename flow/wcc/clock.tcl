@@ -257,15 +257,12 @@ proc add_branch_stage {} {
   incr branch_pads
 }
 set top_arrival [mean_clock_arrival clk slow]
-if {$top_arrival > $target} {
+set stage_delay 0.0
+while {$target + $stage_delay / 2 < $top_arrival && $branch_pads < 32} {
   add_branch_stage
   set engine_after [engine_pins_on_metal]
   set stage_delay [expr {[mean $engine_after] - [mean $engine_pins]}]
-  set more [expr {max(0, int(round(($top_arrival - $target) / $stage_delay)) - 1)}]
-  for {set stage 0} {$stage < $more} {incr stage} {
-    add_branch_stage
-  }
-  set engine_pins [engine_pins_on_metal]
+  set engine_pins $engine_after
   set target [expr {[mean $engine_pins] + $insertion}]
 }
 
