@@ -50,6 +50,21 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# the router can't read back its own off-grid pin access on macro and port pins (DRT-1010), so
+# every net on an SRAM pin or a port is routed again as well
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  dict set touched [$net getName] $net
+}
 set rewired 0
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -22,6 +22,22 @@ engine-place-4         2be2ce2   wcc_engine  placement     -0.212     -1.140    
                                                                                                       cells, 5,929 flip-flops
 top-place-2            2be2ce2   wcc         placement     -0.065     -0.341    -0.168                661,385 um2 placed, 23,684
                                                                                                       cells, 5,876 flip-flops
+engine-signoff-1       5d6cb6a   wcc_engine  routed,       -2.780     -45.67    +0.054     0          850,135 um2 placed, 52,800
+                                             sign-off                                                 cells; extracted, every corner
+engine-gatesim-2       9202658   wcc_engine  gate level                                               QUAD reset fix, sign-off
+                                                                                                      gatesim only
+top-cts-1              9202658   wcc         clock tree    -0.026               -0.343                RTL of 2be2ce2; hold in flow
+                                                                                                      mode, one scan input left
+top-grt-0              9202658   wcc         global route                                  not conv.  adjustments 0.65 / 0.5;
+                                                                                                      stopped in extra iteration 28
+top-grt-1              9202658   wcc         global route                                  7,507      adjustments 0.3 / 0.25; two
+                                                                                                      iterations, congestion allowed
+bus-registers-1        9202658   flat        clock tree                                               2 cycles each way, all
+                                                                                                      engines; top at its clock tree
+flat-cts-1             9202658   flat        clock tree    -2.275     -232.9    -0.230                top wires estimated, engines
+                                                                                                      extracted; shift slow -4.565
+idle-place-1           00def84   flat        placement                                                idle 1.2% of workload; placed
+                                                                                                      netlists, estimated wires
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
@@ -34,3 +50,7 @@ Records:
   scratch build, and what each failure led to.
 - engine_equivalence.rst: timing-driven global placement changed the engine's
   logic, found by sign-off's equivalence check on intermediate databases.
+- engine_signoff_1.rst: the full sign-off run of the routed engine.
+- top_clock_route_0.rst: the top's clock structure and the global routes that
+  did not converge.
+- own_checks_1.rst: the bus register count, flat timing and idle power runs.

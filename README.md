@@ -18,70 +18,100 @@ strip. runs/wcc_engine_place.png shows the placed engine.
 
 ## Targets and measured results
 
-Figures come from commit `2be2ce2` and the runs named in the last
-column; runs/README.rst lists every run. Slack at placement is at the slow
-corner with estimated parasitics and ideal clocks, not extracted.
+Figures come from the runs named in the last column; runs/README.rst gives the
+commit of each. The routed engine (`engine-signoff-1`) is the netlist of commit
+`2be2ce2` routed by the flow of commit `5d6cb6a` and signed off with
+extracted parasitics. Figures marked "estimated" come from wires estimated
+before routing.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
 | Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | met | sign-off bench, workload |
 | Engine tile period | at most 4,300 cycles | 4,194 cycles | met | `python3 model/check_model.py` |
-| Engine setup slack, placed | within 5% of 8.51 ns (-0.43 ns) | -0.212 ns (TNS -1.140 ns) | met | engine-place-4 |
-| Top setup slack, placed | within 5% of 8.51 ns (-0.43 ns) | -0.065 ns (TNS -0.341 ns) | met | top-place-2 |
-| Shift-mode setup slack, placed | not negative | engine +0.094 ns, top +0.139 ns | met | engine-place-4, top-place-2 |
-| Bench, coverage, mutants | sign-off bars | pass (lines 99.0%, branches 98.5%, 28 of 30 and 17 of 20 mutants caught) | met | sign-off `--only lock,design,bench,coverage,mutants` |
-| Early constraints, both levels | sign-off bars | pass | met | sign-off `--early` |
-| Engine size | 19,000 cells (estimate) | 39,569 cells at `FFT_WIDTH` 16 | over | engine synthesis |
-| Top size | 13,000 cells (estimate) | 23,684 cells | over | top synthesis |
+| Engine setup, routed, slow corner | not negative | -2.780 ns (53 endpoints, TNS -45.67 ns) | missed | engine-signoff-1 |
+| Engine hold, routed, fast corner | not negative | +0.054 ns | met | engine-signoff-1 |
+| Engine shift-mode setup, routed | not negative | +0.205 ns | met | engine-signoff-1 |
+| Engine slew, capacitance | kit limits | 47 slew and 23 capacitance misses (SRAM read data 162.7 fF against 64) | missed | engine-signoff-1 |
+| Engine clock slew | at most 150 ps | 277 ps at two registers (typical corner) | missed | engine-signoff-1 |
+| Engine DRC, LVS, antennas | clean | clean | met | engine-signoff-1 |
+| Engine static IR drop | at most 1.5% | 0.081% | met | engine-signoff-1 |
+| Engine equivalence, synthesis to layout | equal | equal | met | engine-signoff-1 |
+| Engine netlist against RTL | equal | 743 of 5,020 registers unproved (synthesis renames and merges) | open | engine-signoff-1 |
+| Engine gate-level bench | passes from random starts | failed from one start on a top register; fixed in `9202658` | see below | engine-signoff-1, engine-gatesim-2 |
+| Top setup after the clock tree | within 5% of 8.51 ns | -0.026 ns, estimated | met | top-cts-1 |
+| Top routing | no overflow | global route does not converge (7,507 overflowing cells) | missed | top-grt-0, top-grt-1 |
+| Clock balance, top against engines | engine registers with the top's | top registers 3.307 ns, engine registers 3.379 ns (slow, estimated) | met | top-cts-1 |
+| Bench, coverage, mutants | sign-off bars | pass (engine run: lines 98.8%, branches 97.8%, mutants 86.7% and 90%) | met | engine-signoff-1 |
 | Starting utilization | 52% | engine 53.1%, top 51.1% | met | floorplan check |
 | Outline | 4:1 strip | 6,480 x 1,620 um (4:1) | met | floorplan check |
 | Scan chain length | at most 1,000 flip-flops | engine 989, top 963 | met | floorplan check |
 | Scan flush, every chain | passes, fails on a cut chain | engine 6 and top 31 chains pass on the placed netlists; a cut chain fails | met | `make scan-flush-engine`, `make scan-flush-top` |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed | met | `make xcheck` |
-| Bus latency | at most 4 cycles each way, equal | 2 cycles by construction | not yet counted | |
-| Flat timing, both modes, extracted | met | not run | open | |
-| Idle power | at most 15% of workload | not run | open | |
-| Static IR drop | at most 1.5% per rail | not run | open | |
+| Bus latency | at most 4 cycles each way, equal | 2 cycles each way on every bit of all four engines; fails with a station bypassed | met | bus-registers-1 |
+| Flat timing, both modes | met | func slow -2.275 ns (engine), shift slow -4.565 ns (reset bound), shift hold -0.230 ns; top estimated | missed | flat-cts-1 |
+| Idle power | at most 15% of workload | 1.2%, placed netlists, estimated | met, not on the routed database | idle-place-1 |
+| Engine power, workload | none | 61.1 mW (typical) | | engine-signoff-1 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, bus plan and review table (doc/), the
 bit-exact reference model and its generated cases, the RTL of every unit at full
-size with all 20 SRAMs, the self-checking testbench (eleven runs, all passing,
-with coverage and mutants passing the sign-off bars), the constraints of both
-levels and modes, the flow of both levels through placement, both levels placed
-within 5% of the period, scan chains within 1,000 flip-flops at both levels, and
-the scan flush of the engine. The second review's cases S1 to S3 are in
-doc/design_review.rst: the credit reload and the mid-packet core reset were
-already handled and now have tests, and the fabric reset during a write is
-fixed in the AHB bridge.
+size with all 20 SRAMs, the self-checking testbench with coverage and mutants
+passing the sign-off bars, the constraints of both levels and modes, both
+levels placed within 5% of the period, scan chains within 1,000 flip-flops, the
+engine routed to a GDS that passes DRC, LVS, antennas, IR drop and equivalence,
+the top's clock structure (root gates at the entry, scripted engine branches,
+the top's registers balanced against the engines'), and the own scripts for
+scan flush, four-state reset, bus register count, flat timing and idle power.
 
-Open:
+Open (each a row of signoff/pending where sign-off judges it):
 
-- Clock trees, routing and GDS. The engine's clock tree, global and detailed
-  routing, antenna repair, fill and GDS stream are scripted (flow/cts.tcl to
-  flow/gds.py) and ran once on an earlier netlist, whose full sign-off run
-  (runs/engine_signoff_0.rst) failed on setup (-2.4 ns after routing), slew and
-  capacitance at SRAM A's read data and one clock slew, beside faults that are
-  mended since. The engine of commit `2be2ce2` has not been routed; its global
-  route with repair had not finished after 40 minutes and was stopped. The top
-  has no clock tree script yet.
-- Timing-driven global placement changed the logic of 53 engine registers
-  (sign-off equivalence against synthesis failed on the placed database and
-  passed on the grid database before it), so both levels place without it.
-- Flat timing, the bus register count, the idle power ratio and IR drop have
-  not been run, nor the scan flush and the four-state run on final netlists.
-  The four-state run (Icarus) covers the RTL in its idle and reset states only.
-- Five mutants survive (within the bar): a constant in `wcc_coeff`'s busy
+- Engine setup after routing, -2.78 ns in the interpolation product. The
+  global router takes its nets around the table SRAM (up to six times their
+  length); global-route repair brings -3.77 ns to -0.70 ns and the detailed
+  route loses it again. A change on the routed database (flow/eco.tcl) is
+  scripted but its routing has not yet completed (runs/engine_signoff_1.rst).
+  The same nets give the slew misses and the clock slew miss.
+- SRAM read data drives 132 to 163 fF against the SRAM's 64 fF limit.
+- The engine netlist against its RTL: synthesis widens the FFT delay lines and
+  moves a twiddle register behind its ROM, so the flip-flops lose their RTL
+  names, and it merges equal registers. Mapping the arrays to flip-flops before
+  `synth` brings the unproved registers from 743 to 157 in a trial synthesis;
+  the rest read merged registers. Not yet in the flow.
+- The top does not route: the upright blend SRAMs' supply pins are joined to
+  every TopMetal1 strap, and the via stacks block horizontal Metal5 over both
+  SRAM columns, which every net between the west strip and the engines crosses
+  (runs/top_clock_route_0.rst). The top needs a new SRAM arrangement. The top's
+  detailed routing, GDS and sign-off have not run.
+- Flat timing fails in shift mode on the reset bound: the reset reaches engine 3
+  through three `rst_n_thru` feedthroughs (`sg13g2_buf_1` driving 0.19 pF each)
+  and its reset tree at 12.7 ns against 8.51 ns. The engine's constraints give
+  its feedthrough outputs a 20 fF load, which is far below the next engine's pin
+  and the channel wire. One shift-mode hold miss (-0.230 ns) is a blend FIFO
+  scan input left by hold repair. Flat timing has run only with the top's wires
+  estimated at its clock tree.
+- Idle power has run only on the placed netlists. A single engine root gate
+  held open still passes the check (13.9%), so the check alone does not catch
+  that fault.
+- The gate-level miss (QUAD registers not cleared by a reset from a random
+  start) is fixed in the RTL; no bench run yet starts a tile before the first
+  commit after a reset, so the rule that the shadow copy reads zero after reset
+  is untested.
+- Bus register count: `kind[1]` of the forward bus is one register for all
+  four engines, since synthesis merges equal registers; the count is still 2
+  cycles on every bit.
+- Five top mutants survive (within the bar): a constant in `wcc_coeff`'s busy
   logic, a stuck first stage of engine 3's reset synchronizer, the inverted
-  start condition of `wcc_phase`'s restart offset (which looks equivalent,
-  since the coefficients are stable during a pass), the reset of
+  start condition of `wcc_phase`'s restart offset, the reset of
   `wcc_dispatch`'s gate hold counter, and a load-open term in `wcc_xfer_seq`.
-  None of them changes a port in the testbench's runs; each is a candidate for
-  a better test.
+  The engine run lists three more: `pass_owns == 2'b00` stuck at 1 in
+  `wcc_xfer_seq`, the reset synchronizer's release stage never reset, and the
+  table SRAM's write enable stuck at 0 in its read logic. None changes a port in
+  the testbench's runs; each is a candidate for a better test.
 - The fabric reset during a write (S3) can't be seen at the ports in
-  zero-delay simulation; the bench sweeps the reset over the capture window but
-  passed before the fix as well.
+  zero-delay simulation.
+- RTL freeze is not declared: the RTL comparison and the routing faults above
+  may still call for RTL changes.
 
 The design is not signed off.
 
@@ -114,7 +144,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make ci` | the test command: model checks, the bench with coverage and mutants through `signoff`, the engine flow through placement with its checks, `signoff --early` on both levels, the floorplan check and the engine's scan flush and the four-state run |
 | `make wcc-place ENGINE_VIEW_STAGE=place THREADS=4` | the top through placement, on the placed engine's views |
 | `make signoff-engine` | the engine to GDS, its scan flush and a full `signoff` run |
-| `make signoff` | both levels to GDS and sign-off (the top stops at its clock tree for now) |
+| `make signoff` | both levels to GDS, the scan flushes, a full `signoff` run of each, the bus register count, flat timing and the idle power ratio (the top stops in global routing for now) |
+| `make bus-registers FLAT_STAGE=place` | the register count along every bus of the flat netlist, and once with a station bypassed, which must fail |
+| `make flat-timing` | flat timing of both routed levels in both modes at the slow and fast corners, and twice on bad inputs, which must fail |
+| `make idle-power` | idle against workload standard-cell power on the routed netlists, and once with the engines' root gates held open, which must fail |
+| `make images IMAGE_STAGE=final` | a picture of each level at a stage |
 | `make wcc_engine-place` | one level through one stage (any level and stage) |
 | `make cases` | regenerates tests/cases/ from the model |
 
