@@ -37,7 +37,7 @@ before routing.
 | Engine static IR drop | at most 1.5% | 0.081% | met | engine-signoff-1 |
 | Engine equivalence, synthesis to layout | equal | equal | met | engine-signoff-1 |
 | Engine netlist against RTL | equal | 743 of 5,020 registers unproved (synthesis renames and merges) | open | engine-signoff-1 |
-| Engine gate-level bench | passes from random starts | failed from one start on a top register; fixed in `9202658` | see below | engine-signoff-1, engine-gatesim-2 |
+| Engine gate-level bench | passes from random starts and all ones | passes on the synthesis and routed netlists (22 items); failed from one start before the QUAD reset fix of `9202658` | met | engine-gatesim-2 |
 | Top setup after the clock tree | within 5% of 8.51 ns | -0.026 ns, estimated | met | top-cts-1 |
 | Top routing | no overflow | global route does not converge (7,507 overflowing cells) | missed | top-grt-0, top-grt-1 |
 | Clock balance, top against engines | engine registers with the top's | top registers 3.307 ns, engine registers 3.379 ns (slow, estimated) | met | top-cts-1 |
@@ -93,10 +93,10 @@ Open (each a row of signoff/pending where sign-off judges it):
 - Idle power has run only on the placed netlists. A single engine root gate
   held open still passes the check (13.9%), so the check alone does not catch
   that fault.
-- The gate-level miss (QUAD registers not cleared by a reset from a random
-  start) is fixed in the RTL; no bench run yet starts a tile before the first
-  commit after a reset, so the rule that the shadow copy reads zero after reset
-  is untested.
+- No bench run starts a tile before the first commit after a reset, so the
+  rule that the QUAD shadow copy reads zero after reset is untested. The
+  gate-level miss that showed it (QUAD registers not cleared by a reset from a
+  random start) is fixed in the RTL.
 - Bus register count: `kind[1]` of the forward bus is one register for all
   four engines, since synthesis merges equal registers; the count is still 2
   cycles on every bit.
