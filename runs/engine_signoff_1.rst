@@ -47,8 +47,10 @@ The detailed route keeps the detours.
 A first change on the routed database (flow/eco.tcl: slew, capacitance and
 setup repair against the extracted wires, then routing of the touched nets)
 reached -1.31 ns in the repair's own estimate, but its detailed route stopped
-with DRT-1010 (non-orthogonal wires on nets next to moved cells). It is not
-part of the flow yet.
+with DRT-1010 (non-orthogonal wires on nets with SRAM or port pins). A second
+run also removed the wires of every net on an SRAM pin or a port (1,993 nets in
+all); its detailed route stood at 191,221 violations at 70% of the first pass
+and was stopped. The script is not part of the flow yet.
 
 Before and after
 ----------------
