@@ -38,6 +38,18 @@ flat-cts-1             9202658   flat        clock tree    -2.275     -232.9    
                                                                                                       extracted; shift slow -4.565
 idle-place-1           00def84   flat        placement                                                idle 1.2% of workload; placed
                                                                                                       netlists, estimated wires
+engine-signoff-2       5d6cb6a   wcc_engine  routed,       -2.780     -45.67    +0.054     0          same database, --record;
+                                             sign-off                                                 gatesim bench built before the
+                                                                                                      QUAD fix
+top-place-3            9202658   wcc         placement     -4.235     -44.77                          blend lane 1 product cells
+                                                                                                      about 1 mm apart
+top-cts-2              9202658   wcc         clock tree    -4.345     -848.3    -1.181                top 4.043 ns against 4.047 for
+                                                                                                      the engines; 6,068 hold
+                                                                                                      buffers
+flat-cts-2             9202658   flat        clock tree    -5.744     -6413     -0.956                top wires estimated; shift
+                                                                                                      slow -5.500
+idle-cts-1             9202658   flat        clock tree                                               idle 3.0% of workload (10.67
+                                                                                                      against 356.3 mW)
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:

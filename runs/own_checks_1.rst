@@ -78,3 +78,39 @@ The ratio is 1.2% against the 15% limit. The placed netlists have no clock
 tree, and OpenSTA counts no switching power on the port-driven clock net, so the
 idle figure is low. With all four engines' root gates held open the run fails
 (52.1%); with only engine 0's gate held open it still passes (13.9%).
+
+At the QUAD reset fix
+---------------------
+
+The same scripts ran on the top of ``top-cts-2`` (commit ``9202658``) with the
+routed engines. The bus register count passed as before.
+
+=====  ======  =========  ==========  ========  ========  ==========
+Mode   Corner  WNS (ns)   TNS (ns)    Hold WNS  Hold TNS  Violations
+=====  ======  =========  ==========  ========  ========  ==========
+func   slow    -5.744     -6413.279   +0.046    0         3457 / 0
+func   fast    +0.754     0           -0.956    -16.845   0 / 39
+shift  slow    -5.500     -2908.828   -0.727    -1.272    1006 / 4
+shift  fast    +2.200     0           -0.956    -17.195   0 / 42
+=====  ======  =========  ==========  ========  ========  ==========
+
+Setup follows the top's placement (top-place-3). The worst hold miss at the
+fast corner runs from a QUAD shadow register to the coefficient unit
+(``u_regs.g_quad[8].shadow`` to ``u_coeff.op_a``), between two gated trees,
+which the flow's hold repair with both corners loaded did not see.
+
+``idle-cts-1`` ran the idle power script on the same netlists, with the top's
+wires estimated at its clock tree and the engines' extracted (12 minutes on six
+threads). It first stopped on the SAIF it writes: fill and tap cells have no
+signal pins, and the empty group they got stops OpenSTA's reader, so such
+cells are now left out of the file.
+
+==========  ======  =========  =========  ==============  ========  ================
+Window      Cycles  Beats in   Beats out  Internal (mW)   Switch.   Total std. cells
+==========  ======  =========  =========  ==============  ========  ================
+idle        4,400   0          0          7.919           2.693     10.669 mW
+workload    4,195   4,195      2,304      250.126         106.123   356.304 mW
+==========  ======  =========  =========  ==============  ========  ================
+
+The ratio is 3.0%. 99.0% of the cell pins got activity from the dump; 1,602
+drivers had no estimated parasitics.

@@ -60,4 +60,22 @@ height. The top needs a floorplan in which the SRAM columns leave horizontal
 routing free, for example SRAMs lying flat with Metal5 straps in their macro
 grid, as the engine has.
 
+Rebuilt at the QUAD reset fix
+-----------------------------
+
+The top rebuilt from synthesis at commit ``9202658`` (``top-place-3``,
+``top-cts-2``) placed far worse: -4.235 ns at placement against -0.065 ns in
+``top-place-2``. The worst paths are lane 1 of the blend, whose product cells
+stand about 1 mm apart with single loads of 0.21 pF between them::
+
+    0.212    0.634    0.915    4.583 ^ u_blend.g_lane[1].u_lane.row_product_..._or3_1_X/X (sg13g2_or3_2)
+    0.215    2.763    2.070    7.324 ^ u_blend.g_lane[1].u_lane.row_product_..._xor2_1_X/X (sg13g2_xor2_1)
+                                    -4.235   slack (VIOLATED)
+
+The RTL change is two gate enables, so the seeded global placement of the top is
+not stable against small netlist changes. After the tree the top's registers
+see the edge at 4.043 ns against 4.047 ns for the engines' registers, with
+seven stages added to every engine branch; setup is -4.345 ns, and hold repair
+in the flow mode added 6,068 buffers and left -1.181 ns on scan enable pins.
+
 Not run: detailed routing, fill, GDS and sign-off of the top.

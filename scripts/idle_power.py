@@ -283,6 +283,9 @@ def write_pin_saif(raw, fixed, window_ns, modules, engines):
                 high, unknown, toggles = figures
                 lines.append(f"{indent}   ({pin} (T0 {max(duration - high - unknown, 0)}) (T1 {high}) (TZ 0) (TX {unknown}) "
                              f"(TB 0) (TC {toggles}))\n")
+            # fill and tap cells have no signal pins, and an empty NET group stops the reader
+            if not lines:
+                continue
             handle.write(f"{indent}(INSTANCE {name}\n{indent}  (NET\n")
             handle.writelines(lines)
             handle.write(f"{indent}  )\n{indent})\n")

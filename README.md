@@ -18,8 +18,8 @@ strip. runs/wcc_engine_place.png shows the placed engine.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column; runs/README.rst gives the
-commit of each. The routed engine (`engine-signoff-1`) is the netlist of commit
+Figures come from the runs named in the last column, made at commits up to
+`9202658`; runs/README.rst gives the commit of each. The routed engine (`engine-signoff-1`) is the netlist of commit
 `2be2ce2` routed by the flow of commit `5d6cb6a` and signed off with
 extracted parasitics. Figures marked "estimated" come from wires estimated
 before routing.
@@ -38,9 +38,9 @@ before routing.
 | Engine equivalence, synthesis to layout | equal | equal | met | engine-signoff-1 |
 | Engine netlist against RTL | equal | 743 of 5,020 registers unproved (synthesis renames and merges) | open | engine-signoff-1 |
 | Engine gate-level bench | passes from random starts and all ones | passes on the synthesis and routed netlists (22 items); failed from one start before the QUAD reset fix of `9202658` | met | engine-gatesim-2 |
-| Top setup after the clock tree | within 5% of 8.51 ns | -0.026 ns, estimated | met | top-cts-1 |
+| Top setup after the clock tree | within 5% of 8.51 ns | -0.026 ns at the RTL of `2be2ce2` (top-cts-1); -4.345 ns after the rebuild at `9202658` (blend lane placement) | missed | top-cts-1, top-cts-2 |
 | Top routing | no overflow | global route does not converge (7,507 overflowing cells) | missed | top-grt-0, top-grt-1 |
-| Clock balance, top against engines | engine registers with the top's | top registers 3.307 ns, engine registers 3.379 ns (slow, estimated) | met | top-cts-1 |
+| Clock balance, top against engines | engine registers with the top's | top registers 4.043 ns, engine registers 4.047 ns (slow, estimated) | met | top-cts-2 |
 | Bench, coverage, mutants | sign-off bars | pass (engine run: lines 98.8%, branches 97.8%, mutants 86.7% and 90%) | met | engine-signoff-1 |
 | Starting utilization | 52% | engine 53.1%, top 51.1% | met | floorplan check |
 | Outline | 4:1 strip | 6,480 x 1,620 um (4:1) | met | floorplan check |
@@ -48,8 +48,8 @@ before routing.
 | Scan flush, every chain | passes, fails on a cut chain | engine 6 and top 31 chains pass on the placed netlists; a cut chain fails | met | `make scan-flush-engine`, `make scan-flush-top` |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed | met | `make xcheck` |
 | Bus latency | at most 4 cycles each way, equal | 2 cycles each way on every bit of all four engines; fails with a station bypassed | met | bus-registers-1 |
-| Flat timing, both modes | met | func slow -2.275 ns (engine), shift slow -4.565 ns (reset bound), shift hold -0.230 ns; top estimated | missed | flat-cts-1 |
-| Idle power | at most 15% of workload | 1.2%, placed netlists, estimated | met, not on the routed database | idle-place-1 |
+| Flat timing, both modes | met | func slow -5.744 ns, hold at fast -0.956 ns, shift slow -5.500 ns; top estimated at its clock tree | missed | flat-cts-2 |
+| Idle power | at most 15% of workload | 3.0% with the routed engines and the top at its clock tree (estimated wires) | met, not on the routed top | idle-cts-1 |
 | Engine power, workload | none | 61.1 mW (typical) | | engine-signoff-1 |
 
 ## What is closed and what is open
@@ -83,14 +83,17 @@ Open (each a row of signoff/pending where sign-off judges it):
   SRAM columns, which every net between the west strip and the engines crosses
   (runs/top_clock_route_0.rst). The top needs a new SRAM arrangement. The top's
   detailed routing, GDS and sign-off have not run.
+- The top's placement is not stable: rebuilt at the QUAD reset fix, the
+  seeded global placement spread blend lane 1's product about 1 mm apart, and
+  placed setup went from -0.065 ns to -4.235 ns (runs/top_clock_route_0.rst).
 - Flat timing fails in shift mode on the reset bound: the reset reaches engine 3
   through three `rst_n_thru` feedthroughs (`sg13g2_buf_1` driving 0.19 pF each)
   and its reset tree at 12.7 ns against 8.51 ns. The engine's constraints give
   its feedthrough outputs a 20 fF load, which is far below the next engine's pin
-  and the channel wire. One shift-mode hold miss (-0.230 ns) is a blend FIFO
-  scan input left by hold repair. Flat timing has run only with the top's wires
-  estimated at its clock tree.
-- Idle power has run only on the placed netlists. A single engine root gate
+  and the channel wire. At the fast corner a QUAD shadow register
+  misses hold into the coefficient unit by 0.956 ns, between two gated trees.
+  Flat timing has run only with the top's wires estimated at its clock tree.
+- Idle power has run only with the top estimated at its clock tree. A single engine root gate
   held open still passes the check (13.9%), so the check alone does not catch
   that fault.
 - No bench run starts a tile before the first commit after a reset, so the
@@ -131,7 +134,7 @@ The design is not signed off.
 ## Tools
 
 The project needs, as installed on the build machine: `signoff` (the sign-off
-command), Yosys 0.69 with read_slang, OpenROAD 26Q2, Verilator 5.046 with a C++
+command), Yosys 0.69 with read_slang, OpenROAD 26Q2 and OpenSTA (`sta`), Verilator 5.046 with a C++
 compiler, Python 3 with NumPy, KLayout's Python module (`$PYTHON_EXE`, for the
 GDS stream), GNU make, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with its
 SRAM macros, and the kit's extraction rules as installed with
@@ -152,6 +155,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make wcc_engine-place` | one level through one stage (any level and stage) |
 | `make cases` | regenerates tests/cases/ from the model |
 
-`make ci` took 26 minutes on a clean clone of commit `265c981` (run as `.ci/run`
+`make ci` took 26 minutes on a clean clone of commit `3d25c1d` (run as `.ci/run`
 with an empty HOME, beside other jobs on the machine). `build/` is the build
 folder; on a work machine it can be a link to a folder outside the checkout.
