@@ -37,12 +37,12 @@ reason = "scan flip-flops are swapped in and the chains stitched after synthesis
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.req", "u_regs.ack", "u_regs.core_running"]
-reason = "request, acknowledge and running flag of the AHB handshake, each a level held until answered"
+from = ["req", "ack", "core_running"]
+reason = "request, acknowledge and running flag of the AHB handshake, each a level held until answered; synthesis names each flip-flop after the net it drives at the top (req from the bridge, ack and core_running from the register file)"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge.req_write", "u_bridge.req_addr", "u_bridge.req_wdata", "u_regs.ack_error", "u_regs.ack_rdata"]
+from = ["req_write", "req_addr", "req_wdata", "ack_error", "ack_rdata"]
 reason = "request and answer words, loaded only while the handshake level is low and read only after it is seen high"
 
 [[crossing]]
@@ -50,3 +50,14 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released through the reset synchronizer of their own domain"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "functional mode holds scan_en low, so the scan inputs reach the engines' chains without effect; shift mode times them against the chain's clock"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "the AHB-Lite slave takes single transfers: htrans[1] alone tells an active transfer from an idle one, and burst type and protection change no answer"
