@@ -12,23 +12,28 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
 
-# repair against the routed estimate, then the antennas
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-global_route -start_incremental
-repair_design
-# rebuffer chains stay: removing buffers once the router holds routes can crash it in grt's
-# removeNet, and a chain still shows its whole delay in the report
-repair_timing -setup -repair_tns 100 -max_passes 30
-evict_from_blocks
-# a repair buffer on a route beside an sram can stand further from a row than placement allows
-if {[info exists route_legalize_displacement]} {
-  detailed_placement -max_displacement $route_legalize_displacement
-} else {
-  detailed_placement -max_displacement $legalize_displacement
+# repair against the routed estimate, then the antennas. A second round repairs what the first
+# one's legalization, eviction from the blocks and diodes moved or loaded.
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  puts "repair round $round"
+  report_worst_slack -max -digits 3
+  global_route -start_incremental
+  repair_design_margins
+  # rebuffer chains stay: removing buffers once the router holds routes can crash it in grt's
+  # removeNet, and a chain still shows its whole delay in the report
+  repair_timing -setup -repair_tns 100 -max_passes 30
+  repair_test_paths
+  evict_from_blocks
+  # a repair buffer on a route beside an sram can stand further from a row than placement allows
+  if {[info exists route_legalize_displacement]} {
+    detailed_placement -max_displacement $route_legalize_displacement
+  } else {
+    detailed_placement -max_displacement $legalize_displacement
+  }
+  global_route -end_incremental -congestion_report_file $out/congestion_repair_$round.rpt
+  repair_antennas -iterations 5 -ratio_margin $antenna_margin
 }
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
-repair_antennas -iterations 5 -ratio_margin $antenna_margin
 global_connect
 check_placement -verbose
 

@@ -26,10 +26,12 @@ proc remove_rebuffer_chains {} {
 }
 
 # repair puts its buffers along each net's route, which can cross a hard block; every cell found on
-# one goes to the block's nearer side edge, where a channel or the top region has rows
+# one goes to the nearest of the block's four edges that has free core beyond it (an sram's pin
+# edge faces the logic, an engine's side edges face a channel)
 proc evict_from_blocks {} {
   global hard_blocks
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
   set boxes {}
   foreach master $hard_blocks {
     foreach name [macros_of $master] {
@@ -41,18 +43,76 @@ proc evict_from_blocks {} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set cell [$inst getBBox]
+    set width [$cell getDX]
+    set height [$cell getDY]
     set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
     set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
     foreach box $boxes {
       if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
-      if {$x - [$box xMin] < [$box xMax] - $x} {
-        $inst setLocation [expr {[$box xMin] - [$cell getDX] - $margin}] [$cell yMin]
-      } else {
-        $inst setLocation [expr {[$box xMax] + $margin}] [$cell yMin]
+      set candidates [list \
+        [list [expr {[$box xMin] - $width - $margin}] [$cell yMin]] \
+        [list [expr {[$box xMax] + $margin}] [$cell yMin]] \
+        [list [$cell xMin] [expr {[$box yMin] - $height - $margin}]] \
+        [list [$cell xMin] [expr {[$box yMax] + $margin}]]]
+      set best {}
+      foreach candidate $candidates {
+        lassign $candidate cx cy
+        if {$cx < [$core xMin] || $cy < [$core yMin] || $cx + $width > [$core xMax] || $cy + $height > [$core yMax]} continue
+        set blocked 0
+        foreach other $boxes {
+          if {$cx + $width > [$other xMin] && $cx < [$other xMax] && $cy + $height > [$other yMin] && $cy < [$other yMax]} {
+            set blocked 1
+            break
+          }
+        }
+        if {$blocked} continue
+        set distance [expr {abs($cx - [$cell xMin]) + abs($cy - [$cell yMin])}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $cx $cy]
+        }
       }
+      if {$best eq {}} {
+        # no free edge: the nearer side, as the legalizer then finds the closest row
+        if {$x - [$box xMin] < [$box xMax] - $x} {
+          set best [list 0 [expr {[$box xMin] - $width - $margin}] [$cell yMin]]
+        } else {
+          set best [list 0 [expr {[$box xMax] + $margin}] [$cell yMin]]
+        }
+      }
+      $inst setLocation [lindex $best 1] [lindex $best 2]
       incr moved
       break
     }
   }
   puts "cells moved off blocks: $moved"
+}
+
+# the sign-off func mode holds test_mode and scan_en low, so repair in that mode never sees the
+# test paths: the reset bypass, which reaches every register in shift mode under the reset's
+# bound, and the chains. Both are held high for one more setup repair, then low again.
+proc repair_test_paths {} {
+  set controls [get_ports {test_mode scan_en}]
+  set held [get_pins -quiet {u_engine*/test_mode u_engine*/scan_en}]
+  foreach value {1 0} {
+    unset_case_analysis $controls
+    set_case_analysis $value $controls
+    if {[llength $held]} {
+      unset_case_analysis $held
+      set_case_analysis $value $held
+    }
+    if {$value} {
+      puts "test paths held high"
+      report_worst_slack -max -digits 3
+      repair_timing -setup -repair_tns 100 -max_passes 30
+      report_worst_slack -max -digits 3
+    }
+  }
+}
+
+# repair_design with the level's margins, where extraction reads more capacitance than the
+# routed estimate
+proc repair_design_margins {} {
+  set slew [expr {[info exists ::route_slew_margin] ? $::route_slew_margin : 0}]
+  set cap [expr {[info exists ::route_cap_margin] ? $::route_cap_margin : 0}]
+  repair_design -slew_margin $slew -cap_margin $cap
 }

@@ -149,6 +149,61 @@ foreach tap $sram_taps {
   $pin connect $net
 }
 
+# fanout
+# the tree builder can leave a root or a gate driving more than the kit's fanout limit of eight
+# (the fabric clock's root drove 16, the blend gate 9); every load of such a net moves behind one
+# of a few new buffers, each taking the nearest loads, so that the net's sinks keep one stage count
+proc split_wide_clock_nets {limit master} {
+  set block [ord::get_db_block]
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] + [llength [$net getBTerms]] - 1 > $limit && [llength $loads] > $limit} {
+      lappend wide [list $net $loads]
+    }
+  }
+  foreach entry $wide {
+    lassign $entry net loads
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    # loads in order along x, then cut into groups of near-equal size
+    set placed {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set size [expr {int(ceil([llength $placed] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      if {![llength $members]} continue
+      set x 0
+      set y 0
+      foreach member $members {
+        set x [expr {$x + [lindex $member 0]}]
+        set y [expr {$y + [lindex $member 1]}]
+      }
+      set x [ord::dbu_to_microns [expr {$x / [llength $members]}]]
+      set y [ord::dbu_to_microns [expr {$y / [llength $members]}]]
+      set name "clk_split_[$net getName]_$group"
+      regsub -all {[^A-Za-z0-9_]} $name _ name
+      set output [add_buffer $name $master $net $x $y]
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    puts "clock net [$net getName]: [llength $loads] loads split behind $groups buffers"
+  }
+}
+split_wide_clock_nets $clock_fanout_limit [[ord::get_db] findMaster $clock_split_buffer]
+
 # balance
 # the top's registers must see the edge when the engines' registers do, which is the engine pin's
 # arrival plus the insertion delay in the engine's slow timing view; buffers go in ahead of the
@@ -209,6 +264,94 @@ proc add_delay_stage {} {
     $iterm connect $delay_net
   }
   incr delay_stages
+}
+
+# each delayed pin starts a subtree of its own: the top root's tree, and each top unit's gate
+# with its tree behind it, whose gate delay and depth differ. Pads ahead of the earlier subtrees
+# bring every subtree's mean register arrival to the latest one's, so that the ports' registers
+# share one edge; the shared chain below then moves them all together.
+proc subtree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set output {}
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set output [$other getNet]
+      }
+    }
+    if {$output ne {} && [$output getSigType] eq "CLOCK"} {
+      lappend sinks {*}[subtree_sinks $output]
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend sinks [$inst getName]
+    }
+  }
+  return $sinks
+}
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+    dict set arrivals $inst [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  }
+  return $arrivals
+}
+proc subtree_means {pins} {
+  set arrivals [register_arrivals]
+  set means {}
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    set output {}
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal]} {
+        set output [$other getNet]
+      }
+    }
+    set values {}
+    foreach sink [subtree_sinks $output] {
+      if {[dict exists $arrivals $sink]} {
+        lappend values [dict get $arrivals $sink]
+      }
+    }
+    lappend means [expr {[llength $values] ? [mean $values] : {}}]
+  }
+  return $means
+}
+proc add_pad {index} {
+  global delayed_pins master_of subtree_pads
+  set iterm [lindex $delayed_pins $index]
+  set net [$iterm getNet]
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  dict incr subtree_pads $index
+  set stage [dict get $subtree_pads $index]
+  set name "clk_pad_[$inst getName]_$stage"
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  $iterm disconnect
+  set output [add_buffer $name [dict get $master_of delay_buffer] $net \
+    [expr {[ord::dbu_to_microns [$box xMin]] - 6.0 * $stage}] [ord::dbu_to_microns [$box yMin]]]
+  $iterm connect $output
+  # the pad's own input leads the subtree from now on
+  lset delayed_pins $index [[[ord::get_db_block] findInst $name] findITerm A]
+}
+set subtree_pads {}
+set pad_delay 0.13
+for {set round 0} {$round < 16} {incr round} {
+  set means [subtree_means $delayed_pins]
+  set known [lsearch -all -inline -not -exact $means {}]
+  if {![llength $known]} break
+  set latest [tcl::mathfunc::max {*}$known]
+  set added 0
+  foreach value $means index [lsearch -all $means *] {
+    if {$value eq {} || $latest - $value < 0.75 * $pad_delay} continue
+    add_pad $index
+    incr added
+  }
+  puts "subtree means (ns, slow): [lmap value $means {expr {$value eq {} ? "-" : [format %.3f $value]}}], pads added: $added"
+  if {!$added} break
+  estimate_parasitics -placement
 }
 
 # one stage gives the stage delay, from which the rest follow in one step

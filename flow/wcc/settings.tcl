@@ -82,6 +82,9 @@ set root_gates {u_gate_engine0 u_gate_engine1 u_gate_engine2 u_gate_engine3 u_ga
 set branch_buffer sg13g2_buf_16
 set branch_spacing 500.0
 set delay_buffer sg13g2_buf_4
+# the kit's fanout limit, which binds the clock nets too, and the buffer that splits a wider net
+set clock_fanout_limit 8
+set clock_split_buffer sg13g2_buf_8
 set sram_tap_buffer sg13g2_buf_8
 set sram_tap_buffers 2
 set hold_margin 0.05
@@ -92,6 +95,9 @@ set clock_layers {Metal2 TopMetal2}
 # TopMetal1 holds no pins and carries the routes across the srams, so it keeps most of its tracks
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.05 TopMetal2 0.15}
 set antenna_margin 30
+# the second repair round sees the antennas' diodes; extraction reads more than the routed estimate
+set route_slew_margin 20
+set route_cap_margin 10
 set route_legalize_displacement {600 300}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64

@@ -74,6 +74,8 @@ set hold_margin 0.05
 set clock_layers {Metal2 Metal5}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin 30
+# extraction read up to 5% more than the routed estimate on three port and sram pins (engine-signoff-3)
+set route_cap_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 # finishing
