@@ -72,6 +72,7 @@
       "+test=table",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=first_tile",
       "+test=random +seed=1",
       "+test=random +case=malformed +seed=2",
       "+test=random +case=stripes +seed=3"

@@ -12,8 +12,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
 
-# repair against the routed estimate, then the antennas. A second round repairs what the first
-# one's legalization, eviction from the blocks and diodes moved or loaded.
+# repair against the routed estimate. A second round repairs what the first one's legalization and
+# eviction from the blocks moved; the antennas come once the routes stand.
 foreach round {1 2} {
   estimate_parasitics -global_routing
   puts "repair round $round"
@@ -31,9 +31,12 @@ foreach round {1 2} {
   } else {
     detailed_placement -max_displacement $legalize_displacement
   }
-  global_route -end_incremental -congestion_report_file $out/congestion_repair_$round.rpt
-  repair_antennas -iterations 5 -ratio_margin $antenna_margin
+  # the incremental router gives up on a few crowded spots near the new buffers, which a full
+  # route clears
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 50 -congestion_report_file $out/congestion_repair_$round.rpt -verbose
 }
+repair_antennas -iterations 5 -ratio_margin $antenna_margin
 global_connect
 check_placement -verbose
 

@@ -11,7 +11,7 @@ from wcc_model import (QUAD_BASE, REGISTER_CTRL, REGISTER_WIDTH, REPO, TABLE_BAS
                        beat_command, encode_expect, encode_script, pack_pixel, realistic_table,
                        run_commands, write_command)
 
-CASES = ("workload", "stripes", "malformed", "table", "short")
+CASES = ("workload", "stripes", "malformed", "table", "short", "first_tile")
 CASE_DIR = os.path.join(REPO, "tests", "cases")
 
 # A and B near one turn at the spectrum edge, C half a turn, D and E a shift of a few pixels;
@@ -172,12 +172,32 @@ def case_short():
     return case
 
 
+def case_first_tile():
+    case = Case(17)
+    case.write(REGISTER_WIDTH, 1)
+    case.load_table(realistic_table())
+
+    # live terms written with no commit, so the first tile still sees the zero shadow copy
+    for index, value in enumerate(QUADRATIC_FIRST):
+        case.write(QUAD_BASE + 4 * index, value)
+    image = case.stripe_image(1, 1)
+    case.tile(image, 0, 0)
+    case.wait_idle()
+
+    # the same tile again after the commit, so only the quadratic tells the two apart
+    case.write(REGISTER_CTRL, 1)
+    case.tile(image, 0, 0)
+    case.wait_idle()
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "stripes": case_stripes,
     "malformed": case_malformed,
     "table": case_table,
     "short": case_short,
+    "first_tile": case_first_tile,
 }
 
 INTENDED_ERRORS = {"malformed": 3}

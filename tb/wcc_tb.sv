@@ -1427,6 +1427,57 @@ module wcc_tb;
     finish_case(1'b1);
   endtask
 
+  // uncommitted terms in the live registers during the first tile
+  task automatic check_uncommitted(input string when);
+    while (beats_in == 0 && !play_done) @(posedge clk);
+    ahb_acquire();
+    for (int i = 0; i < 30; i++) begin
+      if (quad_mirror[i] == 32'h0) fail($sformatf("%s: the case leaves QUAD term %0d zero before the first tile", when, i));
+      reg_expect(QUAD_BASE + 12'(4 * i), quad_mirror[i], 32'hFFFF_FFFF, {when, ": live QUAD during the first tile"});
+    end
+    ahb_release();
+  endtask
+
+  task automatic run_first_tile();
+    int differing;
+    load_case(case_name == "" ? "first_tile" : case_name);
+
+    // both tiles carry the same pixels, so a quadratic that leaked into the first tile gives the second
+    differing = 0;
+    for (int k = 0; k < OUT_BEATS; k++) begin
+      if (expect_mem[k] != expect_mem[OUT_BEATS + k]) differing++;
+    end
+    $display("first tile: %0d of %0d expected beats change with the committed quadratic", differing, OUT_BEATS);
+    if (expect_count != 2 * OUT_BEATS || differing < OUT_BEATS / 2)
+      fail($sformatf("case %s: expected two tiles that differ in most beats, got %0d beats with %0d differing",
+                     loaded_case, expect_count, differing));
+
+    restart_accounting();
+    fork
+      play();
+      check_uncommitted("after power-up");
+    join
+    finish_case(1'b1);
+    summary({run_name, " after power-up"});
+
+    // a core reset while the shadow copy holds the quadratic, then the case again from its start
+    ahb_acquire();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (12) @(posedge hclk);
+    ahb_release();
+    $display("first tile: core reset with the quadratic committed, case played again");
+    restart_accounting();
+    fork
+      play();
+      check_uncommitted("after a core reset");
+    join
+    finish_case(1'b1);
+  endtask
+
   task automatic run_random();
     load_case(case_name == "" ? "workload" : case_name);
     restart_accounting();
@@ -1541,6 +1592,7 @@ module wcc_tb;
       "table": run_table();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
+      "first_tile": run_first_tile();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
