@@ -14,23 +14,31 @@ global_route -congestion_iterations 50 -congestion_report_file $out/congestion.r
 
 # repair against the routed estimate. A second round repairs what the first one's legalization and
 # eviction from the blocks moved; the antennas come once the routes stand.
+# a repair buffer on a route beside an sram can stand further from a row than placement allows
+proc legalize_after_repair {} {
+  if {[info exists ::route_legalize_displacement]} {
+    detailed_placement -max_displacement $::route_legalize_displacement
+  } else {
+    detailed_placement -max_displacement $::legalize_displacement
+  }
+}
 foreach round {1 2} {
   estimate_parasitics -global_routing
   puts "repair round $round"
   report_worst_slack -max -digits 3
   global_route -start_incremental
   repair_design_margins
+  # the resizer legalizes on its own during timing repair, which fails on a wire buffer left on a
+  # block, so those leave first
+  if {[evict_from_blocks]} {
+    legalize_after_repair
+  }
   # rebuffer chains stay: removing buffers once the router holds routes can crash it in grt's
   # removeNet, and a chain still shows its whole delay in the report
   repair_timing -setup -repair_tns 100 -max_passes 30
   repair_test_paths
   evict_from_blocks
-  # a repair buffer on a route beside an sram can stand further from a row than placement allows
-  if {[info exists route_legalize_displacement]} {
-    detailed_placement -max_displacement $route_legalize_displacement
-  } else {
-    detailed_placement -max_displacement $legalize_displacement
-  }
+  legalize_after_repair
   # the incremental router gives up on a few crowded spots near the new buffers, which a full
   # route clears
   global_route -end_incremental -allow_congestion

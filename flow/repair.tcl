@@ -85,6 +85,7 @@ proc evict_from_blocks {} {
     }
   }
   puts "cells moved off blocks: $moved"
+  return $moved
 }
 
 # the sign-off func mode holds test_mode and scan_en low, so repair in that mode never sees the

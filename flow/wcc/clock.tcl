@@ -164,7 +164,7 @@ proc split_wide_clock_nets {limit master} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] + [llength [$net getBTerms]] - 1 > $limit && [llength $loads] > $limit} {
+    if {[llength $loads] > $limit} {
       lappend wide [list $net $loads]
     }
   }

@@ -103,15 +103,19 @@ if {$mode eq "flow"} {
 }
 
 # scan: chains 0 to 29 run on the core clock, chain 30 on the fabric clock
+# The flow times the chains at the functional periods, where the shift budget of 12 ns would fail
+# setup on every scan port, and hold repair puts no delay cell on a path that fails setup. The flow
+# mode gives the scan ports the forward bus budget instead.
+set scan_budget [expr {$mode eq "shift" ? 12.0 : 4.3}]
 if {$mode ne "func"} {
   for {set chain 0} {$chain < 31} {incr chain} {
     set clock $core
     if {$chain == 30} {
       set clock $fabric
     }
-    set_input_delay {*}$clock -max 12.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$clock -max $scan_budget [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$clock -min 0.0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$clock -max 12.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$clock -max $scan_budget [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$clock -min 0.0 [get_ports "scan_out\[$chain\]"]
   }
 }
