@@ -50,7 +50,7 @@ flat-cts-2             9202658   flat        clock tree    -5.744     -6413     
                                                                                                       slow -5.500
 idle-cts-1             9202658   flat        clock tree                                               idle 3.0% of workload (10.67
                                                                                                       against 356.3 mW)
-top-place-4            619c091   wcc         placement     -0.043                                        flat SRAMs in facing pairs;
+top-place-4            619c091   wcc         placement     -0.043                                     flat SRAMs in facing pairs;
                                                                                                       tree +0.001 ns
 top-grt-2              619c091   wcc         global route                                  7,250      three-iteration probe; full
                                                                                                       run stopped
@@ -62,13 +62,17 @@ top-route-1            42cf89c   wcc         routed                             
                                                                                                       antenna rounds; GDS at 1e5c322
 engine-signoff-3       1e5c322   wcc_engine  routed,       +0.028     -0.0016   +0.042     0          shift recovery -1.173; 39,718
                                              sign-off                                                 cells; clean clone, not recorded
+engine-signoff-4       589f214   wcc_engine  routed,       -0.202     -1.634    +0.022     0          855,608 um2 placed; test paths
+                                             sign-off                                                 repaired, --record
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
 
 - top_floorplan_2.rst: the top's flat SRAM floorplan, judged at global route.
 - engine_signoff_3.rst: the engine after the table, capture and port changes.
-
+- top_signoff_1.rst: the first top sign-off run, stopped before drc and lvs,
+  and the repair, eviction and clock changes it led to.
+- engine_signoff_4.rst: the engine with its test paths repaired, recorded.
 - engine_size.rst: the choice of ``FFT_WIDTH``.
 - engine_place_timing.rst: the engine's placed slack from -2.4 ns to -0.035 ns.
 - top_place.rst: the top's placement, from a fence that never held to a
