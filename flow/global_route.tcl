@@ -36,7 +36,9 @@ foreach round {1 2} {
   # rebuffer chains stay: removing buffers once the router holds routes can crash it in grt's
   # removeNet, and a chain still shows its whole delay in the report
   repair_timing -setup -repair_tns 100 -max_passes 30
-  repair_test_paths
+  if {![info exists route_test_paths] || $route_test_paths} {
+    repair_test_paths
+  }
   evict_from_blocks
   legalize_after_repair
   # the incremental router gives up on a few crowded spots near the new buffers, which a full

@@ -98,6 +98,10 @@ set antenna_margin 30
 # the second repair round sees the antennas' diodes; extraction reads more than the routed estimate
 set route_slew_margin 20
 set route_cap_margin 10
+# the top's test paths meet without their own repair (top-signoff-1), and a second timing repair in
+# one incremental route worsened its functional setup from -0.240 to -1.142 ns and then broke the
+# router's edge usage (GRT-0228)
+set route_test_paths 0
 set route_legalize_displacement {600 300}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64

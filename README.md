@@ -31,23 +31,23 @@ Figures marked "estimated" come from wires estimated before routing.
 |---|---|---|---|---|
 | Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | met | engine-signoff-3, workload |
 | Engine tile period | at most 4,300 cycles | 4,194 cycles | met | `python3 model/check_model.py` |
-| Engine setup, routed, slow corner | not negative | +0.028 ns in functional mode; one feedthrough output -0.0016 ns | missed by 1.6 ps | engine-signoff-3 |
-| Engine shift-mode recovery, routed | not negative | -1.173 ns on 82 reset pins | missed | engine-signoff-3 |
-| Engine hold, routed, fast corner | not negative | +0.042 ns | met | engine-signoff-3 |
-| Engine slew, capacitance | kit limits | slew clean; 3 capacitance misses (314 fF against 300, SRAM read data 67.6 fF against 64) | missed | engine-signoff-3 |
-| Engine clock slew | at most 150 ps | 65 ps (typical corner) | met | engine-signoff-3 |
-| Engine DRC, LVS, antennas | clean | clean | met | engine-signoff-3 |
-| Engine static IR drop | at most 1.5% | 0.066% | met | engine-signoff-3 |
-| Engine equivalence, synthesis to layout | equal | equal | met | engine-signoff-3 |
-| Engine netlist against RTL | equal | 130 of 5,946 registers unproved (merged registers) | open | engine-signoff-3 |
-| Engine gate-level bench | passes from random starts and all ones | passes on the synthesis and routed netlists | met | engine-signoff-3 |
-| Engine power, workload | none | 60.9 mW (typical) | | engine-signoff-3 |
+| Engine setup, routed, slow corner | not negative | -0.202 ns in functional mode (11 endpoints); one feedthrough output -0.0021 ns | missed | engine-signoff-4 |
+| Engine shift-mode recovery, routed | not negative | -0.036 ns on 8 reset pins (-1.173 in engine-signoff-3) | missed | engine-signoff-4 |
+| Engine hold, routed, fast corner | not negative | +0.022 ns | met | engine-signoff-4 |
+| Engine slew, capacitance | kit limits | slew clean; 3 capacitance misses (311.8 fF against 300, SRAM read data 69.0 fF against 64) | missed | engine-signoff-4 |
+| Engine clock slew, port skew | at most 150 ps, 0.5 ns | 65 ps, 32 ps | met | engine-signoff-4 |
+| Engine DRC, LVS, antennas | clean | clean | met | engine-signoff-4 |
+| Engine static IR drop | at most 1.5% | 0.080% | met | engine-signoff-4 |
+| Engine equivalence, synthesis to layout | equal | equal | met | engine-signoff-4 |
+| Engine netlist against RTL | equal | 133 of 5,946 registers unproved (merged registers) | open | engine-signoff-4 |
+| Engine gate-level bench | passes from random starts and all ones | passes on the synthesis and routed netlists | met | engine-signoff-4 |
+| Engine power, workload | none | 60.9 mW (typical) | | engine-signoff-4 |
 | Top setup after the clock tree | within 5% of 8.51 ns | +0.001 ns (estimated) | met | top-grt-6 (its clock tree stage) |
 | Top routing | no overflow, no DRC | global route without overflow; detailed route 0 violations after three antenna rounds | met in the router | top-grt-6, top-route-1 |
 | Top setup after global route | not negative | -1.465 ns after repair and antenna diodes (estimated) | missed | top-grt-6 |
 | Top sign-off | SIGNOFF PASS | not finished | open | |
 | Clock balance, top against engines | engine registers with the top's | top registers 3.23 ns, engine registers 3.33 ns (slow, estimated); hold repair in the flow mode left -0.697 ns | within 0.1 ns | top-grt-6 (its clock tree stage) |
-| Bench, coverage, mutants | sign-off bars | pass (engine run: mutants 86.7%) | met | engine-signoff-3 |
+| Bench, coverage, mutants | sign-off bars | pass (engine run: lines 98.8%, branches 97.8%, mutants 86.7%) | met | engine-signoff-4 |
 | Starting utilization | 52% | engine 53.3%, top 49.2% (the SRAM columns set the top region's width) | top missed | floorplan check |
 | Outline | 4:1 strip | 6,480 x 1,620 um (4:1) | met | floorplan check |
 | Scan chain length | at most 1,000 flip-flops | engine 989, top 963 | met | floorplan check |
