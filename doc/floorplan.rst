@@ -290,6 +290,13 @@ the clock tree tool runs:
   units' gates while the top is early, and equal stages go in beside every
   engine gate while the engines are early. The branch arrivals are estimated
   with TopMetal2 wire, the tree's with the flow's clock wire.
+- The tree tool balances a gated subtree against the others only coarsely, so
+  each of the four subtrees behind the delay stages (the top root and the
+  coefficient, collector and blend gates) gets its own pad buffers until its
+  mean register arrival is within about 0.1 ns of the latest subtree's.
+- A clock net that the tree tool leaves with more than eight loads, the kit's
+  fanout limit, is split behind a few ``sg13g2_buf_8``, each taking the
+  nearest loads, so that every sink of the net keeps the same stage count.
 
 The SRAM clock pins are tapped from the tree about 0.8 ns ahead of the
 registers, because a 512x64 SRAM needs about 1.0 ns of hold on its inputs and

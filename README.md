@@ -20,12 +20,13 @@ placed engine.
 ## Targets and measured results
 
 Figures come from the runs named in the last column, made at commits up to
-`1e5c322`; runs/README.rst gives the commit of each. The engine figures
-(`engine-signoff-3`) come from the engine scripts of commit `1e5c322`, built
-from synthesis to GDS in a clean clone and signed off with extracted
-parasitics. The routed top (`top-route-1`) was built with the engine views of
-the earlier engine (`engine-signoff-1`); no top sign-off run has finished yet.
-Figures marked "estimated" come from wires estimated before routing.
+`7bdb889`; runs/README.rst gives the commit of each. The engine figures
+(`engine-signoff-4`) come from the engine built from synthesis to GDS with the
+flow of commit `589f214` and signed off with extracted parasitics. The top
+figures come from the top routed at commit `42cf89c` on the earlier engine's
+views (`top-route-1`) and its sign-off run `top-signoff-1`, which stopped
+before drc and lvs. Figures marked "estimated" come from wires estimated
+before routing.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
@@ -45,7 +46,11 @@ Figures marked "estimated" come from wires estimated before routing.
 | Top setup after the clock tree | within 5% of 8.51 ns | +0.001 ns (estimated) | met | top-grt-6 (its clock tree stage) |
 | Top routing | no overflow, no DRC | global route without overflow; detailed route 0 violations after three antenna rounds | met in the router | top-grt-6, top-route-1 |
 | Top setup after global route | not negative | -1.465 ns after repair and antenna diodes (estimated) | missed | top-grt-6 |
-| Top sign-off | SIGNOFF PASS | not finished | open | |
+| Top setup and hold, routed | not negative | setup -1.019 ns (61 endpoints); hold -0.758 ns in shift mode, -0.0008 ns functional | missed | top-signoff-1 |
+| Top slew, capacitance, fanout | kit limits | 220 slew, 80 capacitance and 2 fanout misses at the slow corner | missed | top-signoff-1 |
+| Top port skew | at most 0.5 ns | 0.593 ns on clk | missed | top-signoff-1 |
+| Top antennas | ratio at most 200 | 2 nets at 409 and 292 | missed | top-signoff-1 |
+| Top sign-off | SIGNOFF PASS | stopped before drc, lvs, rtl and mutants; crossings and structure pass with the new entries | open | top-signoff-1 |
 | Clock balance, top against engines | engine registers with the top's | top registers 3.23 ns, engine registers 3.33 ns (slow, estimated); hold repair in the flow mode left -0.697 ns | within 0.1 ns | top-grt-6 (its clock tree stage) |
 | Bench, coverage, mutants | sign-off bars | pass (engine run: lines 98.8%, branches 97.8%, mutants 86.7%) | met | engine-signoff-4 |
 | Starting utilization | 52% | engine 53.3%, top 49.2% (the SRAM columns set the top region's width) | top missed | floorplan check |
@@ -80,43 +85,46 @@ narrower than its two SRAM columns (1,629 um with the keep-out towards engine
 Closed: the specification, interface, bus plan and review table (doc/), the
 bit-exact reference model and its generated cases, the RTL of every unit at full
 size with all 20 SRAMs (frozen), the self-checking testbench with coverage and
-mutants passing the sign-off bars, the constraints of both levels and modes,
-scan chains within 1,000 flip-flops, the engine routed to a GDS that passes
-DRC, LVS, antennas, IR drop, equivalence, clocks and functional setup and hold,
-the top's floorplan for routing (flat blend SRAMs with a free logic band), the
-top's clock structure, the top routed to a GDS with no router violations, and
-the own scripts for scan flush, four-state reset, bus register count, flat
-timing and idle power.
+mutants passing the sign-off bars (including a first tile after reset with an
+uncommitted quadratic, which must use the zero shadow copy), the constraints of
+both levels and modes, scan chains within 1,000 flip-flops, the engine routed
+to a GDS that passes DRC, LVS, antennas, IR drop, equivalence, clocks and hold
+(engine-signoff-4, recorded in runs/signoff.csv), the top's floorplan for
+routing (flat blend SRAMs with a free logic band), the top's clock structure,
+the top's crossing and unread-input entries, and the own scripts for scan
+flush, four-state reset, bus register count, flat timing and idle power.
 
 Open (each engine item a row of signoff/pending):
 
-- Engine shift-mode recovery, -1.173 ns: the reset bypass tree behind
-  `test_mode` is repaired in no flow mode. One feedthrough output is 1.6 ps
-  short, because legalization moved west port buffers up to 135 um from their
-  pins. Three pins exceed their capacitance limit by up to 5.6% with extracted
-  wires.
-- Engine netlist against its RTL: 130 registers unproved, registers that
+- Engine functional setup, -0.202 ns on 11 endpoints (the phase unit's load
+  flag to its column deltas) after extraction, against -0.089 ns at global
+  route. No change stage on the routed engine is in the flow yet.
+- Engine shift-mode recovery, -0.036 ns on 8 reset pins: the flow now repairs
+  the test-mode reset bypass (it was -1.173 ns), but not to the end. One
+  feedthrough output is 2.1 ps short, and three pins exceed their capacitance
+  limit by up to 8% with extracted wires.
+- Engine netlist against its RTL: 133 registers unproved, registers that
   synthesis merges.
 - Hold repair put delay cells between 43 engine input ports and their port
   buffers, so the top sees a delay cell's input at those pins.
-- The top has not had a `signoff` run to completion. Its database was routed
-  with the earlier engine's views (engine-signoff-1), so the top's clock
-  balance and flat timing must be redone with the new engine views. After
-  global-route repair and 395 antenna diodes the top read -1.465 ns on a write
-  data net of SRAM 0 (runs/top_floorplan_2.rst), and no repair round follows
-  the antenna repair yet. The top's starting utilization is 49.2%, below 52%.
-- Flat timing, the bus register count and idle power have not run on the routed
-  top. On the earlier top at its clock tree, flat timing missed in shift mode on
-  the reset bound (the engine feedthroughs, now buffered) and by 0.956 ns of
-  hold between two gated trees. A single engine root gate held open still
-  passes the idle power check (13.9%).
-- The top's clock tree leaves two fanout misses: the fabric clock's first
-  buffer drives 16 sinks and the blend unit's root gate 9 (the tree and eight
-  SRAM taps), against 8.
+- The top's only sign-off run (top-signoff-1, runs/top_signoff_1.rst) stopped
+  before drc, lvs, rtl and mutants, on a top built with the earlier engine's
+  views. It failed antenna, slew, capacitance, setup (-1.019 ns), shift-mode
+  hold (-0.758 ns at scan_in[28]), port skew (0.593 ns) and fanout; its
+  crossing and unread-input faults were entries of the configuration and pass
+  now. The top is being rebuilt on the views of engine-signoff-4 with the
+  changes it led to (two repair rounds at global route, eviction to the
+  nearest free block edge, split clock nets, padded subtrees, scan port budget
+  in the flow mode); that build had not finished detailed routing at this
+  commit, so none of its figures are in the table.
+- Flat timing, the bus register count and idle power have not run on a routed
+  top. On the earlier top at its clock tree, flat timing missed in shift mode
+  on the reset bound and by 0.956 ns of hold between two gated trees. A single
+  engine root gate held open still passes the idle power check (13.9%).
+- The top's starting utilization is 49.2%, below 52%, since its two SRAM
+  columns set the region's width.
 - The top's nets across the engine edges have no antenna cells beside the
   engines' inputs; the kit's stricter antenna deck has not been run on the top.
-- No bench run starts a tile before the first commit after a reset, so the
-  rule that the QUAD shadow copy reads zero after reset is untested.
 - Bus register count: `kind[1]` of the forward bus is one register for all
   four engines, since synthesis merges equal registers.
 - Surviving mutants (within the bar) are listed in the engine and top runs:
@@ -163,6 +171,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make wcc_engine-place` | one level through one stage (any level and stage) |
 | `make cases` | regenerates tests/cases/ from the model |
 
-`make ci` took 35 minutes on a clean clone of commit `1e5c322` (run as `.ci/run`
+`make ci` took 19 minutes on a clean clone of commit `ef77aa6` (run as `.ci/run`
 with an empty HOME, beside other jobs on the machine). `build/` is the build
 folder; on a work machine it can be a link to a folder outside the checkout.
