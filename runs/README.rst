@@ -64,6 +64,8 @@ engine-signoff-3       1e5c322   wcc_engine  routed,       +0.028     -0.0016   
                                              sign-off                                                 cells; clean clone, not recorded
 engine-signoff-4       589f214   wcc_engine  routed,       -0.202     -1.634    +0.022     0          855,608 um2 placed; test paths
                                              sign-off                                                 repaired, --record
+top-grt-7              7bdb889   wcc         global route  -7.312               -0.069     0          engine-signoff-4 views; -0.339
+                                                                                                      without the bit 14 write net
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
@@ -73,6 +75,8 @@ Records:
 - top_signoff_1.rst: the first top sign-off run, stopped before drc and lvs,
   and the repair, eviction and clock changes it led to.
 - engine_signoff_4.rst: the engine with its test paths repaired, recorded.
+- top_route_2.rst: the top rebuilt on the engine-signoff-4 views, clock tree,
+  hold and the global route rounds.
 - engine_size.rst: the choice of ``FFT_WIDTH``.
 - engine_place_timing.rst: the engine's placed slack from -2.4 ns to -0.035 ns.
 - top_place.rst: the top's placement, from a fence that never held to a
