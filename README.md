@@ -22,10 +22,12 @@ placed engine.
 Figures come from the runs named in the last column, made at commits up to
 `7bdb889`; runs/README.rst gives the commit of each. The engine figures
 (`engine-signoff-4`) come from the engine built from synthesis to GDS with the
-flow of commit `589f214` and signed off with extracted parasitics. The top
-figures come from the top routed at commit `42cf89c` on the earlier engine's
-views (`top-route-1`) and its sign-off run `top-signoff-1`, which stopped
-before drc and lvs. Figures marked "estimated" come from wires estimated
+flow of commit `589f214` and signed off with extracted parasitics. The top's
+routed figures come from the top routed at commit `42cf89c` on the earlier
+engine's views (`top-route-1`) and its sign-off run `top-signoff-1`, which
+stopped before drc and lvs; its clock-tree and global-route figures come from
+the top rebuilt on the engine-signoff-4 views at commit `7bdb889`
+(`top-grt-7`), whose detailed route had not finished at this commit. Figures marked "estimated" come from wires estimated
 before routing.
 
 | Target | Limit | Measured | Status | Run |
@@ -43,15 +45,16 @@ before routing.
 | Engine netlist against RTL | equal | 133 of 5,946 registers unproved (merged registers) | open | engine-signoff-4 |
 | Engine gate-level bench | passes from random starts and all ones | passes on the synthesis and routed netlists | met | engine-signoff-4 |
 | Engine power, workload | none | 60.9 mW (typical) | | engine-signoff-4 |
-| Top setup after the clock tree | within 5% of 8.51 ns | +0.001 ns (estimated) | met | top-grt-6 (its clock tree stage) |
+| Top setup after the clock tree | within 5% of 8.51 ns | +0.001 ns (estimated) | met | top-grt-7 (its clock tree stage) |
 | Top routing | no overflow, no DRC | global route without overflow; detailed route 0 violations after three antenna rounds | met in the router | top-grt-6, top-route-1 |
-| Top setup after global route | not negative | -1.465 ns after repair and antenna diodes (estimated) | missed | top-grt-6 |
+| Top setup after global route | not negative | -7.312 ns on the SRAM write-data net of bit 14 after the antenna diodes, -0.339 ns elsewhere (estimated, engine-signoff-4 views) | missed | top-grt-7 |
+| Top hold after the clock tree, flow mode | not negative | +0.051 ns (estimated) | met | top-grt-7 (its hold stage) |
 | Top setup and hold, routed | not negative | setup -1.019 ns (61 endpoints); hold -0.758 ns in shift mode, -0.0008 ns functional | missed | top-signoff-1 |
 | Top slew, capacitance, fanout | kit limits | 220 slew, 80 capacitance and 2 fanout misses at the slow corner | missed | top-signoff-1 |
 | Top port skew | at most 0.5 ns | 0.593 ns on clk | missed | top-signoff-1 |
 | Top antennas | ratio at most 200 | 2 nets at 409 and 292 | missed | top-signoff-1 |
 | Top sign-off | SIGNOFF PASS | stopped before drc, lvs, rtl and mutants; crossings and structure pass with the new entries | open | top-signoff-1 |
-| Clock balance, top against engines | engine registers with the top's | top registers 3.23 ns, engine registers 3.33 ns (slow, estimated); hold repair in the flow mode left -0.697 ns | within 0.1 ns | top-grt-6 (its clock tree stage) |
+| Clock balance, top against engines | engine registers with the top's | top registers 2.978 ns, engine registers 3.017 ns (slow, estimated); the four top subtrees' means within 0.074 ns | within 0.1 ns | top-grt-7 (its clock tree stage) |
 | Bench, coverage, mutants | sign-off bars | pass (engine run: lines 98.8%, branches 97.8%, mutants 86.7%) | met | engine-signoff-4 |
 | Starting utilization | 52% | engine 53.3%, top 49.2% (the SRAM columns set the top region's width) | top missed | floorplan check |
 | Outline | 4:1 strip | 6,480 x 1,620 um (4:1) | met | floorplan check |
