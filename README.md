@@ -26,9 +26,9 @@ flow of commit `589f214` and signed off with extracted parasitics. The top's
 routed figures come from the top routed at commit `42cf89c` on the earlier
 engine's views (`top-route-1`) and its sign-off run `top-signoff-1`, which
 stopped before drc and lvs; its clock-tree and global-route figures come from
-the top rebuilt on the engine-signoff-4 views at commit `7bdb889`
-(`top-grt-7`), whose detailed route had not finished at this commit. Figures marked "estimated" come from wires estimated
-before routing.
+the top rebuilt on the engine-signoff-4 views at commit `7bdb889` (`top-grt-7`),
+whose detailed route had not finished at this commit. Figures marked "estimated"
+come from wires estimated before routing.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
