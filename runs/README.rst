@@ -66,6 +66,8 @@ engine-signoff-4       589f214   wcc_engine  routed,       -0.202     -1.634    
                                              sign-off                                                 repaired, --record
 top-grt-7              7bdb889   wcc         global route  -7.312               -0.069     0          engine-signoff-4 views; -0.339
                                                                                                       without the bit 14 write net
+top-signoff-2          7bdb889   wcc         routed,       -1.131               +0.017     0 DRC      six checks only; port skew
+                                             sign-off                                                 0.234 ns, 114 slew misses
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:

@@ -48,3 +48,27 @@ of global route read -0.069 ns (functional mode, estimated). A repair round
 after the antenna repair, followed by another antenna check, is the next
 change. It was not made at this commit, so that this top rebuilds from its
 own scripts.
+
+Detailed route and sign-off
+---------------------------
+
+The detailed route ended with 0 violations after its antenna rounds, and the
+top streamed to GDS (runs/wcc_final.png). ``top-signoff-2`` is
+``signoff run signoff/wcc.toml --only
+slack,electrical,clocks,antenna,crossings,structure -j 10`` on it, so it is no
+sign-off; drc, lvs, rtl, mutants, gatesim and the rest did not run.
+
+==========  ======  =====================================================================
+Check       Result  Figure
+==========  ======  =====================================================================
+slack       open    setup -1.131 ns on 34 endpoints (quad_sel to the coefficient unit's
+                    operand, the blend lanes' row differences); hold +0.017 ns
+electrical  open    114 slew and 38 capacitance misses at the slow corner (a wire buffer
+                    at 599.6 fF against 300, a read capture at 518.1 fF); fanout clean;
+                    236 ports without a port buffer
+clocks      pass    port skew 0.114 ns on clk at the slow corner (0.593 before), 0.234 ns
+                    worst; clock slew 112 ps; the pending row of top-signoff-1 was removed
+antenna     open    1 net at ratio 245.8 against 200
+crossings   pass
+structure   pass
+==========  ======  =====================================================================

@@ -11,7 +11,7 @@ clock of 117.5 MHz (8.51 ns).
 
 ![Routed top](runs/wcc_final.png)
 
-The routed top (run `top-route-1`): from west to east the top region, whose
+The routed top (run `top-grt-7`, detailed route at commit `7bdb889`): from west to east the top region, whose
 eight blend SRAMs lie flat along the north and south edges with the logic band
 between them, then the four engine abstracts with a 40 um channel after each of
 the first three and the 40 um east strip. runs/wcc_engine_place.png shows the
@@ -22,13 +22,12 @@ placed engine.
 Figures come from the runs named in the last column, made at commits up to
 `7bdb889`; runs/README.rst gives the commit of each. The engine figures
 (`engine-signoff-4`) come from the engine built from synthesis to GDS with the
-flow of commit `589f214` and signed off with extracted parasitics. The top's
-routed figures come from the top routed at commit `42cf89c` on the earlier
-engine's views (`top-route-1`) and its sign-off run `top-signoff-1`, which
-stopped before drc and lvs; its clock-tree and global-route figures come from
-the top rebuilt on the engine-signoff-4 views at commit `7bdb889` (`top-grt-7`),
-whose detailed route had not finished at this commit. Figures marked "estimated"
-come from wires estimated before routing.
+flow of commit `589f214` and signed off with extracted parasitics. The top
+figures come from the top rebuilt to GDS on the engine-signoff-4 views with the
+flow of commit `7bdb889` (`top-grt-7`, and `top-signoff-2`, a sign-off run of
+six checks only on that GDS); `top-signoff-1`, on the top routed at `42cf89c`,
+stopped before drc and lvs. Figures marked "estimated" come from wires
+estimated before routing.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
@@ -46,14 +45,14 @@ come from wires estimated before routing.
 | Engine gate-level bench | passes from random starts and all ones | passes on the synthesis and routed netlists | met | engine-signoff-4 |
 | Engine power, workload | none | 60.9 mW (typical) | | engine-signoff-4 |
 | Top setup after the clock tree | within 5% of 8.51 ns | +0.001 ns (estimated) | met | top-grt-7 (its clock tree stage) |
-| Top routing | no overflow, no DRC | global route without overflow; detailed route 0 violations after three antenna rounds | met in the router | top-grt-6, top-route-1 |
+| Top routing | no overflow, no DRC | global route without overflow; detailed route 0 violations after its antenna rounds (sign-off drc not run) | met in the router | top-grt-7 |
 | Top setup after global route | not negative | -7.312 ns on the SRAM write-data net of bit 14 after the antenna diodes, -0.339 ns elsewhere (estimated, engine-signoff-4 views) | missed | top-grt-7 |
 | Top hold after the clock tree, flow mode | not negative | +0.051 ns (estimated) | met | top-grt-7 (its hold stage) |
-| Top setup and hold, routed | not negative | setup -1.019 ns (61 endpoints); hold -0.758 ns in shift mode, -0.0008 ns functional | missed | top-signoff-1 |
-| Top slew, capacitance, fanout | kit limits | 220 slew, 80 capacitance and 2 fanout misses at the slow corner | missed | top-signoff-1 |
-| Top port skew | at most 0.5 ns | 0.593 ns on clk | missed | top-signoff-1 |
-| Top antennas | ratio at most 200 | 2 nets at 409 and 292 | missed | top-signoff-1 |
-| Top sign-off | SIGNOFF PASS | stopped before drc, lvs, rtl and mutants; crossings and structure pass with the new entries | open | top-signoff-1 |
+| Top setup and hold, routed | not negative | setup -1.131 ns (34 endpoints); hold +0.017 ns (every mode and corner) | setup missed | top-signoff-2 |
+| Top slew, capacitance, fanout | kit limits | 114 slew and 38 capacitance misses at the slow corner; fanout clean; 236 ports without a port buffer | missed | top-signoff-2 |
+| Top clocks | port skew at most 0.5 ns, clock slew at most 150 ps | port skew 0.234 ns (worst mode and corner), clock slew 112 ps | met | top-signoff-2 |
+| Top antennas | ratio at most 200 | 1 net at 245.8 | missed | top-signoff-2 |
+| Top sign-off | SIGNOFF PASS | top-signoff-2 ran slack, electrical, clocks, antenna, crossings and structure only; top-signoff-1 stopped before drc, lvs, rtl and mutants | open | top-signoff-1, top-signoff-2 |
 | Clock balance, top against engines | engine registers with the top's | top registers 2.978 ns, engine registers 3.017 ns (slow, estimated); the four top subtrees' means within 0.074 ns | within 0.1 ns | top-grt-7 (its clock tree stage) |
 | Bench, coverage, mutants | sign-off bars | pass (engine run: lines 98.8%, branches 97.8%, mutants 86.7%) | met | engine-signoff-4 |
 | Starting utilization | 52% | engine 53.3%, top 49.2% (the SRAM columns set the top region's width) | top missed | floorplan check |
@@ -110,16 +109,14 @@ Open (each engine item a row of signoff/pending):
   synthesis merges.
 - Hold repair put delay cells between 43 engine input ports and their port
   buffers, so the top sees a delay cell's input at those pins.
-- The top's only sign-off run (top-signoff-1, runs/top_signoff_1.rst) stopped
-  before drc, lvs, rtl and mutants, on a top built with the earlier engine's
-  views. It failed antenna, slew, capacitance, setup (-1.019 ns), shift-mode
-  hold (-0.758 ns at scan_in[28]), port skew (0.593 ns) and fanout; its
-  crossing and unread-input faults were entries of the configuration and pass
-  now. The top is being rebuilt on the views of engine-signoff-4 with the
-  changes it led to (two repair rounds at global route, eviction to the
-  nearest free block edge, split clock nets, padded subtrees, scan port budget
-  in the flow mode); that build had not finished detailed routing at this
-  commit, so none of its figures are in the table.
+- The top rebuilt on the engine-signoff-4 views is routed to GDS with no
+  router violations, but only six checks of `signoff` ran on it
+  (top-signoff-2): setup -1.131 ns, 114 slew and 38 capacitance misses on nets
+  that the antenna diodes loaded after the last repair, one antenna net at
+  245.8, and 236 top ports without a port buffer. Hold, clocks (port skew
+  0.234 ns), fanout, crossings and structure pass. A full run (drc, lvs, rtl,
+  mutants, gatesim and the rest) has not been made on this top. The next flow
+  change is a repair round after the antenna repair.
 - Flat timing, the bus register count and idle power have not run on a routed
   top. On the earlier top at its clock tree, flat timing missed in shift mode
   on the reset bound and by 0.956 ns of hold between two gated trees. A single
