@@ -83,7 +83,7 @@ bus-registers: build/wcc/$(FLAT_STAGE).v build/wcc_engine/$(FLAT_STAGE).v
 
 # flat timing of both routed levels with extracted parasitics; a core clock at 80% and a missing
 # SPEF must both fail
-flat-timing: build/wcc/final.v build/wcc/final.spef build/wcc_engine/final.v build/wcc_engine/final.spef
+flat-timing: build/wcc/final.v build/wcc/final_slow.spef build/wcc/final_fast.spef build/wcc_engine/final.v build/wcc_engine/final_slow.spef build/wcc_engine/final_fast.spef
 	python3 scripts/flat_timing.py --out build/flat/final --threads $(JOBS)
 	@if python3 scripts/flat_timing.py --out build/flat/tight --modes func --corners slow --period-scale 0.8 --threads $(JOBS) > build/flat/tight.log 2>&1; then \
 	  echo "flat timing passed a core clock at 80%"; exit 1; fi

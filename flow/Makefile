@@ -79,10 +79,11 @@ build/$(1)/cts.odb: build/$(1)/cts.sha
 	$$(call run_stage,$(1),cts,$$(OPENROAD) flow/cts.tcl)
 	$$(call run_stage,$(1),hold,$$(OPENROAD) flow/hold.tcl)
 
-build/$(1)/global_route.sha: build/$(1)/cts.odb flow/global_route.tcl flow/repair.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS)
+build/$(1)/global_route.sha: build/$(1)/cts.odb flow/global_route.tcl flow/repair.tcl flow/block_diodes.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS)
 	$$(call stage_stamp,routing)
 build/$(1)/global_route.odb: build/$(1)/global_route.sha
 	$$(call run_stage,$(1),global_route,$$(OPENROAD) flow/global_route.tcl)
+	$$(call run_stage,$(1),global_route_2,ROUTE_PART=2 $$(OPENROAD) flow/global_route.tcl)
 
 build/$(1)/route.sha: build/$(1)/global_route.odb flow/route.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS)
 	$$(call stage_stamp,routing)
@@ -93,7 +94,7 @@ build/$(1)/final.sha: build/$(1)/route.odb flow/finish.tcl $$(FLOW_COMMON) $$($(
 	$$(call stage_stamp,routing)
 build/$(1)/final.odb: build/$(1)/final.sha
 	$$(call run_stage,$(1),finish,$$(OPENROAD) flow/finish.tcl)
-build/$(1)/final.v build/$(1)/final.def build/$(1)/final.spef: build/$(1)/final.odb ;
+build/$(1)/final.v build/$(1)/final.def build/$(1)/final.spef build/$(1)/final_slow.spef build/$(1)/final_fast.spef: build/$(1)/final.odb ;
 
 build/$(1)/gds.sha: build/$(1)/final.odb flow/gds.py $$($(1)_LEF) $$($(1)_GDS)
 	$$(content_stamp)
@@ -132,7 +133,7 @@ wcc_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 wcc_engine_FLOORPLAN := flow/wcc_engine/sram_cells.tcl
 wcc_FLOORPLAN := flow/wcc/sram_cells.tcl
 wcc_engine_PLACE := flow/wcc_engine/port_buffers.tcl
-wcc_PLACE :=
+wcc_PLACE := flow/wcc/port_buffers.tcl
 
 # a level with hard blocks builds its own clock structure
 wcc_engine_CLOCK :=
@@ -150,7 +151,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # the routed engine's
 ENGINE_VIEW_STAGE ?= final
 export VIEW_STAGE := $(ENGINE_VIEW_STAGE)
-build/wcc_engine/abstract.sha: build/wcc_engine/$(ENGINE_VIEW_STAGE).odb $(if $(filter final,$(ENGINE_VIEW_STAGE)),build/wcc_engine/final.spef) flow/abstract.tcl flow/views.tcl $(FLOW_COMMON) $(wcc_engine_SETTINGS)
+build/wcc_engine/abstract.sha: build/wcc_engine/$(ENGINE_VIEW_STAGE).odb $(if $(filter final,$(ENGINE_VIEW_STAGE)),build/wcc_engine/final.spef build/wcc_engine/final_slow.spef build/wcc_engine/final_fast.spef) flow/abstract.tcl flow/views.tcl $(FLOW_COMMON) $(wcc_engine_SETTINGS)
 	$(content_stamp)
 build/wcc_engine/wcc_engine.lef: build/wcc_engine/abstract.sha
 	$(call run_stage,wcc_engine,abstract,$(OPENROAD) flow/abstract.tcl)

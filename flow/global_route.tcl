@@ -2,18 +2,53 @@ source flow/lib.tcl
 source flow/repair.tcl
 set ::MODE func
 set ::clock_tree_built 1
-read_stage cts
+
+# the level's steps: a repair round, or antenna repair with the routes as they stand. Diodes load
+# the nets they sit on, so a level whose long nets take many of them repairs once more after them,
+# and then repairs the antennas of the new routes. The resizer refuses to start again in the session
+# that repaired the antennas (EST-0104, inconsistent parasitics state), so the steps after the first
+# antenna repair run in a second session (ROUTE_PART=2), which starts with a full route.
+if {![info exists route_repair_steps]} {
+  set route_repair_steps {repair repair antennas}
+}
+set part [expr {[info exists ::env(ROUTE_PART)] ? $::env(ROUTE_PART) : 1}]
+set split [expr {[lsearch $route_repair_steps antennas] + 1}]
+if {$split == 0 || $split == [llength $route_repair_steps]} {
+  set split [llength $route_repair_steps]
+}
+if {$part == 2 && $split == [llength $route_repair_steps]} {
+  puts "no steps after the first antenna repair"
+  exit
+}
+
+if {$part == 1} {
+  read_stage cts
+} else {
+  read_stage global_route_1
+}
 apply_dont_use
+
+# a level with hardened blocks puts diodes at their edges ahead of routing
+if {$part == 1 && [info exists block_diode_cell]} {
+  source flow/block_diodes.tcl
+  add_block_diodes
+  global_connect
+  detailed_placement -max_displacement $legalize_displacement
+  check_placement -verbose
+}
 
 # layers, with the lower layers kept freer since pin access crowds them
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion_part$part.rpt -verbose
 
 # repair against the routed estimate. A second round repairs what the first one's legalization and
 # eviction from the blocks moved; the antennas come once the routes stand.
+if {![info exists route_setup_margin]} {
+  set route_setup_margin 0.0
+}
 # a repair buffer on a route beside an sram can stand further from a row than placement allows
 proc legalize_after_repair {} {
   if {[info exists ::route_legalize_displacement]} {
@@ -22,7 +57,34 @@ proc legalize_after_repair {} {
     detailed_placement -max_displacement $::legalize_displacement
   }
 }
-foreach round {1 2} {
+if {$part == 1} {
+  set steps [lrange $route_repair_steps 0 [expr {$split - 1}]]
+  set round 0
+} else {
+  set steps [lrange $route_repair_steps $split end]
+  set round [llength [lsearch -all [lrange $route_repair_steps 0 [expr {$split - 1}]] repair]]
+}
+foreach step $steps {
+  if {$step eq "antennas"} {
+    repair_antennas -iterations 5 -ratio_margin $antenna_margin
+    continue
+  }
+  if {$step eq "resize"} {
+    # sizing only, after the last full route: the routes stay, and only the nets of resized cells
+    # and their legalized neighbours are routed again, incrementally
+    estimate_parasitics -global_routing
+    puts "resizing after the last full route"
+    report_worst_slack -max -digits 3
+    global_route -start_incremental
+    repair_timing -setup -repair_tns 100 -max_passes 30 -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning
+    legalize_after_repair
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 3
+    continue
+  }
+  incr round
   estimate_parasitics -global_routing
   puts "repair round $round"
   report_worst_slack -max -digits 3
@@ -35,9 +97,9 @@ foreach round {1 2} {
   }
   # rebuffer chains stay: removing buffers once the router holds routes can crash it in grt's
   # removeNet, and a chain still shows its whole delay in the report
-  repair_timing -setup -repair_tns 100 -max_passes 30
+  repair_timing -setup -repair_tns 100 -max_passes 30 -setup_margin $route_setup_margin
   if {![info exists route_test_paths] || $route_test_paths} {
-    repair_test_paths
+    repair_test_paths $route_setup_margin
   }
   evict_from_blocks
   legalize_after_repair
@@ -46,9 +108,12 @@ foreach round {1 2} {
   global_route -end_incremental -allow_congestion
   global_route -congestion_iterations 50 -congestion_report_file $out/congestion_repair_$round.rpt -verbose
 }
-repair_antennas -iterations 5 -ratio_margin $antenna_margin
 global_connect
 check_placement -verbose
+if {$part == 1 && $split < [llength $route_repair_steps]} {
+  write_db $out/global_route_1.odb
+  exit
+}
 
 estimate_parasitics -global_routing
 report_stage

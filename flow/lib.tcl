@@ -42,21 +42,30 @@ proc read_stage {stage} {
   set_parasitics
 }
 
-# wire parasitics before extraction, per layer as OpenROAD-flow-scripts correlates them for this process
+# wire parasitics before extraction, per layer as OpenROAD-flow-scripts correlates them for this
+# process, with two changes that follow the sign-off extraction: the vias take the resistances of
+# the kit's technology LEF (20 ohm on Via1 to Via4, 4 on TopVia1, 2.2 on TopVia2; the platform has a
+# tenth of that), and the capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast
+# one, as sign-off scales its extracted capacitance at those corners
+set rc_scale {slow 1.12 fast 0.88 typ 1.0}
 proc set_parasitics {} {
-  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-  set_layer_rc -via Via1 -resistance 2.0E-3
-  set_layer_rc -via Via2 -resistance 2.0E-3
-  set_layer_rc -via Via3 -resistance 2.0E-3
-  set_layer_rc -via Via4 -resistance 2.0E-3
-  set_layer_rc -via TopVia1 -resistance 0.4E-3
-  set_layer_rc -via TopVia2 -resistance 0.22E-3
-  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+  global corners rc_scale
+  foreach corner $corners {
+    set c [dict get $rc_scale $corner]
+    set_layer_rc -corner $corner -layer Metal1 -resistance 8.54576E-03 -capacitance [expr {1e-10 * $c}]
+    set_layer_rc -corner $corner -layer Metal2 -resistance 2.53519E-03 -capacitance [expr {1.69121E-04 * $c}]
+    set_layer_rc -corner $corner -layer Metal3 -resistance 1.54329E-03 -capacitance [expr {1.82832E-04 * $c}]
+    set_layer_rc -corner $corner -layer Metal4 -resistance 6.31424E-04 -capacitance [expr {1.66454E-04 * $c}]
+    set_layer_rc -corner $corner -layer Metal5 -resistance 6.84051E-04 -capacitance [expr {8.57431E-05 * $c}]
+    set_layer_rc -corner $corner -via Via1 -resistance 20.0E-3
+    set_layer_rc -corner $corner -via Via2 -resistance 20.0E-3
+    set_layer_rc -corner $corner -via Via3 -resistance 20.0E-3
+    set_layer_rc -corner $corner -via Via4 -resistance 20.0E-3
+    set_layer_rc -corner $corner -via TopVia1 -resistance 4.0E-3
+    set_layer_rc -corner $corner -via TopVia2 -resistance 2.2E-3
+    set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $c}]
+    set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $c}]
+  }
 }
 
 # cells the resizer must leave alone

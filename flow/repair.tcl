@@ -91,7 +91,7 @@ proc evict_from_blocks {} {
 # the sign-off func mode holds test_mode and scan_en low, so repair in that mode never sees the
 # test paths: the reset bypass, which reaches every register in shift mode under the reset's
 # bound, and the chains. Both are held high for one more setup repair, then low again.
-proc repair_test_paths {} {
+proc repair_test_paths {{margin 0.0}} {
   set controls [get_ports {test_mode scan_en}]
   set held [get_pins -quiet {u_engine*/test_mode u_engine*/scan_en}]
   foreach value {1 0} {
@@ -104,7 +104,7 @@ proc repair_test_paths {} {
     if {$value} {
       puts "test paths held high"
       report_worst_slack -max -digits 3
-      repair_timing -setup -repair_tns 100 -max_passes 30
+      repair_timing -setup -repair_tns 100 -max_passes 30 -setup_margin $margin
       report_worst_slack -max -digits 3
     }
   }

@@ -13,11 +13,12 @@ read_stage $stage
 # and give the pin a 3.9 ns setup that only shift mode, at 40 ns, has; scan_en stays free, so the
 # scan ports keep their arcs
 set_case_analysis 0 [get_ports test_mode]
+set corner [lindex $corners 0]
 if {$stage eq "final"} {
-  read_spef $out/final.spef
+  # each corner's extracted wires, scaled as sign-off scales them
+  read_spef [expr {$corner eq "typ" ? "$out/final.spef" : "$out/final_$corner.spef"}]
 } else {
   estimate_parasitics -placement
 }
 
-set corner [lindex $corners 0]
 write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib

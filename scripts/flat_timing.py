@@ -3,7 +3,9 @@
 
   python3 scripts/flat_timing.py --out build/flat
 
-The defaults are the routed hand-off views of both levels (final.v and final.spef). The
+The defaults are the routed hand-off views of both levels: final.v, and for each corner the
+extracted wires as the level's finishing stage scales them (final_slow.spef and final_fast.spef,
+the capacitance at 1.12 and 0.88 of final.spef's, as sign-off scales it; final.spef at typical). The
 development options --no-spef, --estimate STAGE (parasitics estimated from the placed
 databases) and --ideal-clocks never give a pass. --period-scale 0.8 times the design with
 a core clock at 80% of its period, which must fail.
@@ -29,8 +31,9 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--top-netlist", default="build/wcc/final.v")
     parser.add_argument("--engine-netlist", default="build/wcc_engine/final.v")
-    parser.add_argument("--top-spef", default="build/wcc/final.spef")
-    parser.add_argument("--engine-spef", default="build/wcc_engine/final.spef")
+    parser.add_argument("--top-spef", default="build/wcc/final{corner}.spef",
+                        help="{corner} becomes _slow or _fast, and nothing at typical")
+    parser.add_argument("--engine-spef", default="build/wcc_engine/final{corner}.spef")
     parser.add_argument("--sdc", default="flow/wcc/constraints.sdc")
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--modes", default="func,shift")
@@ -48,6 +51,10 @@ def parse_arguments():
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--sta", default="sta")
     return parser.parse_args()
+
+
+def corner_spef(path, corner):
+    return path.replace("{corner}", "" if corner == "typ" else f"_{corner}")
 
 
 def spef_design(path):
@@ -87,16 +94,21 @@ def estimate_parasitics(arguments):
     return problems
 
 
-def check_inputs(arguments):
+def check_inputs(arguments, corners):
     problems = []
     files = [arguments.top_netlist, arguments.engine_netlist, arguments.sdc]
+    spefs = []
     if not arguments.no_spef:
-        files += [arguments.top_spef, arguments.engine_spef]
+        for corner in corners:
+            for template, design in ((arguments.top_spef, "wcc"), (arguments.engine_spef, "wcc_engine")):
+                if (corner_spef(template, corner), design) not in spefs:
+                    spefs.append((corner_spef(template, corner), design))
+        files += [path for path, _ in spefs]
     for path in files:
         if not os.path.isfile(path):
             problems.append(f"missing {path}")
     if not arguments.no_spef:
-        for path, design in ((arguments.top_spef, "wcc"), (arguments.engine_spef, "wcc_engine")):
+        for path, design in spefs:
             if os.path.isfile(path) and spef_design(path) != design:
                 problems.append(f"{path} is not a SPEF of {design} (*DESIGN {spef_design(path)})")
     if "PDK_ROOT" not in os.environ:
@@ -115,8 +127,8 @@ def run_session(arguments, mode, corner):
         "FLAT_TOP_NETLIST": os.path.abspath(arguments.top_netlist),
         "FLAT_ENGINE_NETLIST": os.path.abspath(arguments.engine_netlist),
         "FLAT_PARASITICS": "none" if arguments.no_spef else "spef",
-        "FLAT_TOP_SPEF": "" if arguments.no_spef else os.path.abspath(arguments.top_spef),
-        "FLAT_ENGINE_SPEF": "" if arguments.no_spef else os.path.abspath(arguments.engine_spef),
+        "FLAT_TOP_SPEF": "" if arguments.no_spef else os.path.abspath(corner_spef(arguments.top_spef, corner)),
+        "FLAT_ENGINE_SPEF": "" if arguments.no_spef else os.path.abspath(corner_spef(arguments.engine_spef, corner)),
         "FLAT_PERIOD_SCALE": repr(arguments.period_scale),
         "FLAT_CLOCKS": "ideal" if arguments.ideal_clocks else "propagated",
         "FLAT_SDC": arguments.sdc,
@@ -330,7 +342,7 @@ def main():
         input_problems.append("--estimate and --no-spef exclude each other")
     elif arguments.estimate:
         input_problems += estimate_parasitics(arguments)
-    input_problems += check_inputs(arguments)
+    input_problems += check_inputs(arguments, corners)
 
     results = []
     if not input_problems:

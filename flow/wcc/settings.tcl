@@ -70,6 +70,8 @@ set sram_metal5_offset 8.0
 set place_modes {-routability_driven}
 set legalize_displacement {600 200}
 set place_density 0.60
+set place_edits flow/wcc/port_buffers.tcl
+set port_buffer_cell sg13g2_buf_4
 
 # clock tree
 # leaves of at most eight sinks, as the kit's fanout limit binds the tree too
@@ -92,12 +94,24 @@ set hold_margin 0.05
 # routing
 # the engine branches cross the engines on TopMetal2, the one layer the engines leave free
 set clock_layers {Metal2 TopMetal2}
-# TopMetal1 holds no pins and carries the routes across the srams, so it keeps most of its tracks
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.05 TopMetal2 0.15}
+# TopMetal1 holds no pins and carries the routes across the srams, so it keeps all of its tracks, and
+# Metal4 most of them: the first global route overflowed by 8 on those two vertical layers over the
+# north blend srams, where a gcell holds one track (top global route at the realistic wire estimate)
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.10 Metal5 0.15 TopMetal1 0.0 TopMetal2 0.15}
 set antenna_margin 30
+# a diode beside each engine input and each gate that an engine drives, as the engine's abstract
+# carries no antenna values
+set block_diode_cell sg13g2_antennanp
 # the second repair round sees the antennas' diodes; extraction reads more than the routed estimate
 set route_slew_margin 20
 set route_cap_margin 10
+# the antenna diodes loaded the srams' long write-data nets after the last repair (-7.312 ns on one
+# in top-grt-7): one more repair round follows them, and antennas again on its new routes
+# Each repair round ends in a full route, which can take a net the repair left short on a long way
+# round the inner srams: an edge sram's read capture was -0.315 ns after the third round and -0.729
+# after its full route, driven through sg13g2_buf_1 wire buffers into 250 fF. A sizing step follows
+# the last full route, with only the resized cells' nets routed again.
+set route_repair_steps {repair repair antennas repair resize antennas}
 # the top's test paths meet without their own repair (top-signoff-1), and a second timing repair in
 # one incremental route worsened its functional setup from -0.240 to -1.142 ns and then broke the
 # router's edge usage (GRT-0228)

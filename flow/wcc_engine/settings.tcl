@@ -58,6 +58,7 @@ set legalize_displacement {500 100}
 set place_density 0.60
 set place_edits flow/wcc_engine/port_buffers.tcl
 set port_buffer_cell sg13g2_buf_4
+set feed_buffer_cell sg13g2_buf_8
 
 # clock tree
 # leaves of at most eight sinks, as the kit's fanout limit binds the tree too
@@ -74,8 +75,11 @@ set hold_margin 0.05
 set clock_layers {Metal2 Metal5}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin 30
-# extraction read up to 5% more than the routed estimate on three port and sram pins (engine-signoff-3)
-set route_cap_margin 10
+# extraction read up to 5% more than the routed estimate on three port and sram pins (engine-signoff-3),
+# and a flip-flop output 305 fF against 300 with the margin at 10% and the sign-off wire scaling
+set route_cap_margin 20
+# the antenna diodes load the nets they sit on: one more repair round follows them
+set route_repair_steps {repair repair antennas repair antennas}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 # finishing

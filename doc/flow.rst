@@ -1,0 +1,105 @@
+Implementation flow
+===================
+
+Both levels are built by the same Yosys and OpenROAD scripts in ``flow/``, one
+script a stage, driven by ``flow/Makefile``. Each stage saves a database in
+``build/LEVEL/``. A stage is redone when the content of its inputs changes
+(``STAGE.sha`` holds their hashes), not their dates, and a level's
+``settings.tcl`` is hashed only up to the end of the stage's own section. The
+engine is built first; the top reads its abstract (LEF) and its timing views
+(Liberty at the slow, typical and fast corners, each written in a session of
+its own corner).
+
+===============  =====================================================================
+Stage            What it does
+===============  =====================================================================
+synth            Yosys synthesis with the slow corner's cells (``flow/synth.tcl``)
+scan             scan flip-flops swapped in (``flow/scan.tcl``)
+floorplan        outline, macros, pins (``flow/LEVEL/floorplan.tcl``)
+pdn              power grid (``flow/LEVEL/pdn.tcl``)
+global_place     global placement, chains stitched by location, tie cells
+place            port buffers, electrical and setup repair, legalization
+cts, hold        clock tree, setup repair after the tree, hold repair
+global_route     global route, repair rounds, antenna repair (two sessions)
+route            fill, detailed route, antenna rounds
+finish           final database, DEF, netlists, extracted SPEF at each corner
+gds              GDS stream with the kit's layouts
+===============  =====================================================================
+
+Timing models and wire estimates
+--------------------------------
+
+Every OpenROAD stage reads the kit's standard-cell Liberty (revision 0.1.4 of
+``libs.ref/sg13g2_stdcell``). The sign-off command reads the copy that the
+OpenROAD flow scripts' platform carries, revision 0.1.3. The two differ: on
+the routed engine of the current flow's baseline, the same extracted SPEF gave
+-0.358 ns of setup slack with the kit's Liberty and -0.202 ns with the
+platform's, which is sign-off's figure to the picosecond. The flow keeps the
+kit's files, so that what it repairs also holds with the newer cells, and the
+sign-off figures come out better than the flow's own by up to that amount.
+
+Before extraction, wires are estimated per layer with the resistance and
+capacitance that the OpenROAD flow scripts' platform correlates for this
+process, with two changes that follow the sign-off extraction
+(``set_parasitics`` in ``flow/lib.tcl``):
+
+- vias take the resistances of the kit's technology LEF (20 ohm on Via1 to
+  Via4, 4 ohm on TopVia1, 2.2 ohm on TopVia2), where the platform's
+  correlation has a tenth of those;
+- the capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast
+  one, as sign-off scales its extracted capacitance at those corners (its SPEF
+  files carry a capacitance unit of 1.12 pF and 0.88 pF).
+
+The finishing stage extracts once with the kit's rules and writes
+``final.spef`` (typical), ``final_slow.spef`` and ``final_fast.spef``, the last
+two with the capacitance scaled in the same way. The engine's timing views and
+the flat timing script read the SPEF of their corner.
+
+Global routing
+--------------
+
+Global routing repairs in rounds, each against the routed estimate: electrical
+repair with the level's margins, setup repair in functional mode, at the engine
+a second setup repair with ``test_mode`` and ``scan_en`` held high, so that the
+reset bypass and the chains are repaired too, then legalization, the end of
+the incremental route and a full global route. Buffers that land on a hardened
+block or an SRAM are moved to the block's nearest free edge first.
+
+Antenna diodes load the nets they sit on. The engine therefore takes the steps
+``repair repair antennas repair antennas``: two repair rounds, antenna repair,
+a third repair round that sees the diodes, and antenna repair again on the new
+routes. The top takes ``repair repair antennas repair resize antennas``: each
+round's closing full route can send a net that the repair left short the long
+way round the inner SRAMs (an edge SRAM's read capture went from -0.315 ns
+after the third round to -0.729 ns after its full route, through
+``sg13g2_buf_1`` wire buffers into 250 fF), so a sizing-only repair follows the
+last full route, and only the nets of resized cells and their legalized
+neighbours are routed again, incrementally. The resizer refuses to start again in the session that repaired the
+antennas (EST-0104, inconsistent parasitics state), so the steps after the
+first antenna repair run in a second OpenROAD session (``global_route_2.log``),
+which reads the first session's database and starts with a full route.
+
+Two changes were tried on the engine's global route and left out, since both
+made its setup worse:
+
+- ``repair_design -max_wire_length 200`` at placement and global route (to
+  split a 340 um two-pin net from an ``a221oi_1`` whose slew was 1.28 ns): at
+  global route it added 2,152 buffers, legalization then moved cells up to
+  357 um, and the second round started from -0.84 ns instead of -0.17 ns;
+- a setup margin of 0.1 ns in each round's repair: the first round ended at
+  -0.022 ns instead of -0.069 ns, but the full route after it left the phase
+  unit's accumulator at -0.955 ns for the second round.
+
+Ports and block edges
+---------------------
+
+Each level buffers every port that switches with one ``sg13g2_buf_4`` beside
+its pin at placement (``flow/LEVEL/port_buffers.tcl``). The clock ports keep
+their root gates instead, and the AHB inputs that the design never reads have
+no load to buffer.
+
+An engine's abstract carries no antenna values, so the top's router can't see
+the gates behind an engine input or the engine's drivers. Before global
+routing, the top puts an ``sg13g2_antennanp`` just outside each engine beside
+each of its inputs, and one beside each gate that an engine output drives
+(``flow/block_diodes.tcl``).
