@@ -68,6 +68,10 @@ top-grt-7              7bdb889   wcc         global route  -7.312               
                                                                                                       without the bit 14 write net
 top-signoff-2          7bdb889   wcc         routed,       -1.131               +0.017     0 DRC      six checks only; port skew
                                              sign-off                                                 0.234 ns, 114 slew misses
+engine-signoff-5       eefd731   wcc_engine  routed,       +0.191     0         +0.088     0          sign-off wire scaling in the
+                                             sign-off                                                 flow; 53,802 cells; --record
+top-grt-8              eefd731   wcc         global route  -0.184     -0.184    -0.002     0          engine-signoff-5 views; port
+                                                                                                      buffers, edge diodes, resize
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
@@ -77,6 +81,8 @@ Records:
 - top_signoff_1.rst: the first top sign-off run, stopped before drc and lvs,
   and the repair, eviction and clock changes it led to.
 - engine_signoff_4.rst: the engine with its test paths repaired, recorded.
+- engine_signoff_5.rst: the flow's wire estimates scaled as sign-off scales
+  its extraction; the engine's setup, recovery and electrical checks pass.
 - top_route_2.rst: the top rebuilt on the engine-signoff-4 views, clock tree,
   hold and the global route rounds.
 - engine_size.rst: the choice of ``FFT_WIDTH``.
