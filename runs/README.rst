@@ -72,6 +72,10 @@ engine-signoff-5       eefd731   wcc_engine  routed,       +0.191     0         
                                              sign-off                                                 flow; 53,802 cells; --record
 top-grt-8              eefd731   wcc         global route  -0.184     -0.184    -0.002     0          engine-signoff-5 views; port
                                                                                                       buffers, edge diodes, resize
+top-signoff-3          eefd731   wcc         routed,       -0.225     -0.691    +0.016     305 DRC    full run, --record; 132 slew,
+                                             sign-off                                                 30 cap misses, 6 antenna nets
+own-checks-2           eefd731   flat        routed                                                   flat func -0.395, shift -1.079;
+                                                                                                      bus 2 cycles; idle 2.7%
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
@@ -83,6 +87,8 @@ Records:
 - engine_signoff_4.rst: the engine with its test paths repaired, recorded.
 - engine_signoff_5.rst: the flow's wire estimates scaled as sign-off scales
   its extraction; the engine's setup, recovery and electrical checks pass.
+- top_signoff_3.rst: the top rebuilt on the engine-signoff-5 views, its full
+  sign-off run and the own checks on both routed levels.
 - top_route_2.rst: the top rebuilt on the engine-signoff-4 views, clock tree,
   hold and the global route rounds.
 - engine_size.rst: the choice of ``FFT_WIDTH``.

@@ -11,58 +11,57 @@ clock of 117.5 MHz (8.51 ns).
 
 ![Routed top](runs/wcc_final.png)
 
-The routed top (run `top-grt-7`, detailed route at commit `7bdb889`): from west to east the top region, whose
-eight blend SRAMs lie flat along the north and south edges with the logic band
-between them, then the four engine abstracts with a 40 um channel after each of
-the first three and the 40 um east strip. runs/wcc_engine_place.png shows the
-placed engine.
+The routed top (run `top-grt-8`, built with the flow of commit `eefd731`): from
+west to east the top region, whose eight blend SRAMs lie flat along the north
+and south edges with the logic band between them, then the four engine
+abstracts with a 40 um channel after each of the first three and the 40 um east
+strip. runs/wcc_engine_place.png shows the placed engine.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column, made at commits up to
-`7bdb889`; runs/README.rst gives the commit of each. The engine figures
-(`engine-signoff-4`) come from the engine built from synthesis to GDS with the
-flow of commit `589f214` and signed off with extracted parasitics. The top
-figures come from the top rebuilt to GDS on the engine-signoff-4 views with the
-flow of commit `7bdb889` (`top-grt-7`, and `top-signoff-2`, a sign-off run of
-six checks only on that GDS); `top-signoff-1`, on the top routed at `42cf89c`,
-stopped before drc and lvs. Figures marked "estimated" come from wires
-estimated before routing.
+Every figure below comes from the flow of commit `eefd731` (runs/README.rst
+gives each run's commit): the engine built from synthesis to GDS and signed off
+in full (`engine-signoff-5`, recorded in runs/signoff.csv), and the top rebuilt
+from synthesis to GDS on that engine's views (`top-grt-8`) and signed off in
+full (`top-signoff-3`, recorded), with the own scripts run on both routed
+levels (`own-checks-2`). Figures marked "estimated" come from wires estimated
+before routing. The two earlier rows named there are from older builds, as
+marked.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | met | engine-signoff-3, workload |
+| Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | met | engine-signoff-5, workload |
 | Engine tile period | at most 4,300 cycles | 4,194 cycles | met | `python3 model/check_model.py` |
-| Engine setup, routed, slow corner | not negative | -0.202 ns in functional mode (11 endpoints); one feedthrough output -0.0021 ns | missed | engine-signoff-4 |
-| Engine shift-mode recovery, routed | not negative | -0.036 ns on 8 reset pins (-1.173 in engine-signoff-3) | missed | engine-signoff-4 |
-| Engine hold, routed, fast corner | not negative | +0.022 ns | met | engine-signoff-4 |
-| Engine slew, capacitance | kit limits | slew clean; 3 capacitance misses (311.8 fF against 300, SRAM read data 69.0 fF against 64) | missed | engine-signoff-4 |
-| Engine clock slew, port skew | at most 150 ps, 0.5 ns | 65 ps, 32 ps | met | engine-signoff-4 |
-| Engine DRC, LVS, antennas | clean | clean | met | engine-signoff-4 |
-| Engine static IR drop | at most 1.5% | 0.080% | met | engine-signoff-4 |
-| Engine equivalence, synthesis to layout | equal | equal | met | engine-signoff-4 |
-| Engine netlist against RTL | equal | 133 of 5,946 registers unproved (merged registers) | open | engine-signoff-4 |
-| Engine gate-level bench | passes from random starts and all ones | passes on the synthesis and routed netlists | met | engine-signoff-4 |
-| Engine power, workload | none | 60.9 mW (typical) | | engine-signoff-4 |
-| Top setup after the clock tree | within 5% of 8.51 ns | +0.001 ns (estimated) | met | top-grt-7 (its clock tree stage) |
-| Top routing | no overflow, no DRC | global route without overflow; detailed route 0 violations after its antenna rounds (sign-off drc not run) | met in the router | top-grt-7 |
-| Top setup after global route | not negative | -7.312 ns on the SRAM write-data net of bit 14 after the antenna diodes, -0.339 ns elsewhere (estimated, engine-signoff-4 views) | missed | top-grt-7 |
-| Top hold after the clock tree, flow mode | not negative | +0.051 ns (estimated) | met | top-grt-7 (its hold stage) |
-| Top setup and hold, routed | not negative | setup -1.131 ns (34 endpoints); hold +0.017 ns (every mode and corner) | setup missed | top-signoff-2 |
-| Top slew, capacitance, fanout | kit limits | 114 slew and 38 capacitance misses at the slow corner; fanout clean; 236 ports without a port buffer | missed | top-signoff-2 |
-| Top clocks | port skew at most 0.5 ns, clock slew at most 150 ps | port skew 0.234 ns (worst mode and corner), clock slew 112 ps | met | top-signoff-2 |
-| Top antennas | ratio at most 200 | 1 net at 245.8 | missed | top-signoff-2 |
-| Top sign-off | SIGNOFF PASS | top-signoff-2 ran slack, electrical, clocks, antenna, crossings and structure only; top-signoff-1 stopped before drc, lvs, rtl and mutants | open | top-signoff-1, top-signoff-2 |
-| Clock balance, top against engines | engine registers with the top's | top registers 2.978 ns, engine registers 3.017 ns (slow, estimated); the four top subtrees' means within 0.074 ns | within 0.1 ns | top-grt-7 (its clock tree stage) |
-| Bench, coverage, mutants | sign-off bars | pass (engine run: lines 98.8%, branches 97.8%, mutants 86.7%) | met | engine-signoff-4 |
+| Engine setup, routed, slow corner | not negative | +0.191 ns (functional), +0.374 ns (shift mode, recovery included); feedthroughs met | met | engine-signoff-5 |
+| Engine hold, routed, fast corner | not negative | +0.088 ns | met | engine-signoff-5 |
+| Engine slew, capacitance, fanout, port buffers | kit limits | within limits | met | engine-signoff-5 |
+| Engine clock slew, port skew | at most 150 ps, 0.5 ns | 64 ps, 36 ps | met | engine-signoff-5 |
+| Engine DRC, LVS, antennas | clean | clean | met | engine-signoff-5 |
+| Engine static IR drop | at most 1.5% | 0.080% | met | engine-signoff-5 |
+| Engine equivalence, synthesis to layout | equal | equal | met | engine-signoff-5 |
+| Engine netlist against RTL | equal | 133 of 5,946 registers unproved (merged registers) | open | engine-signoff-5 |
+| Engine gate-level bench | passes from random starts and all ones | passes on the synthesis and routed netlists | met | engine-signoff-5 |
+| Engine power, workload | none | 61.2 mW (typical) | | engine-signoff-5 |
+| Engine sign-off | SIGNOFF PASS | every check passes but rtl (pending) | open | engine-signoff-5 |
+| Top routing | no overflow, no DRC | global route without overflow; detailed route 0 violations | met | top-grt-8 |
+| Top setup after global route | not negative | -0.184 ns, one endpoint (estimated, with the kit's slower Liberty) | missed | top-grt-8 |
+| Top setup and hold, routed | not negative | setup -0.225 ns on 6 endpoints (the dispatch unit's reset count to the AHB answer register); hold +0.016 ns (every mode and corner) | setup missed | top-signoff-3 |
+| Top slew, capacitance, fanout, port buffers | kit limits | 132 slew and 30 capacitance misses at the slow corner, two SRAM input slews at typical; fanout clean; every switching port buffered | missed | top-signoff-3 |
+| Top clocks | port skew at most 0.5 ns, clock slew at most 150 ps | port skew 0.231 ns (worst mode and corner), clock slew 114 ps | met | top-signoff-3 |
+| Top antennas | ratio at most 200 | 6 nets, up to 846.6 | missed | top-signoff-3 |
+| Top DRC, LVS | clean | 304 M1.b (Metal1 spacing) markers on the west edges of the east column's blend SRAMs; LVS clean | DRC missed | top-signoff-3 |
+| Top netlist against RTL, equivalence | equal | equal (70 of 21,269 compare points on 20,000 random cycles, not a full proof) | met | top-signoff-3 |
+| Top gate-level bench, power, IR drop | pass, none, at most 1.5% | gatesim passes; 280.7 mW on the workload (typical; the engines by their Liberty views); IR drop 0.074% | met | top-signoff-3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc, and levels (the engine's report then still listed its two emptied rows; the engine run is being repeated); open: slack, electrical, antenna | open | top-signoff-3 |
+| Bench, coverage, mutants | sign-off bars | pass (lines 98.8%, branches 97.8%, mutants 86.7% in the engine run; the top run's mutants pass) | met | engine-signoff-5, top-signoff-3 |
 | Starting utilization | 52% | engine 53.3%, top 49.2% (the SRAM columns set the top region's width) | top missed | floorplan check |
 | Outline | 4:1 strip | 6,480 x 1,620 um (4:1) | met | floorplan check |
 | Scan chain length | at most 1,000 flip-flops | engine 989, top 963 | met | floorplan check |
-| Scan flush, every chain | passes, fails on a cut chain | engine chains pass in CI; top chains passed on the earlier placed netlist | met for the engine | `make scan-flush-engine` |
+| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines pass; engine chains pass in CI, and a cut chain fails there | met | own-checks-2, `make scan-flush-engine` |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed | met | `make xcheck` |
-| Bus latency | at most 4 cycles each way, equal | 2 cycles each way on every bit of all four engines (earlier top, at its clock tree) | met, not on the routed top | bus-registers-1 |
-| Flat timing, both modes | met | not run on the routed top; the earlier top at its clock tree missed (flat-cts-2) | open | flat-cts-2 |
-| Idle power | at most 15% of workload | 3.0% with the earlier top at its clock tree | met, not on the routed top | idle-cts-1 |
+| Bus latency | at most 4 cycles each way, equal | 2 cycles each way on every bit of all four engines (routed netlists); fails with a station bypassed | met | own-checks-2 |
+| Flat timing, both modes, slow and fast | met | functional setup -0.395 ns (20 endpoints), shift-mode setup -1.079 ns (310 endpoints, rst_n through the test-mode reset bypass into engine 3), hold -0.012 ns (functional, fast) and -0.006 ns (shift, fast) | missed | own-checks-2 |
+| Idle power | at most 15% of workload | 2.7% (9.44 against 348.9 mW of standard cells, routed netlists with extracted wires) | met | own-checks-2 |
 
 ## RTL freeze
 
@@ -87,50 +86,56 @@ narrower than its two SRAM columns (1,629 um with the keep-out towards engine
 Closed: the specification, interface, bus plan and review table (doc/), the
 bit-exact reference model and its generated cases, the RTL of every unit at full
 size with all 20 SRAMs (frozen), the self-checking testbench with coverage and
-mutants passing the sign-off bars (including a first tile after reset with an
-uncommitted quadratic, which must use the zero shadow copy), the constraints of
-both levels and modes, scan chains within 1,000 flip-flops, the engine routed
-to a GDS that passes DRC, LVS, antennas, IR drop, equivalence, clocks and hold
-(engine-signoff-4, recorded in runs/signoff.csv), the top's floorplan for
-routing (flat blend SRAMs with a free logic band), the top's clock structure,
-the top's crossing and unread-input entries, and the own scripts for scan
-flush, four-state reset, bus register count, flat timing and idle power.
+mutants passing the sign-off bars, the constraints of both levels and modes,
+scan chains within 1,000 flip-flops and flushed on the routed top, the engine
+routed to a GDS that passes every sign-off check but rtl (engine-signoff-5),
+the top routed to a GDS on that engine's views with LVS, equivalence, RTL
+comparison, gatesim, clocks, hold, crossings, IR drop and power passing
+(top-signoff-3), a buffer at every switching port of both levels, diodes at
+the engines' edges, the bus register count and the idle power ratio on the
+routed netlists, and the flow's wire estimates scaled as sign-off scales its
+extraction (doc/flow.rst).
 
-Open (each engine item a row of signoff/pending):
+Open (each sign-off item a row of signoff/pending):
 
-- Engine functional setup, -0.202 ns on 11 endpoints (the phase unit's load
-  flag to its column deltas) after extraction, against -0.089 ns at global
-  route. No change stage on the routed engine is in the flow yet.
-- Engine shift-mode recovery, -0.036 ns on 8 reset pins: the flow now repairs
-  the test-mode reset bypass (it was -1.173 ns), but not to the end. One
-  feedthrough output is 2.1 ps short, and three pins exceed their capacitance
-  limit by up to 8% with extracted wires.
+- Top functional setup, -0.225 ns on 6 endpoints at the slow corner, from the
+  dispatch unit's reset count to the AHB answer register; -0.184 ns estimated
+  at global route with the kit's Liberty, which is slower than the one
+  sign-off reads.
+- Top slew and capacitance: 132 slew and 30 capacitance misses at the slow
+  corner, on nets that the route stage's antenna diodes and the detailed route
+  loaded after the last repair, and two blend SRAM inputs over their slew limit
+  at the typical corner. The route stage has no repair after its antenna
+  rounds; flow/eco.tcl (a change stage on the routed database, repair against
+  extracted wires, with only the touched nets routed again) is not in the flow:
+  on the engine its detailed route stopped with DRT-1010 on nets at port pins.
+- Top DRC: 304 Metal1 spacing (M1.b) markers, all on the west edges of the
+  east column's four blend SRAMs; the SRAM's abstract is taken to leave Metal1
+  free where its layout has shapes at that edge (not yet confirmed).
+- Top antennas: 6 nets into the blend SRAMs' write-data gates, up to a ratio of
+  846.6, left after the route stage's three antenna rounds.
 - Engine netlist against its RTL: 133 registers unproved, registers that
   synthesis merges.
-- Hold repair put delay cells between 43 engine input ports and their port
-  buffers, so the top sees a delay cell's input at those pins.
-- The top rebuilt on the engine-signoff-4 views is routed to GDS with no
-  router violations, but only six checks of `signoff` ran on it
-  (top-signoff-2): setup -1.131 ns, 114 slew and 38 capacitance misses on nets
-  that the antenna diodes loaded after the last repair, one antenna net at
-  245.8, and 236 top ports without a port buffer. Hold, clocks (port skew
-  0.234 ns), fanout, crossings and structure pass. A full run (drc, lvs, rtl,
-  mutants, gatesim and the rest) has not been made on this top. The next flow
-  change is a repair round after the antenna repair.
-- Flat timing, the bus register count and idle power have not run on a routed
-  top. On the earlier top at its clock tree, flat timing missed in shift mode
-  on the reset bound and by 0.956 ns of hold between two gated trees. A single
-  engine root gate held open still passes the idle power check (13.9%).
+- Flat timing across both routed levels misses: functional setup -0.395 ns,
+  shift-mode setup -1.079 ns on the reset bound through the test-mode bypass of
+  `rst_n` into the farthest engine, and hold by 12 ps and 6 ps at the fast
+  corner. Each level's own sign-off sees only its part of these paths.
+- The kit's antenna deck made blind to diodes, run on the top's GDS (a stricter
+  check than sign-off's, since the engines' abstracts carry no antenna
+  values): STRICT_ANTENNA.
+- Hold repair puts a delay cell between 44 engine inputs (`fwd_w0`) and their
+  port buffers, so the top sees a delay cell's input at those pins.
 - The top's starting utilization is 49.2%, below 52%, since its two SRAM
   columns set the region's width.
-- The top's nets across the engine edges have no antenna cells beside the
-  engines' inputs; the kit's stricter antenna deck has not been run on the top.
 - Bus register count: `kind[1]` of the forward bus is one register for all
   four engines, since synthesis merges equal registers.
 - Surviving mutants (within the bar) are listed in the engine and top runs:
   each is a candidate for a better test.
 - The fabric reset during a write (S3) can't be seen at the ports in
   zero-delay simulation.
+- Sign-off reads the standard-cell Liberty of the OpenROAD flow scripts'
+  platform (revision 0.1.3); the flow reads the kit's (0.1.4), which is slower
+  (runs/engine_signoff_5.rst).
 
 The design is not signed off.
 
@@ -171,6 +176,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make wcc_engine-place` | one level through one stage (any level and stage) |
 | `make cases` | regenerates tests/cases/ from the model |
 
-`make ci` took 19 minutes on a clean clone of commit `ef77aa6` (run as `.ci/run`
+`make ci` took 17 minutes on a clean clone of commit `eefd731` (run as `.ci/run`
 with an empty HOME, beside other jobs on the machine). `build/` is the build
 folder; on a work machine it can be a link to a folder outside the checkout.
