@@ -52,8 +52,9 @@ electrical      open    132 slew misses (worst 3.308 ns at a wire buffer's input
                         typical corner; fanout and port buffers pass
 antenna         open    6 nets into blend SRAM write-data gates, ratio up to 846.6
 drc             fail    304 M1.b (Metal1 space 0.18 um) markers, all at x = 834.75 um, the
-                        west edges of the east column's four blend SRAMs; the engines
-                        were checked in their own run
+                        west edges of the east column's four blend SRAMs, where a
+                        Metal1 followpin rail of the core grid ends on the SRAM's edge;
+                        the engines were checked in their own run
 clocks          pass    port skew 0.231 ns, clock slew 114 ps
 levels          fail    the engine's report said FAIL: the engine's full run had ended
                         before its two emptied pending rows were taken out
@@ -95,3 +96,13 @@ The flat shift-mode miss is the reset bound across both levels: each engine's
 own run meets its part, but the top's route from ``rst_n`` to the farthest
 engine is added on top of it. Flat timing reads the kit's Liberty, the slower
 of the two (doc/flow.rst).
+
+Stricter antenna deck
+---------------------
+
+The kit's antenna deck with its diode credit removed (the variant in the
+closing notes of ``signoff help closing``), run by KLayout on the top GDS of
+top-grt-8 in about 25 minutes, marks 36 gate sites: 14 over a ratio of 220,
+the worst 845.9 on the blend SRAM write-data nets that sign-off's antenna
+check lists, and one gate in the channel east of engine 0 at 328.1. No site
+lies at an engine's input pins, where the flow now places diodes.

@@ -110,8 +110,10 @@ Open (each sign-off item a row of signoff/pending):
   extracted wires, with only the touched nets routed again) is not in the flow:
   on the engine its detailed route stopped with DRT-1010 on nets at port pins.
 - Top DRC: 304 Metal1 spacing (M1.b) markers, all on the west edges of the
-  east column's four blend SRAMs; the SRAM's abstract is taken to leave Metal1
-  free where its layout has shapes at that edge (not yet confirmed).
+  east column's four blend SRAMs: a Metal1 followpin rail of the top's core
+  grid crosses the 40 um gap between the SRAM columns and ends on the SRAM's
+  edge, 0.06 um from the SRAM's own Metal1. The rails must stop short of the
+  SRAMs (flow/wcc/pdn.tcl).
 - Top antennas: 6 nets into the blend SRAMs' write-data gates, up to a ratio of
   846.6, left after the route stage's three antenna rounds.
 - Engine netlist against its RTL: 133 registers unproved, registers that
@@ -122,7 +124,11 @@ Open (each sign-off item a row of signoff/pending):
   corner. Each level's own sign-off sees only its part of these paths.
 - The kit's antenna deck made blind to diodes, run on the top's GDS (a stricter
   check than sign-off's, since the engines' abstracts carry no antenna
-  values): STRICT_ANTENNA.
+  values): run on the top GDS of top-grt-8, it marks 36 gate sites, 14 of them
+  over a ratio of 220, up to 845.9. All but one lie in the top region, on the
+  blend SRAMs' write-data nets that sign-off's antenna check also lists; one
+  gate in the channel east of engine 0 reads 328.1. None is at an engine's
+  input pins.
 - Hold repair puts a delay cell between 44 engine inputs (`fwd_w0`) and their
   port buffers, so the top sees a delay cell's input at those pins.
 - The top's starting utilization is 49.2%, below 52%, since its two SRAM
