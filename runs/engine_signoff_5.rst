@@ -76,8 +76,9 @@ others          pass    lock, design, size, structure, placement, grid, equiv, a
 
 The full run ended SIGNOFF FAIL only because slack and electrical passed with
 their pending rows still listed ("nothing fails under the pending row"); the
-rerun of those two checks without the rows passed. With the rtl row pending,
-the engine stands at SIGNOFF OPEN.
+rerun of those two checks without the rows passed. The full run was then
+repeated with the same command on the same build: SIGNOFF OPEN, 27 checks
+passed, rtl open, and the same recorded figures.
 
 Engine figures: 53,802 placed cells, 868,114 um2 of cells on a core of
 1,800,930 um2 (67.6% with the SRAMs' area counted out), 2.58 m of wire,

@@ -56,8 +56,10 @@ drc             fail    304 M1.b (Metal1 space 0.18 um) markers, all at x = 834.
                         Metal1 followpin rail of the core grid ends on the SRAM's edge;
                         the engines were checked in their own run
 clocks          pass    port skew 0.231 ns, clock slew 114 ps
-levels          fail    the engine's report said FAIL: the engine's full run had ended
-                        before its two emptied pending rows were taken out
+levels          open    the engine's report said FAIL in this run, since the engine's
+                        first full run ended before its two emptied pending rows were
+                        taken out; after the engine's repeated run (OPEN on rtl),
+                        ``--only levels`` reads it as open
 others          pass    lock, design, size, structure, placement, bench, grid,
                         parasitics, equiv, corners, crossings, macros, coverage,
                         constrained, exceptions, sdc, power, gatesim, routing, ir, lvs,
@@ -65,7 +67,7 @@ others          pass    lock, design, size, structure, placement, bench, grid,
 ==============  ======  ==================================================================
 
 The run ended SIGNOFF FAIL (drc, levels), with slack, electrical and antenna
-open. It took 28 minutes, most of it drc. Power on the workload is 280.7 mW
+open; levels is open since the engine's repeated run. It took 28 minutes, most of it drc. Power on the workload is 280.7 mW
 (typical, the engines by their Liberty views), IR drop 0.074%, coverage 99.0%
 of lines and 98.5% of branches, mutants 93.3%.
 

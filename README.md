@@ -42,7 +42,7 @@ marked.
 | Engine netlist against RTL | equal | 133 of 5,946 registers unproved (merged registers) | open | engine-signoff-5 |
 | Engine gate-level bench | passes from random starts and all ones | passes on the synthesis and routed netlists | met | engine-signoff-5 |
 | Engine power, workload | none | 61.2 mW (typical) | | engine-signoff-5 |
-| Engine sign-off | SIGNOFF PASS | every check passes but rtl (pending) | open | engine-signoff-5 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, rtl open (pending) | open | engine-signoff-5 |
 | Top routing | no overflow, no DRC | global route without overflow; detailed route 0 violations | met | top-grt-8 |
 | Top setup after global route | not negative | -0.184 ns, one endpoint (estimated, with the kit's slower Liberty) | missed | top-grt-8 |
 | Top setup and hold, routed | not negative | setup -0.225 ns on 6 endpoints (the dispatch unit's reset count to the AHB answer register); hold +0.016 ns (every mode and corner) | setup missed | top-signoff-3 |
@@ -52,7 +52,7 @@ marked.
 | Top DRC, LVS | clean | 304 M1.b (Metal1 spacing) markers on the west edges of the east column's blend SRAMs; LVS clean | DRC missed | top-signoff-3 |
 | Top netlist against RTL, equivalence | equal | equal (70 of 21,269 compare points on 20,000 random cycles, not a full proof) | met | top-signoff-3 |
 | Top gate-level bench, power, IR drop | pass, none, at most 1.5% | gatesim passes; 280.7 mW on the workload (typical; the engines by their Liberty views); IR drop 0.074% | met | top-signoff-3 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc, and levels (the engine's report then still listed its two emptied rows; the engine run is being repeated); open: slack, electrical, antenna | open | top-signoff-3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on drc; open: slack, electrical, antenna, and levels (the engine is OPEN on rtl; a rerun of levels after the engine's repeated run) | open | top-signoff-3 |
 | Bench, coverage, mutants | sign-off bars | pass (lines 98.8%, branches 97.8%, mutants 86.7% in the engine run; the top run's mutants pass) | met | engine-signoff-5, top-signoff-3 |
 | Starting utilization | 52% | engine 53.3%, top 49.2% (the SRAM columns set the top region's width) | top missed | floorplan check |
 | Outline | 4:1 strip | 6,480 x 1,620 um (4:1) | met | floorplan check |
