@@ -25,8 +25,8 @@ in full (`engine-signoff-5`, recorded in runs/signoff.csv), and the top rebuilt
 from synthesis to GDS on that engine's views (`top-grt-8`) and signed off in
 full (`top-signoff-3`, recorded), with the own scripts run on both routed
 levels (`own-checks-2`). Figures marked "estimated" come from wires estimated
-before routing. The two earlier rows named there are from older builds, as
-marked.
+before routing. The rows of the floorplan check and the model check come from
+those commands on the same RTL.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
