@@ -70,14 +70,25 @@ foreach step $steps {
     continue
   }
   if {$step eq "resize"} {
-    # sizing only, after the last full route: the routes stay, and only the nets of resized cells
-    # and their legalized neighbours are routed again, incrementally
+    # after the last full route: the routes stay, and only the nets of new or resized cells and
+    # their legalized neighbours are routed again, incrementally. Slew and capacitance are repaired
+    # first, since that full route can take a repaired net a long way round (top-grt-8 ended global
+    # route with 7 capacitance and 13 slew misses, and sign-off found them again); timing repair then
+    # only sizes, with the level's margin
     estimate_parasitics -global_routing
     puts "resizing after the last full route"
     report_worst_slack -max -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
     global_route -start_incremental
+    repair_design_margins
+    if {[evict_from_blocks]} {
+      legalize_after_repair
+    }
+    if {![info exists route_resize_margin]} {
+      set route_resize_margin 0.0
+    }
     repair_timing -setup -repair_tns 100 -max_passes 30 -skip_buffering -skip_buffer_removal \
-      -skip_gate_cloning
+      -skip_gate_cloning -setup_margin $route_resize_margin
     legalize_after_repair
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing

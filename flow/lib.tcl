@@ -1,4 +1,6 @@
 set level $::env(LEVEL)
+# constraints that only the flow repairs against, beyond the sign-off modes' (the level's constraints say which)
+set ::flow_targets 1
 source flow/$level/settings.tcl
 set out build/$level
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -149,3 +149,15 @@ set reset_bound 8.51
 set reset_ends [concat [all_registers] [get_pins {u_engine*/rst_n}]]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to $reset_ends
 set_false_path -hold -from [get_ports {rst_n hresetn}] -to $reset_ends
+# In shift mode rst_n reaches engine 3's registers through engine 0's pin and the three engines'
+# rst_n_thru feedthroughs (about 0.56 ns each), and engine 3 takes up to 4.3 ns inside (its own
+# bound), which its timing view cannot show: the view keeps rst_n as a setup check against the
+# engine clock (-1.43 ns in engine-signoff-5's view). The top's part to engine 0 must therefore stay
+# near 2.5 ns, where the reset tree of the top's registers gave 4.2 ns (flat shift-mode setup
+# -1.079 ns in own-checks-2). The flow alone, in every mode it runs, repairs against a tighter target
+# at engine 0's pin, from the port through the bypass and from the core reset synchronizer: 8.51
+# less 4.3 inside, 1.7 through the feedthroughs and the view's 1.43; flat timing checks the result.
+if {[info exists ::flow_targets]} {
+  set_max_delay [expr {$reset_bound - 4.3 - 1.7 - 1.43}] -ignore_clock_latency \
+    -to [get_pins u_engine0/rst_n]
+}

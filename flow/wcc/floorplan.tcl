@@ -67,6 +67,56 @@ foreach sram $srams_placed {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# rows beside an sram give up the span of its halo: no cell may sit there, and the power grid's
+# Metal1 rail on a row that ran up to the sram ended 0.06 um from the sram's own Metal1 (M1.b in
+# top-signoff-3); the rail now ends a halo away
+set halo [ord::microns_to_dbu $macro_halo]
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set keepouts {}
+  foreach sram $srams_placed {
+    set sram_box [[$block findInst $sram] getBBox]
+    if {[$sram_box yMin] >= [$box yMax] || [$sram_box yMax] <= [$box yMin]} continue
+    lappend keepouts [list [expr {[$sram_box xMin] - $halo}] [expr {[$sram_box xMax] + $halo}]]
+  }
+  if {$keepouts eq ""} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  # the row's spans that no halo takes, on its own site grid
+  set pieces {}
+  set start $x0
+  foreach keepout [lsort -integer -index 0 $keepouts] {
+    lassign $keepout a b
+    if {$b <= $start || $a >= $x1} continue
+    if {$a > $start} {
+      lappend pieces [list $start $a]
+    }
+    set start [expr {max($start, $b)}]
+  }
+  if {$start < $x1} {
+    lappend pieces [list $start $x1]
+  }
+  if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list $x0 $x1]} continue
+  set name [$row getName]
+  set y [lindex [$row getOrigin] 1]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece a b
+    set a [expr {$x0 + (($a - $x0 + $site_width - 1) / $site_width) * $site_width}]
+    set sites [expr {($b - $a) / $site_width}]
+    if {$sites < 1} continue
+    odb::dbRow_create $block ${name}_trim$index $site $a $y $orient HORIZONTAL $sites $site_width
+    incr index
+  }
+  incr trimmed
+}
+puts "rows trimmed at the srams' halos: $trimmed"
+
 # read capture registers
 source flow/wcc/sram_cells.tcl
 

@@ -89,7 +89,9 @@ set clock_fanout_limit 8
 set clock_split_buffer sg13g2_buf_8
 set sram_tap_buffer sg13g2_buf_8
 set sram_tap_buffers 2
-set hold_margin 0.05
+# flat timing, with the kit's Liberty, found hold misses of 12 and 6 ps at the top's port and scan
+# registers where sign-off's own run had +16 ps (own-checks-2): the top keeps a wider margin
+set hold_margin 0.1
 
 # routing
 # the engine branches cross the engines on TopMetal2, the one layer the engines leave free
@@ -112,6 +114,9 @@ set route_cap_margin 10
 # after its full route, driven through sg13g2_buf_1 wire buffers into 250 fF. A sizing step follows
 # the last full route, with only the resized cells' nets routed again.
 set route_repair_steps {repair repair antennas repair resize antennas}
+# sign-off read the dispatch unit's answer path 41 ps slower than the flow's estimate after the
+# sizing step (-0.225 against -0.184 ns in top-signoff-3), so that step sizes for a margin
+set route_resize_margin 0.15
 # the top's test paths meet without their own repair (top-signoff-1), and a second timing repair in
 # one incremental route worsened its functional setup from -0.240 to -1.142 ns and then broke the
 # router's edge usage (GRT-0228)
