@@ -1,11 +1,12 @@
 # implementation flow, run from the repository root (make -f flow/Makefile, or included by the root Makefile)
 
-THREADS ?= 4
+# each level's thread count is pinned, since the resizer and the routers give other results on
+# another count: the engine of engine-signoff-5 was built on 6 threads, the top on 8
+THREADS_wcc_engine ?= 6
+THREADS_wcc ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init
 FLOW_LEVELS := wcc_engine wcc
-
-export THREADS
 
 .DELETE_ON_ERROR:
 
@@ -29,7 +30,7 @@ endef
 define run_stage
 	@echo "$(1) $(2)"
 	@start=$$(date +%s); \
-	LEVEL=$(1) $(3) > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }; \
+	LEVEL=$(1) THREADS=$(THREADS_$(1)) $(3) > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }; \
 	echo "$$(( $$(date +%s) - start )) s" > build/$(1)/$(2).time
 endef
 

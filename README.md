@@ -172,7 +172,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks, the bench with coverage and mutants through `signoff`, the engine flow through placement with its checks, `signoff --early` on both levels, the floorplan check and the engine's scan flush and the four-state run |
-| `make wcc-place ENGINE_VIEW_STAGE=place THREADS=4` | the top through placement, on the placed engine's views |
+| `make wcc-place ENGINE_VIEW_STAGE=place` | the top through placement, on the placed engine's views |
 | `make signoff-engine` | the engine to GDS, its scan flush and a full `signoff` run |
 | `make signoff` | both levels to GDS, the scan flushes, a full `signoff` run of each, the bus register count, flat timing and the idle power ratio |
 | `make bus-registers FLAT_STAGE=place` | the register count along every bus of the flat netlist, and once with a station bypassed, which must fail |
