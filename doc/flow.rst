@@ -72,9 +72,14 @@ routes. The top takes ``repair repair antennas repair resize antennas``: each
 round's closing full route can send a net that the repair left short the long
 way round the inner SRAMs (an edge SRAM's read capture went from -0.315 ns
 after the third round to -0.729 ns after its full route, through
-``sg13g2_buf_1`` wire buffers into 250 fF), so a sizing-only repair follows the
-last full route, and only the nets of resized cells and their legalized
-neighbours are routed again, incrementally. The resizer refuses to start again in the session that repaired the
+``sg13g2_buf_1`` wire buffers into 250 fF), so a ``resize`` step follows the
+last full route: electrical repair, then setup repair by sizing alone with a
+margin of 0.15 ns (``route_resize_margin``), and only the nets of new or
+resized cells and their legalized neighbours are routed again, incrementally.
+Until commit ``c9404d6`` that step only sized, and the top's global route
+(top-grt-8) ended with 7 capacitance and 13 slew misses that sign-off found
+again after detailed routing (a ``sg13g2_buf_1`` into 410 fF across 1.9 mm, an
+SRAM enable at 1.45 ns against 0.60). The resizer refuses to start again in the session that repaired the
 antennas (EST-0104, inconsistent parasitics state), so the steps after the
 first antenna repair run in a second OpenROAD session (``global_route_2.log``),
 which reads the first session's database and starts with a full route.
@@ -89,6 +94,53 @@ made its setup worse:
 - a setup margin of 0.1 ns in each round's repair: the first round ended at
   -0.022 ns instead of -0.069 ns, but the full route after it left the phase
   unit's accumulator at -0.955 ns for the second round.
+
+Change stage on the routed database
+-----------------------------------
+
+``flow/eco.tcl`` repairs a routed level against its extracted wires (slew,
+capacitance and setup, each corner's capacitance scaled as sign-off scales
+it), legalizes only new and resized cells, and routes their nets again with
+the detailed router. It is not part of the flow, since that router can't read
+back its own routes. Run on the top of top-grt-8, the repair itself took the
+extracted setup from -0.395 ns to +0.003 ns (kit Liberty) with 49 buffers and
+36 resized cells, but the router then stopped on DRT-1010 (non-orthogonal
+wire) at SRAM, port and repair nets it had routed itself; with every net on an
+SRAM, engine or port pin routed again as well (4,904 nets), its first
+iteration read 383,675 violations, mostly shorts on Metal3 to Metal5 against
+the routes it had kept, and the run was stopped. The repairs therefore stay in
+the global route stage.
+
+Rows and the power grid at the SRAMs
+------------------------------------
+
+The Metal1 followpin rails of the top's grid follow the rows. Rows once ran up
+to each SRAM's edge, and in top-signoff-3 every rail that ended on the west
+edge of an east-column SRAM stood 0.06 um from the SRAM's own Metal1 (304 M1.b
+markers). The floorplan now trims every row beside an SRAM by the SRAM's
+20 um halo, which the hard blockage keeps free of cells anyway, so the rails
+end 20 um short of the SRAMs.
+
+Reset into the engines
+----------------------
+
+In shift mode ``rst_n`` reaches every register through the reset
+synchronizers' bypass, and each engine passes it on through a feedthrough to
+the next, so engine 3's registers see the top's route to engine 0, three
+feedthroughs and engine 3's own reset tree. The engines' timing views can't
+show that tree (they keep ``rst_n`` as a setup check against the engine clock),
+so the top's sign-off constraints bound only the top's part. The flow alone,
+in every mode it runs (``::flow_targets``), bounds the route to engine 0's
+``rst_n`` pin so that the whole path stays within 8.51 ns; flat timing checks
+it. In own-checks-2 the top's part took 4.2 ns through the reset tree of the
+top's registers, and flat shift-mode setup was -1.079 ns.
+
+Thread counts
+-------------
+
+The resizer and the routers give other results on another thread count, so
+``flow/Makefile`` pins each level's count: 6 for the engine and 8 for the top,
+as the recorded builds ran.
 
 Ports and block edges
 ---------------------

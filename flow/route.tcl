@@ -10,14 +10,21 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \
   -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-# antennas the router left get diodes and another round, three rounds at most
+# antennas the router left get diodes and another round, three rounds at most. A level with hardened
+# blocks (the top) repairs on the detailed routes with one iteration (GRT-0121) and diodes only: with
+# jumpers as well, its detailed route after the first round stalled for 64 iterations on TopMetal1,
+# Metal4 and Metal5 shorts and spacing (9 left at the end), the layers that jumpers move wires onto.
+# The engine, whose routes engine-signoff-5 signed off, keeps the repair it was built with.
+set antenna_repair [expr {[llength $hard_blocks] ? {-iterations 1 -diode_only} : {-iterations 5}}]
 for {set round 0} {$round < 3 && [check_antennas -report_file $out/antenna.rpt] > 0} {incr round} {
   remove_fillers
-  repair_antennas -iterations 5 -ratio_margin $antenna_margin
+  repair_antennas {*}$antenna_repair -ratio_margin $antenna_margin
   filler_placement $fill_cells
   global_connect
   detailed_route \
     -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
+# what the last round left, for the record
+puts "antenna nets after the last round: [check_antennas -report_file $out/antenna_final.rpt]"
 
 write_db $out/route.odb
