@@ -95,6 +95,22 @@ made its setup worse:
   -0.022 ns instead of -0.069 ns, but the full route after it left the phase
   unit's accumulator at -0.955 ns for the second round.
 
+Detailed routing and antenna rounds
+-----------------------------------
+
+The route stage fills the rows, routes, and then runs up to three antenna
+rounds: the antenna check, diodes, and another detailed route. A level with
+hardened blocks (the top) repairs on the detailed routes with one iteration
+and diodes only; the engine keeps the repair it was signed off with (five
+iterations, jumpers allowed). ``ROUTE_ANTENNA_ROUNDS`` in the environment
+sets another number of rounds, for a trial run; the antennas left after the
+last round go to ``antenna_final.rpt``.
+
+On the global route of top-grt-9 the first detailed route ends with 0
+violations, and the one after the first antenna round stalls
+(runs/top_route_9.rst), with jumpers and with diodes only alike; the cause is
+not found yet.
+
 Change stage on the routed database
 -----------------------------------
 

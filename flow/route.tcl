@@ -16,7 +16,9 @@ detailed_route \
 # Metal4 and Metal5 shorts and spacing (9 left at the end), the layers that jumpers move wires onto.
 # The engine, whose routes engine-signoff-5 signed off, keeps the repair it was built with.
 set antenna_repair [expr {[llength $hard_blocks] ? {-iterations 1 -diode_only} : {-iterations 5}}]
-for {set round 0} {$round < 3 && [check_antennas -report_file $out/antenna.rpt] > 0} {incr round} {
+# ROUTE_ANTENNA_ROUNDS in the environment sets another number of rounds, for a trial run
+set antenna_rounds [expr {[info exists ::env(ROUTE_ANTENNA_ROUNDS)] ? $::env(ROUTE_ANTENNA_ROUNDS) : 3}]
+for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $out/antenna.rpt] > 0} {incr round} {
   remove_fillers
   repair_antennas {*}$antenna_repair -ratio_margin $antenna_margin
   filler_placement $fill_cells

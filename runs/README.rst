@@ -76,10 +76,17 @@ top-signoff-3          eefd731   wcc         routed,       -0.225     -0.691    
                                              sign-off                                                 30 cap misses, 6 antenna nets
 own-checks-2           eefd731   flat        routed                                                   flat func -0.395, shift -1.079;
                                                                                                       bus 2 cycles; idle 2.7%
+top-grt-9              c9404d6   wcc         global route  -0.176     -0.176    +0.054     0          rows trimmed at the SRAMs; no
+                                                                                                      slew or cap miss; detailed
+                                                                                                      route stalled after antennas
+clean-signoff-1        5a1a961   wcc_engine  routed,       +0.191     0         +0.088     0          make -k signoff on a clean
+                                             sign-off                                                 clone; top stopped at the stall
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
 
+- top_route_9.rst: the top on the flow of c9404d6 to global route, the stalled
+  detailed route and the clean build of the engine.
 - top_floorplan_2.rst: the top's flat SRAM floorplan, judged at global route.
 - engine_signoff_3.rst: the engine after the table, capture and port changes.
 - top_signoff_1.rst: the first top sign-off run, stopped before drc and lvs,

@@ -19,14 +19,19 @@ strip. runs/wcc_engine_place.png shows the placed engine.
 
 ## Targets and measured results
 
-Every figure below comes from the flow of commit `eefd731` (runs/README.rst
-gives each run's commit): the engine built from synthesis to GDS and signed off
-in full (`engine-signoff-5`, recorded in runs/signoff.csv), and the top rebuilt
-from synthesis to GDS on that engine's views (`top-grt-8`) and signed off in
-full (`top-signoff-3`, recorded), with the own scripts run on both routed
-levels (`own-checks-2`). Figures marked "estimated" come from wires estimated
-before routing. The rows of the floorplan check and the model check come from
-those commands on the same RTL.
+The routed and signed-off figures below come from the flow of commit `eefd731`
+(runs/README.rst gives each run's commit): the engine built from synthesis to
+GDS and signed off in full (`engine-signoff-5`, recorded in runs/signoff.csv),
+and the top rebuilt from synthesis to GDS on that engine's views (`top-grt-8`)
+and signed off in full (`top-signoff-3`, recorded), with the own scripts run on
+both routed levels (`own-checks-2`). The rows marked `top-grt-9` come from the
+top rebuilt to global route with the flow of commit `c9404d6`, whose changes
+answer top-signoff-3's DRC, slew, capacitance and setup findings and the flat
+reset miss (runs/top_route_9.rst); its detailed route stalled after the first
+antenna round, so no routed top of that flow has been signed off yet. Figures
+marked "estimated" come from wires estimated before routing. The rows of the
+floorplan check and the model check come from those commands on the same
+RTL.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
@@ -44,7 +49,9 @@ those commands on the same RTL.
 | Engine power, workload | none | 61.2 mW (typical) | | engine-signoff-5 |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, rtl open (pending) | open | engine-signoff-5 |
 | Top routing | no overflow, no DRC | global route without overflow; detailed route 0 violations | met | top-grt-8 |
-| Top setup after global route | not negative | -0.184 ns, one endpoint (estimated, with the kit's slower Liberty) | missed | top-grt-8 |
+| Top setup after global route | not negative | -0.176 ns, 5 endpoints (estimated, with the kit's slower Liberty); -0.184 ns in top-grt-8 | missed | top-grt-9 |
+| Top slew and capacitance after global route | kit limits | no miss (estimated); 13 slew and 7 capacitance misses in top-grt-8 | met | top-grt-9 |
+| Top detailed route after the antenna rounds | no DRC | the first detailed route ends with 0 violations; after the first antenna round (126 diodes) the router stalls, 9 violations left at iteration 62 of 64, and the runs were stopped | missed | top-grt-9 |
 | Top setup and hold, routed | not negative | setup -0.225 ns on 6 endpoints (the dispatch unit's reset count to the AHB answer register); hold +0.016 ns (every mode and corner) | setup missed | top-signoff-3 |
 | Top slew, capacitance, fanout, port buffers | kit limits | 132 slew and 30 capacitance misses at the slow corner, two SRAM input slews at typical; fanout clean; every switching port buffered | missed | top-signoff-3 |
 | Top clocks | port skew at most 0.5 ns, clock slew at most 150 ps | port skew 0.231 ns (worst mode and corner), clock slew 114 ps | met | top-signoff-3 |
@@ -60,7 +67,8 @@ those commands on the same RTL.
 | Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines pass; engine chains pass in CI, and a cut chain fails there | met | own-checks-2, `make scan-flush-engine` |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed | met | `make xcheck` |
 | Bus latency | at most 4 cycles each way, equal | 2 cycles each way on every bit of all four engines (routed netlists); fails with a station bypassed | met | own-checks-2 |
-| Flat timing, both modes, slow and fast | met | functional setup -0.395 ns (20 endpoints), shift-mode setup -1.079 ns (310 endpoints, rst_n through the test-mode reset bypass into engine 3), hold -0.012 ns (functional, fast) and -0.006 ns (shift, fast) | missed | own-checks-2 |
+| Flat timing, both modes, slow and fast | met | functional setup -0.395 ns (20 endpoints), shift-mode setup -1.079 ns (310 endpoints, rst_n through the test-mode reset bypass into engine 3), hold -0.012 ns (functional, fast) and -0.006 ns (shift, fast); the flow now bounds the top's part of the reset path (2.471 ns against 2.506 at placement in top-grt-9), not yet checked flat on a routed top | missed | own-checks-2 |
+| `make signoff` from a clean checkout | runs to its end | the engine rebuilt and signed off with engine-signoff-5's figures to the last digit; the top stopped at the detailed route stall | open | clean clone of `5a1a961` |
 | Idle power | at most 15% of workload | 2.7% (9.44 against 348.9 mW of standard cells, routed netlists with extracted wires) | met | own-checks-2 |
 
 ## RTL freeze
@@ -93,35 +101,53 @@ the top routed to a GDS on that engine's views with LVS, equivalence, RTL
 comparison, gatesim, clocks, hold, crossings, IR drop and power passing
 (top-signoff-3), a buffer at every switching port of both levels, diodes at
 the engines' edges, the bus register count and the idle power ratio on the
-routed netlists, and the flow's wire estimates scaled as sign-off scales its
-extraction (doc/flow.rst).
+routed netlists, the flow's wire estimates scaled as sign-off scales its
+extraction (doc/flow.rst), and a rebuild of the engine from a clean clone
+that repeats engine-signoff-5 to the last digit (each level's thread count is
+pinned in flow/Makefile).
 
 Open (each sign-off item a row of signoff/pending):
 
+- The top's detailed route after the route stage's first antenna round: on
+  the global route of top-grt-9 the first detailed route ends clean, and the
+  one after 126 antenna diodes stalls on TopMetal1, Metal4 and Metal5 shorts
+  and spacing (9 left at iteration 62), with jumpers and with diodes only
+  alike. The stalled tiles were not located, since the router reports its
+  violations only at the end of a run. Until this is solved, the changes of
+  `c9404d6` below have no routed, signed-off top.
 - Top functional setup, -0.225 ns on 6 endpoints at the slow corner, from the
-  dispatch unit's reset count to the AHB answer register; -0.184 ns estimated
-  at global route with the kit's Liberty, which is slower than the one
-  sign-off reads.
+  dispatch unit's reset count to the AHB answer register (top-signoff-3). The
+  top's global route now ends at -0.176 ns estimated with the kit's Liberty,
+  which is slower than the one sign-off reads (top-grt-9).
 - Top slew and capacitance: 132 slew and 30 capacitance misses at the slow
-  corner, on nets that the route stage's antenna diodes and the detailed route
-  loaded after the last repair, and two blend SRAM inputs over their slew limit
-  at the typical corner. The route stage has no repair after its antenna
-  rounds; flow/eco.tcl (a change stage on the routed database, repair against
-  extracted wires, with only the touched nets routed again) is not in the flow:
-  on the engine its detailed route stopped with DRT-1010 on nets at port pins.
+  corner and two blend SRAM inputs over their slew limit at the typical
+  corner (top-signoff-3). They stood already at the end of global route, whose
+  last full route had taken repaired nets the long way round (13 slew and 7
+  capacitance misses estimated); the step after that route now repairs them,
+  and top-grt-9's global route ends without one. flow/eco.tcl, a change stage
+  on the routed database, is not in the flow: the detailed router could not
+  read back its own routes (DRT-1010), and with those nets rerouted its first
+  iteration read 383,675 violations (doc/flow.rst).
 - Top DRC: 304 Metal1 spacing (M1.b) markers, all on the west edges of the
-  east column's four blend SRAMs: a Metal1 followpin rail of the top's core
-  grid crosses the 40 um gap between the SRAM columns and ends on the SRAM's
-  edge, 0.06 um from the SRAM's own Metal1. The rails must stop short of the
-  SRAMs (flow/wcc/pdn.tcl).
+  east column's four blend SRAMs, where a Metal1 followpin rail of the top's
+  core grid ended on the SRAM's edge, 0.06 um from the SRAM's own Metal1
+  (top-signoff-3). The rows beside the SRAMs now give up the SRAMs' halos, so
+  the rails end 20 um short of them (top-grt-9's grid); no routed GDS of that
+  floorplan has been checked yet.
 - Top antennas: 6 nets into the blend SRAMs' write-data gates, up to a ratio of
-  846.6, left after the route stage's three antenna rounds.
+  846.6, left after the route stage's three antenna rounds (top-signoff-3).
 - Engine netlist against its RTL: 133 registers unproved, registers that
   synthesis merges.
 - Flat timing across both routed levels misses: functional setup -0.395 ns,
   shift-mode setup -1.079 ns on the reset bound through the test-mode bypass of
   `rst_n` into the farthest engine, and hold by 12 ps and 6 ps at the fast
-  corner. Each level's own sign-off sees only its part of these paths.
+  corner (own-checks-2). Each level's own sign-off sees only its part of these
+  paths. The flow now bounds the top's part of the reset path (the engines'
+  views can't show their part) and keeps a 0.1 ns hold margin at the top;
+  neither is checked flat on a routed top yet.
+- `make signoff` from a clean checkout has not run to its end: on a clean clone
+  of `5a1a961` it rebuilt and signed off the engine with engine-signoff-5's
+  figures to the last digit, and its top stopped at the detailed route stall.
 - The kit's antenna deck made blind to diodes, run on the top's GDS (a stricter
   check than sign-off's, since the engines' abstracts carry no antenna
   values): run on the top GDS of top-grt-8, it marks 36 gate sites, 14 of them
