@@ -79,6 +79,9 @@ own-checks-2           eefd731   flat        routed                             
 top-grt-9              c9404d6   wcc         global route  -0.176     -0.176    +0.054     0          rows trimmed at the SRAMs; no
                                                                                                       slew or cap miss; detailed
                                                                                                       route stalled after antennas
+top-signoff-4          6daf238   wcc         routed,       -0.193     -0.499    +0.088     1 DRC      trial: no antenna rounds; 43
+                                             sign-off                                                 slew, 32 cap, 79 antenna nets;
+                                                                                                      flat shift +0.600, not recorded
 clean-signoff-1        5a1a961   wcc_engine  routed,       +0.191     0         +0.088     0          make -k signoff on a clean
                                              sign-off                                                 clone; top stopped at the stall
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================

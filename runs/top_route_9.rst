@@ -71,3 +71,47 @@ engine from synthesis to GDS and signed it off: setup +0.191 ns, hold
 figures of engine-signoff-5 to the last digit. Its top reached the same
 detailed route stall, and the run was stopped there, so ``make signoff`` has
 not yet run to its end.
+
+Trial: the route stage without its antenna rounds (top-signoff-4)
+------------------------------------------------------------------
+
+The same global route, routed in a separate checkout with
+``ROUTE_ANTENNA_ROUNDS=0`` on 8 threads (route stage of commit ``6daf238``:
+first detailed route only, 0 violations after 7 iterations, 79 antenna nets
+left), finished, streamed to GDS and signed off in full
+(``signoff run signoff/wcc.toml -j 10``, not recorded, since the route stage
+was not the flow's own). Flat timing ran on its netlists and SPEF.
+
+==============  ======  ==================================================================
+Check           Result  Figure (top-signoff-3 in brackets)
+==============  ======  ==================================================================
+drc             open    1 TM1.b (TopMetal1 space) marker, between VSS and a read capture
+                        net at (1016.71, 1205.19) um; no M1.b marker [304 M1.b]
+routing         fail    the router's own check finds the same TopMetal1 spacing [0]
+slack           open    setup -0.193 ns on 5 endpoints, the register file's command
+                        address to the AHB answer register [-0.225 ns, 6]; hold
+                        +0.088 ns [+0.016 ns]
+electrical      open    43 slew misses (worst 3.32 ns on the forward bus's input logic)
+                        and 32 capacitance misses (worst 447 fF) at the slow corner, none
+                        at the SRAM inputs at typical [132 slew, 30 capacitance, 2 SRAM
+                        inputs]
+antenna         open    79 nets, as the route stage ran no antenna round [6]
+record          fail    wire length 2.968e6 um against the recorded 3.268e6 um of
+                        top-signoff-3: the run compares itself with the recorded one
+levels          open    the engine's run is OPEN on rtl
+others          pass    design, size, placement, bench, grid, structure, parasitics,
+                        corners, equiv, crossings, macros, coverage (99.0% lines, 98.5%
+                        branches), clocks, constrained, exceptions, sdc, gatesim, power
+                        (279.5 mW), ir (0.072%), mutants (93.3%), lvs, rtl
+==============  ======  ==================================================================
+
+Flat timing on the trial's netlists: functional setup -0.316 ns (12
+endpoints) [-0.395 ns], shift-mode setup +0.600 ns, met [-1.079 ns on the
+reset bound], hold -0.014 ns (functional) and -0.002 ns (shift) at the fast
+corner [-0.012, -0.006]. The reset route to engine 0 is now within the bound,
+and the hold margin of 0.1 ns did not remove the flat hold misses.
+
+The capacitance misses sit on nets that the flow's estimate kept under the
+limit at the end of global route (for example ``u_blend.s1_pixel[18]``,
+367.8 fF at the typical corner after extraction): the extracted wires of these
+long write-data nets read more than the estimate.

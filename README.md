@@ -28,7 +28,9 @@ both routed levels (`own-checks-2`). The rows marked `top-grt-9` come from the
 top rebuilt to global route with the flow of commit `c9404d6`, whose changes
 answer top-signoff-3's DRC, slew, capacitance and setup findings and the flat
 reset miss (runs/top_route_9.rst); its detailed route stalled after the first
-antenna round, so no routed top of that flow has been signed off yet. Figures
+antenna round. The rows marked `top-signoff-4, trial` come from that global
+route routed without the route stage's antenna rounds (`ROUTE_ANTENNA_ROUNDS=0`
+with the flow of commit `6daf238`) and signed off in full, not recorded. Figures
 marked "estimated" come from wires estimated before routing. The rows of the
 floorplan check and the model check come from those commands on the same
 RTL.
@@ -51,6 +53,8 @@ RTL.
 | Top routing | no overflow, no DRC | global route without overflow; detailed route 0 violations | met | top-grt-8 |
 | Top setup after global route | not negative | -0.176 ns, 5 endpoints (estimated, with the kit's slower Liberty); -0.184 ns in top-grt-8 | missed | top-grt-9 |
 | Top slew and capacitance after global route | kit limits | no miss (estimated); 13 slew and 7 capacitance misses in top-grt-8 | met | top-grt-9 |
+| Top routed without the route stage's antenna rounds (trial) | SIGNOFF PASS | setup -0.193 ns (5 endpoints), hold +0.088 ns; DRC 1 TM1.b marker, no M1.b; 43 slew and 32 capacitance misses (slow), none at the SRAM inputs; 79 antenna nets; LVS, RTL comparison, equivalence, gatesim, IR 0.072%, power 279.5 mW, mutants pass; SIGNOFF FAIL (routing, record) | missed | top-signoff-4, trial |
+| Flat timing on the trial | met | functional setup -0.316 ns (12 endpoints); shift-mode setup +0.600 ns, met; hold -0.014 ns (functional) and -0.002 ns (shift) at fast | missed | top-signoff-4, trial |
 | Top detailed route after the antenna rounds | no DRC | the first detailed route ends with 0 violations; after the first antenna round (126 diodes) the router stalls, 9 violations left at iteration 62 of 64, and the runs were stopped | missed | top-grt-9 |
 | Top setup and hold, routed | not negative | setup -0.225 ns on 6 endpoints (the dispatch unit's reset count to the AHB answer register); hold +0.016 ns (every mode and corner) | setup missed | top-signoff-3 |
 | Top slew, capacitance, fanout, port buffers | kit limits | 132 slew and 30 capacitance misses at the slow corner, two SRAM input slews at typical; fanout clean; every switching port buffered | missed | top-signoff-3 |
@@ -114,7 +118,9 @@ Open (each sign-off item a row of signoff/pending):
   and spacing (9 left at iteration 62), with jumpers and with diodes only
   alike. The stalled tiles were not located, since the router reports its
   violations only at the end of a run. Until this is solved, the changes of
-  `c9404d6` below have no routed, signed-off top.
+  `c9404d6` have only a trial top routed without antenna rounds
+  (top-signoff-4): DRC down from 304 markers to one TopMetal1 space marker,
+  setup -0.193 ns, flat shift-mode setup met, 79 antenna nets.
 - Top functional setup, -0.225 ns on 6 endpoints at the slow corner, from the
   dispatch unit's reset count to the AHB answer register (top-signoff-3). The
   top's global route now ends at -0.176 ns estimated with the kit's Liberty,
@@ -124,7 +130,10 @@ Open (each sign-off item a row of signoff/pending):
   corner (top-signoff-3). They stood already at the end of global route, whose
   last full route had taken repaired nets the long way round (13 slew and 7
   capacitance misses estimated); the step after that route now repairs them,
-  and top-grt-9's global route ends without one. flow/eco.tcl, a change stage
+  and top-grt-9's global route ends without one. In the trial (top-signoff-4)
+  43 slew and 32 capacitance misses remain after extraction, on long
+  write-data nets whose extracted wires read more than the estimate, and the
+  SRAM input slews pass. flow/eco.tcl, a change stage
   on the routed database, is not in the flow: the detailed router could not
   read back its own routes (DRT-1010), and with those nets rerouted its first
   iteration read 383,675 violations (doc/flow.rst).
@@ -132,8 +141,9 @@ Open (each sign-off item a row of signoff/pending):
   east column's four blend SRAMs, where a Metal1 followpin rail of the top's
   core grid ended on the SRAM's edge, 0.06 um from the SRAM's own Metal1
   (top-signoff-3). The rows beside the SRAMs now give up the SRAMs' halos, so
-  the rails end 20 um short of them (top-grt-9's grid); no routed GDS of that
-  floorplan has been checked yet.
+  the rails end 20 um short of them, and the trial's GDS (top-signoff-4) has no
+  M1.b marker; it has one TM1.b (TopMetal1 space) marker between VSS and a
+  read capture net, which the router's own check also reports.
 - Top antennas: 6 nets into the blend SRAMs' write-data gates, up to a ratio of
   846.6, left after the route stage's three antenna rounds (top-signoff-3).
 - Engine netlist against its RTL: 133 registers unproved, registers that
@@ -144,7 +154,8 @@ Open (each sign-off item a row of signoff/pending):
   corner (own-checks-2). Each level's own sign-off sees only its part of these
   paths. The flow now bounds the top's part of the reset path (the engines'
   views can't show their part) and keeps a 0.1 ns hold margin at the top;
-  neither is checked flat on a routed top yet.
+  on the trial top (top-signoff-4) flat shift-mode setup is met (+0.600 ns),
+  functional setup is -0.316 ns, and hold still misses by 14 ps and 2 ps.
 - `make signoff` from a clean checkout has not run to its end: on a clean clone
   of `5a1a961` it rebuilt and signed off the engine with engine-signoff-5's
   figures to the last digit, and its top stopped at the detailed route stall.
