@@ -151,26 +151,54 @@ round.
 Change stage on the routed database
 -----------------------------------
 
-``flow/eco.tcl`` repairs a routed level against its extracted wires (slew,
-capacitance and setup, each corner's capacitance scaled as sign-off scales
-it), legalizes only new and resized cells, and routes their nets again with
-the detailed router. It is not part of the flow, since that router can't read
-back its own routes. Run on the top of top-grt-8, the repair itself took the
-extracted setup from -0.395 ns to +0.003 ns (kit Liberty) with 49 buffers and
-36 resized cells, but the router then stopped on DRT-1010 (non-orthogonal
-wire) at SRAM, port and repair nets it had routed itself; with every net on an
-SRAM, engine or port pin routed again as well (4,904 nets), its first
-iteration read 383,675 violations, mostly shorts on Metal3 to Metal5 against
-the routes it had kept, and the run was stopped. The repairs therefore stay in
-the global route stage.
+``flow/eco.tcl`` runs between the route stage and the finish stage. A level
+without ``eco_upsize`` in its settings (the engine) passes its routes on as
+they are. At the top it:
 
-A second form, tried on the routes of top-grt-10 and not committed, read the
-extracted wires from a separate session (extraction inside its own session left
-wires that the router refused, DRT-1010) and kept every net's guides. With
-``repair_design`` it inserted 64 buffers in 47 nets; legalization moved them up
-to 600 um and the extracted setup went from +0.016 to -2.256 ns. Giving only
-the drivers of the violating nets a stronger cell reached a clean detailed
-route, but that run was stopped before it was extracted or signed off.
+- extracts the routed database in a session of its own (``flow/extract.tcl``,
+  each corner's capacitance scaled as sign-off scales it) and reads the SPEF
+  files back, since extraction inside the stage's own session left wires that
+  the detailed router refused (DRT-1010, non-orthogonal wire);
+- gives each driver of a net over the slew or capacitance limit the next
+  stronger cell of its kind, and a driver that has none (``sg13g2_o21ai_1``)
+  one ``sg13g2_buf_4`` beside it that drives all its loads;
+- puts a ``sg13g2_dlygate4sd3_1`` before the buffer of each stream output
+  whose hold slack at the top is under 0.35 ns, beside the register that drives
+  it: the output budgets refer to the mean clock arrival, which the top's own
+  view takes over the top's registers and the flat netlist over the engines'
+  registers too, 0.23 ns later (own-checks-3: ``m_axis_tdata[13]`` at
+  -0.001 ns hold flat and +0.230 ns at the top on the same routes); these
+  outputs had 3.2 ns of setup slack or more;
+- locks every other cell, legalizes the changed ones within 100 sites and 20
+  rows, and routes only the nets of changed cells again, each inside the guides
+  it was routed in, with Metal1 and Metal2 guides around the changed cells (a
+  new net takes the guides of the net its pins were on);
+- routes each net that is over the antenna ratio again with Metal1 and Metal2
+  only at its pins and Metal3 to Metal5 over the span of its pins, then runs
+  up to two diode rounds as the route stage does for what is left. The two
+  nets that the route stage left over the ratio ran 208 um along the die edge
+  on Metal2 and 166 um on Metal1; two diode rounds had put five diodes on each
+  without changing their ratios, since the router joined the diodes above
+  Metal2.
+
+Sign-off's ``frozen`` check compares the top's final database with the route
+stage's: only sizes, buffers and delay cells may differ, and the ports, the
+outline and the clock tree stay.
+
+On the routes of top-grt-10 (the stage run by hand with the scripts of this
+flow before they were committed), the stage resized 5 drivers, added one
+buffer and 34 delay cells, routed 121 nets again to 0 violations, and the
+antenna check found no net over the ratio; the flow's slew and capacitance
+check on the extracted wires went from 9 slew and 5 capacitance misses to
+none, with setup +0.016 ns and hold +0.060 ns (kit Liberty) before and after.
+
+Two earlier forms were tried and left out. The first routed the changed nets
+globally again with the incremental router; the new guides of every net then no
+longer held the detailed routes (383,675 violations in the detailed router's
+first iteration, on the top of top-grt-8). The second ran ``repair_design``
+against the extracted wires: its 64 buffers in 47 nets were legalized up to
+600 um from where the resizer put them, and the extracted setup went from
++0.016 to -2.256 ns (top-grt-10's routes).
 
 Rows and the power grid at the SRAMs
 ------------------------------------

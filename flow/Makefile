@@ -92,7 +92,12 @@ build/$(1)/route.sha: build/$(1)/global_route.odb flow/route.tcl flow/antenna_ro
 build/$(1)/route.odb: build/$(1)/route.sha
 	$$(call run_stage,$(1),route,$$(OPENROAD) flow/route.tcl)
 
-build/$(1)/final.sha: build/$(1)/route.odb flow/finish.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS)
+build/$(1)/eco.sha: build/$(1)/route.odb flow/eco.tcl flow/extract.tcl flow/repair.tcl flow/antenna_round.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS)
+	$$(call stage_stamp,finishing)
+build/$(1)/eco.odb: build/$(1)/eco.sha
+	$$(call run_stage,$(1),eco,$$(OPENROAD) flow/eco.tcl)
+
+build/$(1)/final.sha: build/$(1)/eco.odb flow/finish.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS)
 	$$(call stage_stamp,routing)
 build/$(1)/final.odb: build/$(1)/final.sha
 	$$(call run_stage,$(1),finish,$$(OPENROAD) flow/finish.tcl)
@@ -105,9 +110,10 @@ build/$(1)/final.gds: build/$(1)/gds.sha
 	  --map $$(KIT)/../libs.tech/klayout/tech/sg13g2.map --lef $$($(1)_LEF) --gds $$($(1)_GDS))
 
 .PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-global_place $(1)-place $(1)-cts
-.PHONY: $(1)-global_route $(1)-route $(1)-final $(1)-gds
+.PHONY: $(1)-global_route $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-global_route: build/$(1)/global_route.odb
 $(1)-route: build/$(1)/route.odb
+$(1)-eco: build/$(1)/eco.odb
 $(1)-final: build/$(1)/final.odb
 $(1)-gds: build/$(1)/final.gds
 $(1)-synth: build/$(1)/synth.v

@@ -1,53 +1,187 @@
 source flow/lib.tcl
 source flow/repair.tcl
 
-# engineering change on the routed level: slew, capacitance and setup repaired against the
-# extracted wires, then only the touched nets are routed again
+# Change stage on the routed level: slew and capacitance repaired against the extracted wires by
+# stronger drivers, and only the nets of resized or moved cells routed again, inside the guides that
+# the level's detailed route met. A level without eco_upsize in its settings passes its routes on
+# as they are. An earlier form of this stage routed the changed nets globally again with the incremental
+# router; the new guides of every net then no longer held the detailed routes (383,675 violations in
+# the detailed router's first iteration on the top of top-grt-8).
 set ::MODE func
 set ::clock_tree_built 1
 read_db $out/route.odb
 read_sdc flow/$level/constraints.sdc
+if {![info exists eco_upsize] || !$eco_upsize} {
+  puts "no change stage for $level"
+  write_db $out/eco.odb
+  exit
+}
 set_parasitics
 apply_dont_use
 set block [ord::get_db_block]
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
-# extraction reaches timing only through a SPEF; each corner's capacitance is scaled as sign-off
-# scales it
-proc read_extracted {name} {
-  global rules out corners rc_scale
-  extract_parasitics -ext_model_file $rules
-  foreach corner $corners {
-    adjust_rc -cc_factor [dict get $rc_scale $corner] -gndc_factor [dict get $rc_scale $corner]
-    write_spef $out/${name}_$corner.spef
-  }
+# extraction in a session of its own (flow/extract.tcl), read back as SPEF
+proc read_extracted {name database} {
+  global out corners level
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_NAME) $name
+  exec [info nameofexecutable] -exit -no_init flow/extract.tcl > $out/${name}_extract.log 2>@1
   foreach corner $corners {
     read_spef -corner $corner $out/${name}_$corner.spef
   }
 }
-read_extracted eco_before
-puts "before the change"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+proc report_electrical {when} {
+  puts "$when the change"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+}
+read_extracted eco_before $out/route.odb
+report_electrical before
 
-# cells as they stand, to find what the repair adds, resizes or moves
-set before {}
+# guides, cells and each pin's net as they stand
+set saved [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set guides {}
+  foreach g [$net getGuides] {
+    set b [$g getBox]
+    lappend guides [list [$g getLayer] [$g getViaLayer] [$b xMin] [$b yMin] [$b xMax] [$b yMax] \
+      [$g isCongested] [$g isJumper] [$g isConnectedToTerm]]
+  }
+  dict set saved [$net getName] $guides
+}
+set before [dict create]
+set pin_nets [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  set b [$inst getBBox]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set pin_nets [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+    }
+  }
 }
 
 remove_fillers
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# each driver of a net over the slew or capacitance limit takes the next stronger cell of its kind,
+# so that its net keeps its pins and the guides it was routed in; a driver without a stronger cell
+# gets one buffer beside it that drives all its loads
+# (a first form of this stage ran repair_design here: its 64 buffers, legalized up to 600 um from
+# where the resizer put them, took the extracted setup from +0.016 to -2.256 ns on top-signoff-5's
+# routes)
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set drivers [dict create]
+foreach line [split $violations "\n"] {
+  if {![string match "*VIOLATED*" $line]} continue
+  # the report drops the escapes that the database keeps in names with brackets
+  set name [string map {[ \\[ ] \\]} [lindex $line 0]]
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$slash < 0 || $inst eq "NULL"} {
+    puts "change stage: no cell found for [lindex $line 0]"
+    continue
+  }
+  set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set drivers [[$iterm getInst] getName] 1
+    }
+  }
 }
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -repair_tns 100 -max_passes $eco_passes
-if {![info exists route_test_paths] || $route_test_paths} {
-  repair_test_paths
+# output ports whose hold slack in this level's view is under eco_output_hold_margin, each read
+# before any change; the output budget's reference is the mean clock arrival, which the level's
+# own view takes over its own registers and the flat netlist over the engines' registers as well
+set late_ports {}
+if {[info exists eco_output_hold_ports]} {
+  foreach port [get_ports -filter "direction == output" $eco_output_hold_ports] {
+    if {[get_property $port slack_min] < $eco_output_hold_margin} {
+      lappend late_ports [get_full_name $port]
+    }
+  }
 }
+set upsized 0
+set buffered 0
+foreach name [dict keys $drivers] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_([0-9]+)$} $master -> kind size]} continue
+  set stronger ""
+  foreach candidate {2 4 8 16} {
+    if {$candidate <= $size || [lsearch -exact $dont_use ${kind}_$candidate] >= 0} continue
+    set found [[ord::get_db] findMaster ${kind}_$candidate]
+    if {$found ne "NULL"} {
+      set stronger $found
+      break
+    }
+  }
+  if {$stronger eq ""} {
+    # top-signoff-6: an o21ai_1 drove a 573 um wire to its flop (2.58 ns against 2.51 at the slow
+    # corner), and o21ai comes in one size only
+    set out_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out_pin $iterm
+      }
+    }
+    set driven [get_nets -of_objects [get_pins -of_objects [get_cells [string map {\\ {}} $name]] \
+      -filter "direction == output"]]
+    set loc [$inst getLocation]
+    insert_buffer -buffer_cell $eco_buffer -net $driven -buffer_name eco_buffer_$buffered \
+      -net_name eco_net_$buffered \
+      -location [list [ord::dbu_to_microns [lindex $loc 0]] [ord::dbu_to_microns [lindex $loc 1]]]
+    puts "change stage: $name ($master) has no stronger cell, $eco_buffer after it on\
+      [[$out_pin getNet] getName]"
+    incr buffered
+    continue
+  }
+  puts "change stage: $name $master -> [$stronger getName]"
+  $inst swapMaster $stronger
+  incr upsized
+}
+puts "change stage: $upsized drivers upsized, $buffered buffers added"
+# each such port's output buffer takes a delay cell at its input, so that the port keeps its
+# buffer as the last cell
+set delayed 0
+foreach port_name $late_ports {
+  set bterm [$block findBTerm $port_name]
+  set drivers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  set inputs {}
+  if {[llength $drivers] == 1} {
+    foreach iterm [[[lindex $drivers 0] getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+  }
+  if {[llength $inputs] != 1} {
+    puts "change stage: $port_name is not driven by a buffer, no delay cell"
+    continue
+  }
+  set buffer_inst [[lindex $inputs 0] getInst]
+  set buffer_input [get_pins [string map {\\ {}} [$buffer_inst getName]]/[[[lindex $inputs 0] getMTerm] getName]]
+  # the delay cell stands beside the register that drives the buffer, so that the long wire to the
+  # port buffer hangs on the buffer's gate as before, not on the delay cell's small one
+  set loc [$buffer_inst getLocation]
+  foreach iterm [[[lindex $inputs 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set loc [[$iterm getInst] getLocation]
+    }
+  }
+  insert_buffer -buffer_cell $eco_delay_cell -net [get_nets -of_objects $buffer_input] \
+    -load_pins $buffer_input -buffer_name eco_delay_$delayed -net_name eco_delay_net_$delayed \
+    -location [list [ord::dbu_to_microns [lindex $loc 0]] [ord::dbu_to_microns [lindex $loc 1]]]
+  incr delayed
+}
+puts "change stage: $delayed output ports with a delay cell before their buffer"
 # only new and resized cells move: every other placed cell is locked while legalizing
 set locked {}
 foreach inst [$block getInsts] {
@@ -57,70 +191,197 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement -max_displacement $legalize_displacement
+detailed_placement -max_displacement {100 20}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# every net on a new, resized or moved cell loses its wires
-set touched {}
+# the changed cells, each with a box around its old and new place
+set margin [ord::microns_to_dbu 4.0]
+set touched [dict create]
+set boxes [dict create]
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [lindex [dict get $before $name] 1] eq [$inst getLocation]} continue
+  set b [$inst getBBox]
+  lassign [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] x0 y0 x1 y1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master ox0 oy0 ox1 oy1
+    if {$master eq [[$inst getMaster] getName] && $ox0 == $x0 && $oy0 == $y0} {
+      # an unchanged cell whose pin changed nets still counts
+      set moved 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set key $name/[[$iterm getMTerm] getName]
+        if {![dict exists $pin_nets $key] || [dict get $pin_nets $key] ne [$net getName]} {
+          set moved 1
+        }
+      }
+      if {!$moved} continue
+    }
+    set x0 [expr {min($x0, $ox0)}]
+    set y0 [expr {min($y0, $oy0)}]
+    set x1 [expr {max($x1, $ox1)}]
+    set y1 [expr {max($y1, $oy1)}]
+  }
+  incr changed
+  set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
+    dict lappend boxes [$net getName] $box
   }
 }
-# the router could not read back its own off-grid pin access on macro and port pins (DRT-1010), so
-# a level can have every net on an SRAM pin or a port routed again as well
-if {![info exists eco_reroute_pin_nets]} {
-  set eco_reroute_pin_nets 1
+
+# guides: every net keeps its own (a new net would take those of the nets its pins were on before);
+# each changed cell's box, grown to the nearest pin of the net on another cell, joins on Metal1 and Metal2
+set tech [ord::get_db_tech]
+set m1 [$tech findLayer Metal1]
+set m2 [$tech findLayer Metal2]
+proc put_guides {net guides} {
+  foreach g $guides {
+    lassign $g layer via x0 y0 x1 y1 congested jumper term
+    set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
 }
-if {$eco_reroute_pin_nets} {
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set touched [$net getName] $net
+dict for {name net} $touched {
+  $net clearGuides
+  if {[dict exists $saved $name]} {
+    put_guides $net [dict get $saved $name]
+  }
+  set parents {}
+  foreach iterm [$net getITerms] {
+    set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $pin_nets $key] && [dict get $pin_nets $key] ne $name} {
+      dict set parents [dict get $pin_nets $key] 1
     }
   }
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+  foreach parent [dict keys $parents] {
+    if {[dict exists $saved $parent]} {
+      put_guides $net [dict get $saved $parent]
+    }
   }
-}
-set rewired 0
-dict for {name net} $touched {
+  foreach box [dict get $boxes $name] {
+    lassign $box x0 y0 x1 y1
+    set best {}
+    set best_distance -1
+    foreach iterm [$net getITerms] {
+      set ib [[$iterm getInst] getBBox]
+      set cx [expr {([$ib xMin] + [$ib xMax]) / 2}]
+      set cy [expr {([$ib yMin] + [$ib yMax]) / 2}]
+      if {$cx > $x0 + $margin && $cx < $x1 - $margin && $cy > $y0 + $margin && $cy < $y1 - $margin} continue
+      set distance [expr {abs($cx - ($x0 + $x1) / 2) + abs($cy - ($y0 + $y1) / 2)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set best [list $cx $cy]
+      }
+    }
+    if {[llength $best]} {
+      lassign $best cx cy
+      set x0 [expr {min($x0, $cx - $margin)}]
+      set y0 [expr {min($y0, $cy - $margin)}]
+      set x1 [expr {max($x1, $cx + $margin)}]
+      set y1 [expr {max($y1, $cy + $margin)}]
+    }
+    odb::dbGuide_create $net $m1 $m2 [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    odb::dbGuide_create $net $m2 $m1 [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rewired
   }
 }
-puts "nets routed again: [dict size $touched], wires removed: $rewired"
-global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+puts "change stage: $changed cells new, resized or moved; [dict size $touched] nets routed again"
 
 filler_placement $fill_cells
 global_connect
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-for {set round 0} {$round < 3 && [check_antennas -report_file $out/eco_antenna.rpt] > 0} {incr round} {
+# A net over the antenna ratio here has a long Metal1 or Metal2 run on a gate, which a diode beside
+# the gate did not cure: after top-signoff-6's route stage the two such nets ran 208 um along the
+# die edge on Metal2 and 166 um on Metal1, and two further rounds put five diodes on each without
+# changing their ratios. Each such net is routed again with Metal1 and Metal2 only at its pins and
+# Metal3 to Metal5 over the span of its pins, so that every gate climbs to Metal3 at once; a diode
+# round as in the route stage then takes what is left.
+proc antenna_nets {report} {
+  set names {}
+  set f [open $report]
+  foreach line [split [read $f] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $f
+  return $names
+}
+proc route_above_metal2 {names} {
+  global block fill_cells route_iterations out
+  set tech [ord::get_db_tech]
+  set m1 [$tech findLayer Metal1]
+  set m2 [$tech findLayer Metal2]
+  set m3 [$tech findLayer Metal3]
+  set pin_margin [ord::microns_to_dbu 4.0]
+  set span_margin [ord::microns_to_dbu 14.4]
   remove_fillers
-  repair_antennas -iterations 5 -ratio_margin $antenna_margin
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts "change stage: antenna net $name not found"
+      continue
+    }
+    $net clearGuides
+    set span {}
+    foreach iterm [$net getITerms] {
+      set b [[$iterm getInst] getBBox]
+      set box [list [expr {[$b xMin] - $pin_margin}] [expr {[$b yMin] - $pin_margin}] \
+        [expr {[$b xMax] + $pin_margin}] [expr {[$b yMax] + $pin_margin}]]
+      odb::dbGuide_create $net $m1 $m2 [odb::new_Rect {*}$box] 0
+      odb::dbGuide_create $net $m2 $m1 [odb::new_Rect {*}$box] 0
+      odb::dbGuide_create $net $m3 $m2 [odb::new_Rect {*}$box] 0
+      if {![llength $span]} {
+        set span $box
+      } else {
+        lassign $span x0 y0 x1 y1
+        set span [list [expr {min($x0, [lindex $box 0])}] [expr {min($y0, [lindex $box 1])}] \
+          [expr {max($x1, [lindex $box 2])}] [expr {max($y1, [lindex $box 3])}]]
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      puts "change stage: antenna net $name has a port pin"
+    }
+    lassign $span x0 y0 x1 y1
+    set span [list [expr {$x0 - $span_margin}] [expr {$y0 - $span_margin}] \
+      [expr {$x1 + $span_margin}] [expr {$y1 + $span_margin}]]
+    foreach layer {Metal3 Metal4 Metal5} {
+      odb::dbGuide_create $net [$tech findLayer $layer] $m3 [odb::new_Rect {*}$span] 0
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "change stage: antenna net $name routed again above Metal2"
+  }
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
+if {[check_antennas -report_file $out/eco_antenna.rpt] > 0} {
+  route_above_metal2 [antenna_nets $out/eco_antenna.rpt]
+}
+source flow/antenna_round.tcl
+for {set round 0} {$round < 2 && [check_antennas -report_file $out/eco_antenna.rpt] > 0} {incr round} {
+  remove_fillers
+  antenna_round_keep_guides
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+puts "antenna nets after the change: [check_antennas -report_file $out/eco_antenna_final.rpt]"
 
-read_extracted eco
-puts "after the change"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $out/eco.odb
+read_extracted eco_after $out/eco.odb
+report_electrical after

@@ -1,5 +1,5 @@
 source flow/lib.tcl
-read_db $out/route.odb
+read_db $out/eco.odb
 
 # hand-off views of the routed level
 write_db $out/final.odb

@@ -61,3 +61,10 @@ reason = "functional mode holds scan_en low, so the scan inputs reach the engine
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
 reason = "the AHB-Lite slave takes single transfers: htrans[1] alone tells an active transfer from an idle one, and burst type and protection change no answer"
+
+# the change stage after routing may only resize cells and add buffers and delay cells; the
+# ports, the outline and the clock tree stay as the route stage left them
+[frozen]
+start = "build/wcc/route.odb"
+keep = ["logic", "pins", "outline", "clock_tree"]
+reason = "the change stage after routing repairs slew, capacitance, antennas and output hold on the routed top"

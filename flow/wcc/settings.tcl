@@ -135,3 +135,17 @@ set route_test_paths 0
 set route_legalize_displacement {600 300}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
+# finishing
+# the change stage after routing gives each driver of a net over the slew or capacitance limit,
+# by the extracted wires, a stronger cell: top-signoff-5 found 9 slew and 5 capacitance misses at
+# the slow corner after the route stage
+set eco_upsize 1
+# the buffer that the change stage puts after a driver with no stronger cell
+set eco_buffer sg13g2_buf_4
+# output ports whose hold slack at the top is under the margin take a delay cell before their
+# buffer in the change stage: the flat netlist places the output budget's reference (the mean
+# clock arrival) 0.23 ns later than the top's view does, and own-checks-3 found
+# m_axis_tdata[13] at -0.001 ns hold flat and +0.230 ns at the top on the same routes
+set eco_output_hold_ports {m_axis_* s_axis_*}
+set eco_output_hold_margin 0.35
+set eco_delay_cell sg13g2_dlygate4sd3_1

@@ -83,8 +83,5 @@ set route_repair_steps {repair repair antennas repair antennas}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 # finishing
-# the change after routing repairs against extracted wires with some margin, since the new
-# wires are only estimated while it repairs
-set eco_slew_margin 20
-set eco_cap_margin 20
-set eco_passes 50
+# no change stage after routing: the engine's routes pass on as they are (engine-signoff-5 found
+# no slew or capacitance miss)
