@@ -162,13 +162,18 @@ they are. At the top it:
 - gives each driver of a net over the slew or capacitance limit the next
   stronger cell of its kind, and a driver that has none (``sg13g2_o21ai_1``)
   one ``sg13g2_buf_4`` beside it that drives all its loads;
-- puts a ``sg13g2_dlygate4sd3_1`` before the buffer of each stream output
-  whose hold slack at the top is under 0.35 ns, beside the register that drives
-  it: the output budgets refer to the mean clock arrival, which the top's own
-  view takes over the top's registers and the flat netlist over the engines'
+- puts a ``sg13g2_dlygate4sd3_1`` before the buffer of each stream or scan
+  output whose hold slack at the top, in the flow's mode (functional and scan
+  ports timed together), is under 0.35 ns, beside the register that drives it:
+  the output budgets refer to the mean clock arrival, which the top's own view
+  takes over the top's registers and the flat netlist over the engines'
   registers too, 0.23 ns later (own-checks-3: ``m_axis_tdata[13]`` at
-  -0.001 ns hold flat and +0.230 ns at the top on the same routes); these
-  outputs had 3.2 ns of setup slack or more;
+  -0.001 ns hold flat and +0.230 ns at the top on the same routes); the stream
+  outputs had 3.2 ns of setup slack or more. A first form that read the
+  functional mode alone left the scan outputs out, and the flat shift-mode hold
+  of ``scan_out[28]``, whose register also drives ``m_axis_tdata[6]``, went
+  from +0.031 to -0.030 ns, since that register's output lost the long wire to
+  the stream port's buffer;
 - locks every other cell, legalizes the changed ones within 100 sites and 20
   rows, and routes only the nets of changed cells again, each inside the guides
   it was routed in, with Metal1 and Metal2 guides around the changed cells (a

@@ -7,7 +7,8 @@ source flow/repair.tcl
 # as they are. An earlier form of this stage routed the changed nets globally again with the incremental
 # router; the new guides of every net then no longer held the detailed routes (383,675 violations in
 # the detailed router's first iteration on the top of top-grt-8).
-set ::MODE func
+# the flow's mode times the functional and the scan ports together, each with its hold relation
+set ::MODE flow
 set ::clock_tree_built 1
 read_db $out/route.odb
 read_sdc flow/$level/constraints.sdc

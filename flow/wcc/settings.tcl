@@ -145,7 +145,8 @@ set eco_buffer sg13g2_buf_4
 # output ports whose hold slack at the top is under the margin take a delay cell before their
 # buffer in the change stage: the flat netlist places the output budget's reference (the mean
 # clock arrival) 0.23 ns later than the top's view does, and own-checks-3 found
-# m_axis_tdata[13] at -0.001 ns hold flat and +0.230 ns at the top on the same routes
-set eco_output_hold_ports {m_axis_* s_axis_*}
+# m_axis_tdata[13] at -0.001 ns hold flat and +0.230 ns at the top on the same routes; the scan
+# outputs have the same reference in shift mode
+set eco_output_hold_ports {m_axis_* s_axis_* scan_out*}
 set eco_output_hold_margin 0.35
 set eco_delay_cell sg13g2_dlygate4sd3_1
