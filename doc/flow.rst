@@ -190,12 +190,12 @@ Sign-off's ``frozen`` check compares the top's final database with the route
 stage's: only sizes, buffers and delay cells may differ, and the ports, the
 outline and the clock tree stay.
 
-On the routes of top-grt-10 (the stage run by hand with the scripts of this
-flow before they were committed), the stage resized 5 drivers, added one
-buffer and 34 delay cells, routed 121 nets again to 0 violations, and the
-antenna check found no net over the ratio; the flow's slew and capacitance
-check on the extracted wires went from 9 slew and 5 capacitance misses to
-none, with setup +0.016 ns and hold +0.060 ns (kit Liberty) before and after.
+On the routes of top-grt-10 (top-eco-2 in runs/top_eco_1.rst: the stage run
+by hand with the scripts of commit ``d6002a1``), the stage resized 6 drivers,
+added one buffer and 38 delay cells, routed 133 nets again to 0 violations,
+and routed the two antenna nets above Metal2, after which the antenna check
+found no net over the ratio; the flow's slew and capacitance check on the
+extracted wires went from 9 slew and 6 capacitance misses to none.
 
 Two earlier forms were tried and left out. The first routed the changed nets
 globally again with the incremental router; the new guides of every net then no

@@ -96,10 +96,23 @@ own-checks-3           15a8c3d   flat        routed        +0.016               
 clean-signoff-2        513483c   both        routed,                                                  make signoff on a clean
                                              sign-off                                                 clone, 142 min; top lacked
                                                                                                       the engine's typical view
+top-eco-1              7345377   wcc         change stage                                  0          top-grt-10 routes: 5 resized,
+                                                                                                      1 buffer, 34 delay cells
+top-signoff-7          7345377   wcc         routed,       +0.081     0         +0.092     0          electrical, antenna clean;
+                                             sign-off                                                 stale pending rows; flat
+                                                                                                      shift hold -0.030
+top-eco-2              d6002a1   wcc         change stage                                  0          flow mode: 6 resized, 1
+                                                                                                      buffer, 38 delay cells
+top-signoff-8          d6002a1   wcc         routed,       +0.081     0         +0.092     0          OPEN: levels only; frozen
+                                             sign-off                                                 passes; recorded
+own-checks-4           d6002a1   flat        routed        +0.016               +0.060                flat shift +1.112/+0.060;
+                                                                                                      bus 2 cycles; idle 2.85%
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
 
+- top_eco_1.rst: the change stage on the routed top, its sign-off and the own
+  checks.
 - top_route_10.rst: the top on the flow of 15a8c3d, from global route to its
   sign-off, the own checks and the clean build.
 - top_route_9.rst: the top on the flow of c9404d6 to global route, the stalled

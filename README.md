@@ -11,7 +11,8 @@ clock of 117.5 MHz (8.51 ns).
 
 ![Routed top](runs/wcc_final.png)
 
-The routed top (run `top-grt-10`, built with the flow of commit `15a8c3d`): from
+The routed top (run `top-eco-2`: the routes of `top-grt-10`, flow of commit
+`15a8c3d`, through the change stage of commit `d6002a1`): from
 west to east the top region, whose eight blend SRAMs lie flat along the north
 and south edges with the logic band between them, then the four engine
 abstracts with a 40 um channel after each of the first three and the 40 um east
@@ -22,15 +23,13 @@ strip. runs/wcc_engine_place.png shows the placed engine.
 The engine's figures come from the flow of commit `eefd731` (runs/README.rst
 gives each run's commit): the engine built from synthesis to GDS and signed off
 in full (`engine-signoff-5`, recorded in runs/signoff.csv). The top's figures
-come from the flow of commit `15a8c3d` (comments changed up to `513483c`): the
-top rebuilt from synthesis to GDS on that engine's views (`top-grt-10`) and
-signed off in full (`top-signoff-5`, recorded; `top-signoff-6`, the same
-database signed off again after the pending rows it had cleared were removed),
-with the own scripts run on both routed levels (`own-checks-3`). `make signoff`
-on a clean clone of `513483c` rebuilt both levels and gave the same top (same
-cell area, same antenna nets). Figures marked "estimated" come from wires
-estimated before routing. The rows of the floorplan check and the model check
-come from those commands on the same RTL.
+come from the top rebuilt from synthesis to routing on that engine's views with
+the flow of commit `15a8c3d` (`top-grt-10`), taken through the change stage and
+the finish stage of commit `d6002a1` by hand in the same build (`top-eco-2`),
+signed off in full (`top-signoff-8`, recorded) and checked by the own scripts
+(`own-checks-4`); runs/top_eco_1.rst has these runs. Figures marked
+"estimated" come from wires estimated before routing. The rows of the floorplan
+check and the model check come from those commands on the same RTL.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
@@ -47,25 +46,26 @@ come from those commands on the same RTL.
 | Engine gate-level bench | passes from random starts and all ones | passes on the synthesis and routed netlists | met | engine-signoff-5 |
 | Engine power, workload | none | 61.2 mW (typical) | | engine-signoff-5 |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, rtl open (pending) | open | engine-signoff-5 |
-| Top routing | no overflow, no DRC | global route without overflow; detailed route 0 violations after each of the route stage's three antenna rounds | met | top-grt-10 |
-| Top setup and hold, routed | not negative | setup +0.081 ns, hold +0.092 ns (every mode and corner) | met | top-signoff-6 |
-| Top slew, capacitance, fanout, port buffers | kit limits | 9 slew and 5 capacitance misses at the slow corner (one blend read-data net at 430.2 fF against 300, one SRAM address register input at 2.579 ns, four fanout buffers at 318 to 628 fF); fanout clean; every switching port buffered | missed | top-signoff-6 |
-| Top clocks | port skew at most 0.5 ns, clock slew at most 150 ps | pass | met | top-signoff-6 |
-| Top antennas | ratio at most 200 | 2 nets, 254.97 and 221.63 on Metal2 | missed | top-signoff-6 |
-| Top DRC, LVS | clean | clean | met | top-signoff-6 |
-| Top netlist against RTL, equivalence | equal | equal (70 of 21,269 compare points on 20,000 random cycles, not a full proof) | met | top-signoff-6 |
-| Top gate-level bench, power, IR drop | pass, none, at most 1.5% | gatesim passes; 280.6 mW on the workload (typical; the engines by their Liberty views); IR drop passes | met | top-signoff-6 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; open: antenna, electrical, and levels (the engine is OPEN on rtl) | open | top-signoff-6 |
-| Bench, coverage, mutants | sign-off bars | pass (lines 98.8%, branches 97.8%, mutants 86.7% in the engine run; the top run's mutants pass) | met | engine-signoff-5, top-signoff-6 |
+| Top routing | no overflow, no DRC | global route without overflow; detailed route 0 violations after each of the route stage's three antenna rounds and after the change stage | met | top-grt-10, top-eco-2 |
+| Top setup and hold, routed | not negative | setup +0.081 ns, hold +0.092 ns (every mode and corner) | met | top-signoff-8 |
+| Top slew, capacitance, fanout, port buffers | kit limits | within limits; every switching port buffered | met | top-signoff-8 |
+| Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | pass (frozen) | met | top-signoff-8 |
+| Top clocks | port skew at most 0.5 ns, clock slew at most 150 ps | pass | met | top-signoff-8 |
+| Top antennas | ratio at most 200 | no net over the ratio | met | top-signoff-8 |
+| Top DRC, LVS | clean | clean | met | top-signoff-8 |
+| Top netlist against RTL, equivalence | equal | equal (70 of 21,269 compare points on 20,000 random cycles, not a full proof) | met | top-signoff-8 |
+| Top gate-level bench, power, IR drop | pass, none, at most 1.5% | gatesim passes; 280.6 mW on the workload (typical; the engines by their Liberty views); IR drop passes | met | top-signoff-8 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass; open: levels (the engine is OPEN on rtl) | open | top-signoff-8 |
+| Bench, coverage, mutants | sign-off bars | pass (lines 98.8%, branches 97.8%, mutants 86.7% in the engine run; the top run's mutants pass) | met | engine-signoff-5, top-signoff-8 |
 | Starting utilization | 52% | engine 53.3%, top 49.2% (the SRAM columns set the top region's width) | top missed | floorplan check |
 | Outline | 4:1 strip | 6,480 x 1,620 um (4:1) | met | floorplan check |
 | Scan chain length | at most 1,000 flip-flops | engine 989, top 963 | met | floorplan check |
-| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines pass; engine chains pass in CI, and a cut chain fails there | met | own-checks-2, `make scan-flush-engine` |
+| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines pass; engine chains pass in CI, and a cut chain fails there | met | own-checks-4, `make scan-flush-engine` |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed | met | `make xcheck` |
-| Bus latency | at most 4 cycles each way, equal | 2 cycles each way on every bit of all four engines (routed netlists); fails with a station bypassed | met | own-checks-3 |
-| Flat timing, both modes, slow and fast | met | functional setup +0.016 ns, shift-mode setup +1.112 ns; hold -0.001 ns on one endpoint (functional, fast: the top's output `m_axis_tdata[13]` against its budget), +0.031 ns in shift mode | hold missed | own-checks-3 |
-| `make signoff` from a clean checkout | runs to its end | ran to its end in 142 min on a clean clone of `513483c`: engine SIGNOFF OPEN as engine-signoff-5, top rebuilt to the same database as top-grt-10; the top's sign-off could not read the engine's typical view, which that target did not build (now a prerequisite), and flat timing missed as in own-checks-3 | open | clean clone of `513483c` |
-| Idle power | at most 15% of workload | 2.85% (routed netlists with extracted wires) | met | own-checks-3 |
+| Bus latency | at most 4 cycles each way, equal | 2 cycles each way on every bit of all four engines (routed netlists); fails with a station bypassed | met | own-checks-4 |
+| Flat timing, both modes, slow and fast | met | setup +0.016 ns (functional), +1.112 ns (shift mode); hold +0.060 ns in both modes | met | own-checks-4 |
+| `make signoff` from a clean checkout | runs to its end | ran to its end in 142 min on a clean clone of `513483c` (engine SIGNOFF OPEN as engine-signoff-5, top rebuilt to the same database as top-grt-10; the top's sign-off could not read the engine's typical view, now a prerequisite); a rerun on a clean clone of `d6002a1`, with the change stage, had not ended when these figures were written | open | clean clone of `513483c` |
+| Idle power | at most 15% of workload | 2.85% (routed netlists with extracted wires) | met | own-checks-4 |
 
 ## RTL freeze
 
@@ -93,46 +93,36 @@ size with all 20 SRAMs (frozen), the self-checking testbench with coverage and
 mutants passing the sign-off bars, the constraints of both levels and modes,
 scan chains within 1,000 flip-flops and flushed on the routed top, the engine
 routed to a GDS that passes every sign-off check but rtl (engine-signoff-5),
-the top routed to a GDS on that engine's views with setup and hold met at every
-mode and corner, DRC and LVS clean, equivalence, RTL comparison, gatesim,
-clocks, crossings, IR drop and power passing (top-signoff-6), flat setup met in
-both modes, a buffer at every switching port of both levels, diodes at the
-engines' edges, the bus register count and the idle power ratio on the routed
-netlists (own-checks-3), the flow's wire estimates fitted to sign-off's
-extraction at the top (doc/flow.rst), and `make signoff` run to its end on a
-clean clone (each level's thread count is pinned in flow/Makefile).
+the top routed to a GDS on that engine's views that passes every sign-off check
+of its own (top-signoff-8: setup and hold at every mode and corner, slew,
+capacitance, antennas, DRC, LVS, equivalence, RTL comparison, gatesim, clocks,
+crossings, IR drop, power, and the frozen check of the change stage), flat
+setup and hold met in both modes, a buffer at every switching port of both
+levels, diodes at the engines' edges, the bus register count and the idle power
+ratio on the routed netlists (own-checks-4), the flow's wire estimates fitted
+to sign-off's extraction at the top, and a change stage after routing
+(doc/flow.rst). Each level's thread count is pinned in flow/Makefile.
 
 Open (each sign-off item a row of signoff/pending):
 
-- Top slew and capacitance: 9 slew and 5 capacitance misses at the slow corner
-  (top-signoff-6), on one blend read-data net (430.2 fF against 300 on a
-  `sg13g2_sdfrbpq_1` output, no diode on it), one SRAM address register input
-  driven by `sg13g2_o21ai_1` (2.579 ns; the kit has no stronger o21ai), and
-  four fanout buffers whose nets carry antenna diodes from the route stage. A
-  change stage on the routed database that gave each driver a stronger cell
-  and routed only its nets again, inside their old guides, ran on this
-  database and reached a clean detailed route; it was not signed off and is
-  not in the flow. An earlier form that inserted buffers took the extracted
-  setup to -2.256 ns, since legalization put its buffers far from their nets.
-- Top antennas: 2 nets on Metal2 at ratios 254.97 and 221.63, left after the
-  route stage's three antenna rounds (263 nets before them, then 24, 2, 2).
-- Engine netlist against its RTL: 133 registers unproved, registers that
-  synthesis merges.
-- Flat timing across both routed levels: hold misses by 1 ps at one
-  endpoint in functional mode at the fast corner (the top's output
-  `m_axis_tdata[13]` against its budget); setup is met in both modes
-  (own-checks-3).
-- `make signoff` on a clean clone of `513483c` ran to its end (142 min), but
-  the top's sign-off stopped on most checks, since that target did not build
-  the engine's typical timing view; it is now a prerequisite of the target,
-  and a rerun from a clean checkout has not been made.
+- Engine netlist against its RTL (the one pending row, and through levels the
+  reason the top is OPEN): 133 registers unproved, 131 of them without a
+  partner in the netlist (for example `u_datapath.fft_in_re`,
+  `u_phase.delta[0]`, the third FFT stage's rotation sums) and 2 whose next
+  state differs (`u_xfer_seq.high_last`, `u_xfer_seq.last_delay`); the
+  netlist keeps registers under the RTL's names (`u_datapath.fft_in_re[0]$_DFF_P_`),
+  and the register `u_xfer_seq.last_delay[1]` is gone from it, so synthesis
+  removed or merged registers in a way the comparison does not follow. Not
+  yet traced to a synthesis step.
+- The top's figures come from the change stage and finish stage run by hand on
+  the route stage's database of the flow of `15a8c3d`, not from one build of
+  the committed flow; `make signoff` on a clean clone of `d6002a1` rebuilds
+  both levels with it (see the table).
 - The kit's antenna deck made blind to diodes, run on the top's GDS (a stricter
   check than sign-off's, since the engines' abstracts carry no antenna
-  values): run on the top GDS of top-grt-8 (not yet on top-grt-10), it marks 36 gate sites, 14 of them
-  over a ratio of 220, up to 845.9. All but one lie in the top region, on the
-  blend SRAMs' write-data nets that sign-off's antenna check also lists; one
-  gate in the channel east of engine 0 reads 328.1. None is at an engine's
-  input pins.
+  values): run on the top GDS of top-grt-8 only, it marked 36 gate sites, 14
+  of them over a ratio of 220, up to 845.9, nearly all in the top region; it
+  has not been run on the GDS of top-eco-2.
 - Hold repair puts a delay cell between 44 engine inputs (`fwd_w0`) and their
   port buffers, so the top sees a delay cell's input at those pins.
 - The top's starting utilization is 49.2%, below 52%, since its two SRAM
@@ -147,7 +137,8 @@ Open (each sign-off item a row of signoff/pending):
   platform (revision 0.1.3); the flow reads the kit's (0.1.4), which is slower
   (runs/engine_signoff_5.rst).
 
-The design is not signed off.
+The design is not signed off: both levels are SIGNOFF OPEN, the engine on its
+rtl row and the top through levels.
 
 ## Layout of the repository
 
