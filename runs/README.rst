@@ -107,6 +107,9 @@ top-signoff-8          d6002a1   wcc         routed,       +0.081     0         
                                              sign-off                                                 passes; recorded
 own-checks-4           d6002a1   flat        routed        +0.016               +0.060                flat shift +1.112/+0.060;
                                                                                                       bus 2 cycles; idle 2.85%
+clean-signoff-3        d6002a1   both        routed,       +0.081     0         +0.092     0          make signoff on a clean
+                                             sign-off                                                 clone, 182 min; top as
+                                                                                                      top-signoff-8; stale rows
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:

@@ -59,3 +59,35 @@ func fast      +2.668   0.000   +0.060    pass
 shift slow     +1.112   0.000   +0.240    pass
 shift fast     +5.660   0.000   +0.060    pass
 =============  =======  ======  ========  ======
+
+Bus registers: 2 cycles each way on every bit of all four engines, PASS.
+Idle power: ratio 0.0285 (limit 0.15), PASS. Scan flush of all 31 chains of
+the routed top with its four routed engines: PASS.
+
+top-signoff-8
+-------------
+
+``signoff run signoff/wcc.toml -j 8 --record`` on top-eco-2's database, with
+the pending rows for electrical and antenna removed:
+
+    SIGNOFF OPEN wcc (not signed off): 30 passed; open: levels
+
+- slack: setup +0.081 ns, hold +0.092 ns (worst of every mode and corner)
+- electrical: pass; antenna: pass; frozen: pass (4 of 4)
+- drc: clean; routing: clean; lvs: pass; rtl and equiv: pass
+- power 280.57 mW (typical); cell area 756,169 um2; wire 3,047,060 um
+- levels: the engine is OPEN on rtl
+
+clean-signoff-3
+---------------
+
+``make -j2 signoff JOBS=4`` on a clean clone of ``d6002a1`` with an empty
+HOME, 182 minutes. The engine signed off OPEN on rtl with engine-signoff-5's
+figures. The top was rebuilt from synthesis; its change stage made the same
+changes as top-eco-2 (6 resized, 1 buffer, 38 delay cells, 133 nets routed
+again, no antenna net left), and its sign-off gave top-signoff-8's figures
+(setup 0.081237 ns, hold 0.092447 ns, cell area 756,170 um2). That run ended
+SIGNOFF FAIL only because that commit still listed the pending rows for
+electrical and antenna ("nothing fails under the pending row"); they were
+removed in the next commit. Scan flushes, bus registers, flat timing (the
+table above, to the picosecond) and idle power passed.

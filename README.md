@@ -27,7 +27,9 @@ come from the top rebuilt from synthesis to routing on that engine's views with
 the flow of commit `15a8c3d` (`top-grt-10`), taken through the change stage and
 the finish stage of commit `d6002a1` by hand in the same build (`top-eco-2`),
 signed off in full (`top-signoff-8`, recorded) and checked by the own scripts
-(`own-checks-4`); runs/top_eco_1.rst has these runs. Figures marked
+(`own-checks-4`); `make signoff` on a clean clone of `d6002a1` rebuilt both
+levels to the same figures (`clean-signoff-3`); runs/top_eco_1.rst has these
+runs. Figures marked
 "estimated" come from wires estimated before routing. The rows of the floorplan
 check and the model check come from those commands on the same RTL.
 
@@ -64,7 +66,7 @@ check and the model check come from those commands on the same RTL.
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed | met | `make xcheck` |
 | Bus latency | at most 4 cycles each way, equal | 2 cycles each way on every bit of all four engines (routed netlists); fails with a station bypassed | met | own-checks-4 |
 | Flat timing, both modes, slow and fast | met | setup +0.016 ns (functional), +1.112 ns (shift mode); hold +0.060 ns in both modes | met | own-checks-4 |
-| `make signoff` from a clean checkout | runs to its end | ran to its end in 142 min on a clean clone of `513483c` (engine SIGNOFF OPEN as engine-signoff-5, top rebuilt to the same database as top-grt-10; the top's sign-off could not read the engine's typical view, now a prerequisite); a rerun on a clean clone of `d6002a1`, with the change stage, had not ended when these figures were written | open | clean clone of `513483c` |
+| `make signoff` from a clean checkout | runs to its end | ran to its end in 182 min on a clean clone of `d6002a1` (`make -j2 signoff JOBS=4`, clean-signoff-3): engine SIGNOFF OPEN on rtl with engine-signoff-5's figures; the top rebuilt through the change stage to the database of top-eco-2 (same cell area, wire length, slack and hold as top-signoff-8); the top's run ended SIGNOFF FAIL only on the two pending rows under which nothing failed any more (electrical, antenna; removed after that commit); scan flushes, bus registers, flat timing and idle power passed with own-checks-4's figures | met | clean-signoff-3 |
 | Idle power | at most 15% of workload | 2.85% (routed netlists with extracted wires) | met | own-checks-4 |
 
 ## RTL freeze
@@ -114,15 +116,12 @@ Open (each sign-off item a row of signoff/pending):
   and the register `u_xfer_seq.last_delay[1]` is gone from it, so synthesis
   removed or merged registers in a way the comparison does not follow. Not
   yet traced to a synthesis step.
-- The top's figures come from the change stage and finish stage run by hand on
-  the route stage's database of the flow of `15a8c3d`, not from one build of
-  the committed flow; `make signoff` on a clean clone of `d6002a1` rebuilds
-  both levels with it (see the table).
-- The kit's antenna deck made blind to diodes, run on the top's GDS (a stricter
-  check than sign-off's, since the engines' abstracts carry no antenna
-  values): run on the top GDS of top-grt-8 only, it marked 36 gate sites, 14
-  of them over a ratio of 220, up to 845.9, nearly all in the top region; it
-  has not been run on the GDS of top-eco-2.
+- The kit's antenna deck made blind to diodes (a stricter check than
+  sign-off's, since the engines' abstracts carry no antenna values), run by
+  KLayout on the top GDS of top-eco-2 as a probe, not as a project script: 42
+  markers on 10 gate sites, all in the top region, none at an engine's pins;
+  the worst site's per-layer ratios sum to 204.1 against 200 (on top-grt-8's
+  GDS it had marked 36 sites, 14 over 220, up to 845.9).
 - Hold repair puts a delay cell between 44 engine inputs (`fwd_w0`) and their
   port buffers, so the top sees a delay cell's input at those pins.
 - The top's starting utilization is 49.2%, below 52%, since its two SRAM
