@@ -176,6 +176,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make wcc_engine-place` | one level through one stage (any level and stage) |
 | `make cases` | regenerates tests/cases/ from the model |
 
-`make ci` took 17 minutes on a clean clone of commit `eefd731` (run as `.ci/run`
+`make ci` took 20 minutes on a clean clone of commit `bee769e` (run as `.ci/run`
 with an empty HOME, beside other jobs on the machine). `build/` is the build
 folder; on a work machine it can be a link to a folder outside the checkout.
