@@ -76,3 +76,7 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_four_tile_cycles"
 max = 4400
+
+[[goal]]
+figure = "die_area_um2"
+max = 10440000
