@@ -262,6 +262,53 @@ The engine's abstract closes Metal1 to Metal5 over the whole block, and leaves
 TopMetal1 open except for the supply straps, so the top's grid can reach them.
 TopMetal2 stays free over the engines for the top's clock branches and grid.
 
+IR drop across the levels
+-------------------------
+
+An engine's static drop adds to the drop of the top's grid at the engine's
+supply pins, so the 3% per rail of the requirements is split between the
+levels: at most 1.5% in the engine and 1.5% in the top (``ir_drop_pct`` in
+each level's limits file). Each level's sign-off run holds its own share, and
+the sum is taken here from the two runs.
+
+The engine's run feeds each rail at its 15 TopMetal1 pin straps as ideal
+supplies. At the top, each of the 21 TopMetal2 straps of a rail crosses the
+engine's 15 pin straps of that rail with a TopVia2 array (``engine`` grid of
+``flow/wcc/pdn.tcl``), so the database of top-eco-2 holds 315 arrays per rail
+on every engine. The top's run feeds each rail over its 21 TopMetal2 pin
+straps and gives every engine instance the 61.24 mW of the engine's own
+workload run as its load. The engine's Liberty views carry no leakage or
+internal power, so that figure comes from the engine's run and not from the
+views. The solver draws each engine's load from its pin straps at mid-height
+(y = 808.92 um). In top-signoff-8, 51.04 mA per engine and rail (61.24 mW at
+1.2 V) passes from TopMetal2 through the arrays over that engine and along its
+TopMetal1 pins, and 245 mW of the top's 280.6 mW is drawn by the four engines.
+
+=====  ===========================  =============================  =================
+Rail   Engine, engine-signoff-5     Top, top-signoff-8             Both levels
+=====  ===========================  =============================  =================
+VDD    0.784 mV (0.065%),           0.824 mV (0.069%),             1.608 mV (0.134%)
+       register by the west pins    pins of ``u_engine3``
+       (18.3, 801.9)                (5,861.6, 808.9)
+VSS    0.957 mV (0.080%),           0.944 mV (0.079%),             1.901 mV (0.158%)
+       ``clkload250``               ``clk_top_root``
+       (536.6, 1,213.1)             (838.3, 872.8), 0.843 mV at
+                                    the engines' pins
+=====  ===========================  =============================  =================
+
+The sum adds each level's worst point wherever it lies, so it bounds the drop
+at every cell of an engine. Both rails stay below 0.16% of the 3% (36 mV)
+budget, and each level below 0.08% of its 1.5%. The four engines see the same
+drop at their pins to within 1 uV, because every TopMetal2 strap runs the full
+length of the block.
+
+Both runs take the supply pins as ideal over their whole length. The top's pins
+are its TopMetal2 straps, 6,460 um long, so these figures hold when the chip's
+grid meets every strap along its length. A strap fed only at its two ends has
+18.7 ohm between them (0.0145 ohm per square at 5 um), and with the block's
+234 mA spread evenly over 21 straps it would drop about 26 mV (2.2%) in the
+middle. Fed from the west end alone it would drop about 104 mV (8.7%).
+
 Clocking
 --------
 

@@ -56,7 +56,8 @@ check and the model check come from those commands on the same RTL.
 | Top antennas | ratio at most 200 | no net over the ratio | met | top-signoff-8 |
 | Top DRC, LVS | clean | clean | met | top-signoff-8 |
 | Top netlist against RTL, equivalence | equal | equal (70 of 21,269 compare points on 20,000 random cycles, not a full proof) | met | top-signoff-8 |
-| Top gate-level bench, power, IR drop | pass, none, at most 1.5% | gatesim passes; 280.6 mW on the workload (typical; the engines by their Liberty views); IR drop passes | met | top-signoff-8 |
+| Top gate-level bench, power, IR drop | pass, none, at most 1.5% | gatesim passes; 280.6 mW on the workload (typical; each engine with the 61.24 mW of its own run); IR drop 0.079% | met | top-signoff-8 |
+| Static IR drop, both levels | at most 3% per rail | VDD 0.134%, VSS 0.158% (each level's worst drop added, doc/floorplan.rst) | met | engine-signoff-5, top-signoff-8 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass; open: levels (the engine is OPEN on rtl) | open | top-signoff-8 |
 | Bench, coverage, mutants | sign-off bars | pass (lines 98.8%, branches 97.8%, mutants 86.7% in the engine run; the top run's mutants pass) | met | engine-signoff-5, top-signoff-8 |
 | Starting utilization | 52% | engine 53.3%, top 49.2% (the SRAM columns set the top region's width) | top missed | floorplan check |
