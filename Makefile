@@ -10,7 +10,7 @@ include flow/Makefile
 # the flat netlist's stage for the own scripts: place before routing, final once routed
 FLAT_STAGE ?= final
 
-.PHONY: ci xcheck bus-registers flat-timing idle-power model-check cases bench-top bench-engine early-engine early-top signoff signoff-engine signoff-top scan-flush-engine scan-flush-top
+.PHONY: ci xcheck check-levels bus-registers flat-timing idle-power model-check cases bench-top bench-engine early-engine early-top signoff signoff-engine signoff-top scan-flush-engine scan-flush-top
 
 model-check:
 	python3 model/check_model.py
@@ -57,7 +57,7 @@ signoff-engine: build/wcc_engine/final.gds
 
 signoff-top: build/wcc/final.gds build/wcc_engine/wcc_engine_typ.lib signoff-engine
 	@status=0; \
-	for check in bus-registers flat-timing idle-power; do $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; done; \
+	for check in bus-registers flat-timing idle-power check-levels; do $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; done; \
 	python3 scripts/scan_flush.py --top wcc --netlist build/wcc/final.v --block wcc_engine=build/wcc_engine/final.v --out build/flush/wcc_final --threads $(JOBS) || status=1; \
 	signoff run signoff/wcc.toml -j $(JOBS) --out build/signoff/wcc || status=1; \
 	exit $$status
@@ -76,8 +76,16 @@ xcheck:
 
 ci: model-check bench-top bench-engine flow-check early-engine early-top check-floorplan scan-flush-engine xcheck
 
+# floorplan, scan and port buffer rules on both levels at the floorplan, once placed and once routed
+check-levels: build/wcc_engine/final.odb build/wcc/final.odb
+	@for level in wcc_engine wcc; do for stage in floorplan place final; do \
+	  log=build/$$level/check_$$stage.log; \
+	  LEVEL=$$level CHECK_STAGE=$$stage $(OPENROAD) flow/check_floorplan.tcl > $$log 2>&1 || { grep FAIL $$log | head -20; exit 1; }; \
+	  echo "$$level $$stage: $$(grep '^utilization' $$log), $$(tail -1 $$log)"; \
+	done; done
+
 # register count along every tile bus of the flat netlist, and once with a station register of
-# engine 2 bypassed, which must fail
+# engine 2 bypassed and once with it merged into engine 1's, which must both fail
 bus-registers: build/wcc/$(FLAT_STAGE).v build/wcc_engine/$(FLAT_STAGE).v
 	@mkdir -p build/busreg
 	python3 scripts/bus_registers.py --top build/wcc/$(FLAT_STAGE).v --engine build/wcc_engine/$(FLAT_STAGE).v
@@ -85,7 +93,11 @@ bus-registers: build/wcc/$(FLAT_STAGE).v build/wcc_engine/$(FLAT_STAGE).v
 	  echo "bus register count passed a bypassed station"; exit 1; fi
 	@grep -q '^fwd2 .*MISS' build/busreg/mutate.log && grep -q '^BUS REGISTERS FAIL' build/busreg/mutate.log || \
 	  { echo "bus register count failed on the mutant for another reason"; tail -5 build/busreg/mutate.log; exit 1; }
-	@echo "bus register count fails with a station bypassed, as it must"
+	@if python3 scripts/bus_registers.py --top build/wcc/$(FLAT_STAGE).v --engine build/wcc_engine/$(FLAT_STAGE).v --mutate merge > build/busreg/merge.log 2>&1; then \
+	  echo "bus register count passed a station shared by two engines"; exit 1; fi
+	@grep -q '^MISS shared: .* of u_engine1, u_engine2$$' build/busreg/merge.log && grep -q '^BUS REGISTERS FAIL' build/busreg/merge.log || \
+	  { echo "bus register count failed on the merged station for another reason"; tail -5 build/busreg/merge.log; exit 1; }
+	@echo "bus register count fails with a station bypassed and with a station shared by two engines, as it must"
 
 # flat timing of both routed levels with extracted parasitics; a core clock at 80% and a missing
 # SPEF must both fail

@@ -7,7 +7,7 @@
 
 --mutate edits the top netlist in memory (bypass turns the station register of engine 2's forward
 data bit 0 into a buffer, extra adds a register behind it, unknown gives it a cell type that no
-Liberty file has), and that run must fail.
+Liberty file has, merge drives its output from engine 1's station register), and that run must fail.
 """
 
 import argparse
@@ -789,13 +789,33 @@ def check_plan_document(path, plan):
 
 # mutations of the top netlist text
 
-def mutate(text, kind, raw):
+def station_of(design, plan, position, bit):
+    results, error = trace_forward(design, plan, position, bit, forward_launch(design, plan))
+    if error:
+        raise CheckError(f"mutation: engine {position} bit {bit} does not trace ({error})")
+    stations = [cell for context, cell in results[0][1][1:-1] if context == TOP]
+    if len(stations) != 1:
+        raise CheckError(f"mutation: engine {position} bit {bit} has {len(stations)} top registers between its port registers")
+    return stations[0]
+
+
+def instance_text(text, raw):
     pattern = re.compile(r"^ (\S+) " + re.escape(raw) + r"\s+\((.*?)\);", re.M | re.S)
     match = pattern.search(text)
     if not match:
         raise CheckError(f"mutation: instance {raw} not found in the top netlist")
     pins = {name: value for name, value in re.findall(r"\.(\w+)\(([^()]*)\)", match[2])}
-    if kind == "bypass":
+    return match, pins
+
+
+def mutate(text, kind, raw, other=None):
+    match, pins = instance_text(text, raw)
+    if kind == "merge":
+        # engine 2's station output is driven by engine 1's station, as a merge in synthesis would do
+        _other_match, other_pins = instance_text(text, other)
+        station = match[0].replace(f".Q({pins['Q']})", ".Q(mutate_merged_q)")
+        replacement = f"{station}\n wire mutate_merged_q;\n assign {pins['Q']} = {other_pins['Q']};"
+    elif kind == "bypass":
         replacement = f" sg13g2_buf_1 {raw} (.A({pins['D']}),\n    .X({pins['Q']}));"
     elif kind == "extra":
         station = match[0].replace(f".Q({pins['Q']})", ".Q(mutate_extra_d)")
@@ -843,7 +863,7 @@ def main():
     parser.add_argument("--plan", default=os.path.join(SCRIPT_DIR, "bus_registers.json"), help="stations and fields of the bus plan")
     parser.add_argument("--plan-document", default=os.path.join(REPOSITORY, "doc/bus_plan.rst"), help="bus plan to cross-check the data file against")
     parser.add_argument("--liberty", action="append", help="Liberty file (repeat); default the kit's slow cells and the SRAMs")
-    parser.add_argument("--mutate", choices=["bypass", "extra", "unknown"], help="edit the top netlist in memory; the run must fail")
+    parser.add_argument("--mutate", choices=["bypass", "extra", "unknown", "merge"], help="edit the top netlist in memory; the run must fail")
     parser.add_argument("--paths", action="store_true", help="print the registers along every traced bit")
     arguments = parser.parse_args()
 
@@ -888,14 +908,10 @@ def run(arguments):
     design = Design(top_modules["wcc"], engine, library, engines)
 
     if arguments.mutate:
-        results, error = trace_forward(design, plan, 2, 0, forward_launch(design, plan))
-        if error:
-            raise CheckError(f"mutation: engine 2 bit 0 does not trace ({error})")
-        stations = [cell for context, cell in results[0][1][1:-1] if context == TOP]
-        if len(stations) != 1:
-            raise CheckError(f"mutation: engine 2 bit 0 has {len(stations)} top registers between its port registers")
-        print(f"mutation {arguments.mutate}: station register {design.top.cell_name[stations[0]]} of engine 2, forward data bit 0")
-        top_text = mutate(top_text, arguments.mutate, design.top.cell_raw[stations[0]])
+        stations = [station_of(design, plan, position, 0) for position in (1, 2)]
+        print(f"mutation {arguments.mutate}: station register {design.top.cell_name[stations[1]]} of engine 2, forward data bit 0")
+        other = design.top.cell_raw[stations[0]] if arguments.mutate == "merge" else None
+        top_text = mutate(top_text, arguments.mutate, design.top.cell_raw[stations[1]], other)
         top_modules = NetlistParser(arguments.top + " (mutated)", top_text).parse()
         design = Design(top_modules["wcc"], engine, library, engines)
 
@@ -1014,13 +1030,18 @@ def run(arguments):
               f"same for all engines and bits: {'yes' if same else 'NO'}, "
               f"equal to the plan's {expected[direction]}: {'yes' if values == {expected[direction]} else 'NO'}")
 
-    # identical registers of several buses may be merged by synthesis
+    # the plan gives every engine and bit its own station and port registers, so a register that
+    # synthesis merged across engines is a miss
+    shared = 0
     for register, buses in sorted(users.items(), key=lambda item: design.describe(*item[0])):
         positions = sorted({bus[1] for bus in buses})
         if len(positions) > 1:
             direction, _position, field, bit = min(buses)
-            print(f"shared: {design.describe(*register)} carries {direction} {field} bit {bit} of "
+            print(f"MISS shared: {design.describe(*register)} carries {direction} {field} bit {bit} of "
                   + ", ".join(engines[position] for position in positions))
+            shared += 1
+    print(f"check own registers: {len(users) - shared} of {len(users)} bus registers serve one engine")
+    misses += shared
 
     for problem in sorted(set(clock_problems))[:10]:
         print(f"clock: {problem}")
