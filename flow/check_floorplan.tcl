@@ -127,11 +127,15 @@ if {abs([microns [$die dx]] - $die_width) > 0.01 || abs([microns [$die dy]] - $d
 
 # keep-outs: no cell within a halo of an sram, and no row under one unless blocked
 set halo [ord::microns_to_dbu [expr {$macro_halo - 0.5}]]
+set side_halo $halo
+if {[info exists sram_side_halo]} {
+  set side_halo [ord::microns_to_dbu [expr {$sram_side_halo - 0.5}]]
+}
 foreach macro $macros {
   if {![string match RM_* [[$macro getMaster] getName]]} continue
   set box [rect_of [$macro getBBox]]
   lassign $box x0 y0 x1 y1
-  set keepout [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+  set keepout [list [expr {$x0 - $side_halo}] [expr {$y0 - $halo}] [expr {$x1 + $side_halo}] [expr {$y1 + $halo}]]
   set covered 0
   foreach blockage $blockages {
     if {[overlap_area $keepout $blockage] >= [overlap_area $keepout $keepout] - 1.0} {
@@ -261,6 +265,30 @@ foreach net [$block getNets] {
   }
 }
 
+# port buffers: once placed, every input port drives one buffer and nothing else but antenna diodes,
+# so that a level above sees a buffer's input at each pin; clock ports meet their own clock
+# structure (tree roots, sram taps, root clock gates)
+if {$stage ne "floorplan"} {
+  set unbuffered {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$master ne "sg13g2_antennanp"} {
+        lappend loads $master
+      }
+    }
+    if {[llength $loads] == 0 || [$bterm getName] in $clock_ports} continue
+    if {[llength $loads] != 1 || ![string match sg13g2_buf* [lindex $loads 0]]} {
+      lappend unbuffered [$bterm getName]
+    }
+  }
+  if {[llength $unbuffered]} {
+    fail "[llength $unbuffered] input ports without a buffer as their only load, first [lrange $unbuffered 0 2]"
+  }
+}
+
 # scan: every flop has a scan twin, and chains, once stitched, stay within their length
 set plain {}
 set scan_flops {}
@@ -287,7 +315,7 @@ proc next_in_chain {net} {
   }
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf* [$master getName]]} {
+    if {[[$iterm getMTerm] getName] eq "A" && ([string match sg13g2_buf* [$master getName]] || [string match sg13g2_dlygate* [$master getName]])} {
       set cell [next_in_chain [[[$iterm getInst] findITerm X] getNet]]
       if {$cell ne "NULL"} {
         return $cell

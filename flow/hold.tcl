@@ -18,9 +18,20 @@ foreach port {scan_en test_mode} {
   puts "$port loads on its port net: [llength [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]]"
 }
 
+# input port nets are held, so that a hold delay goes behind the port buffer and the pin keeps the
+# buffer as its only load
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL"} {
+    lappend port_nets [get_nets [[$bterm getNet] getName]]
+  }
+}
+set_dont_touch $port_nets
+
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $port_nets
 detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
 

@@ -2,6 +2,7 @@
 set start_utilization 52.0
 set max_utilization 70.0
 set scan_stitched 1
+set clock_ports {clk hclk}
 set east_ports {}
 set slot_pairs {}
 # blend srams face the band between the north and south halves

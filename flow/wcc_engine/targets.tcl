@@ -2,6 +2,7 @@
 set start_utilization 52.0
 set max_utilization 70.0
 set scan_stitched 1
+set clock_ports {clk}
 set east_ports {fwd_e* ret_e* *_thru}
 set slot_pairs {rst_n_thru rst_n scan_en_thru scan_en test_mode_thru test_mode}
 for {set bit 0} {$bit < 44} {incr bit} {
