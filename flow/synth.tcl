@@ -34,7 +34,29 @@ yosys proc
 memory_collect
 memory_map
 opt_clean
-synth -top $top -run :fine -booth
+
+# Flip-flops carry keep until they are mapped, and wreduce runs with -keepdc, so that no register is
+# merged with an equal one or narrowed to its sign bit. The sign-off comparison with the RTL finds no
+# partner for such a register and fails every register that reads it.
+setattr -set keep 1 {t:$*dff*}
+synth -top $top -run :coarse
+yosys proc
+check
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+memory -nomap
+opt_clean
 foreach module $keep_modules {
   setattr -mod -set keep_hierarchy 1 $module*
 }
@@ -48,6 +70,9 @@ synth -top $top -run fine:check -noabc
 splitnets
 yosys rename -wire t:*DFF*
 dfflibmap -liberty $cell_lib {*}$dont_use_args
+
+# flip-flops that drive nothing go now
+setattr -unset keep {t:sg13g2_df*}
 opt -purge
 abc -D $abc_delay_ps -liberty $cell_lib {*}$dont_use_args
 opt_clean -purge
