@@ -171,6 +171,7 @@ module wcc_tb;
   logic idle_between_tiles;
   int idle_gap_cycles;
   logic overlap_table_write;
+  logic skip_table_writes;
   int out_mode;
   int out_ready_percent;
   int out_hold;
@@ -829,8 +830,10 @@ module wcc_tb;
           cut_done = cut_source && command[48];
         end
         4'h1: begin
-          script_write(i);
-          new_segment();
+          if (!(skip_table_writes && command[43:32] >= TABLE_BASE)) begin
+            script_write(i);
+            new_segment();
+          end
         end
         4'h2: begin
           wait_drain();
@@ -1373,6 +1376,51 @@ module wcc_tb;
     finish_case(1'b1);
   endtask
 
+  // TABLE writes of a wrong value cut by a core reset, each to its own entry and at its own time
+  // into the data phase, so that some meet the write on its way to the engines. An ERROR answer
+  // must leave every engine's entry as it was, and an OKAY one is written back.
+  task automatic table_write_reset_sweep(input int count);
+    logic [11:0] address;
+    logic [31:0] kept;
+    logic [31:0] read_data;
+    logic error;
+    logic aborted;
+    real delay_ns;
+    int refused;
+    int performed;
+    refused = 0;
+    performed = 0;
+    ahb_acquire();
+    for (int k = 0; k < count; k++) begin
+      address = TABLE_BASE + 12'(4 * (k % 256));
+      kept = 32'h0;
+      for (int i = 0; i < script_count; i++) begin
+        if (script_mem[i][63:60] == 4'h1 && script_mem[i][43:32] == address) kept = script_mem[i][31:0];
+      end
+      delay_ns = 40.0 + (0.77 * k) - 60.0 * $floor(0.77 * k / 60.0);
+      fork
+        ahb_access(1'b1, address, ~kept, 3'd2, 2'b10, read_data, error, aborted);
+        begin
+          while (!ahb_in_data) @(posedge hclk);
+          #(delay_ns);
+          rst_n = 1'b0;
+          repeat (4) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      repeat (12) @(posedge hclk);
+      if (aborted) fail($sformatf("TABLE write to %03h cut by a core reset %0.1f ns into its data phase was abandoned", address, delay_ns));
+      else if (error) refused++;
+      else begin
+        performed++;
+        reg_write(address, kept, 1'b0, "TABLE entry written back after a core reset");
+      end
+    end
+    ahb_release();
+    $display("core reset: %0d TABLE writes cut by a core reset, %0d answered ERROR, %0d OKAY and written back", count, refused, performed);
+  endtask
+
   task automatic run_core_reset();
     string second;
     second = case_name == "" ? "short" : case_name;
@@ -1412,6 +1460,15 @@ module wcc_tb;
     play_done = 1'b0;
     play();
     finish_case(1'b1);
+
+    // the tables keep their content over a core reset, so the case plays again without its TABLE writes
+    table_write_reset_sweep(64);
+    restart_accounting();
+    skip_table_writes = 1'b1;
+    play_done = 1'b0;
+    play();
+    finish_case(1'b1);
+    skip_table_writes = 1'b0;
   endtask
 
   task automatic run_fabric_reset();
@@ -1566,6 +1623,7 @@ module wcc_tb;
     scan_en = 1'b0;
     scan_in = 31'h0;
 
+    skip_table_writes = 1'b0;
     test_name = "workload";
     case_name = "";
     seed = 1;
