@@ -136,14 +136,17 @@ foreach macro $macros {
   set box [rect_of [$macro getBBox]]
   lassign $box x0 y0 x1 y1
   set keepout [list [expr {$x0 - $side_halo}] [expr {$y0 - $halo}] [expr {$x1 + $side_halo}] [expr {$y1 + $halo}]]
-  set covered 0
-  foreach blockage $blockages {
-    if {[overlap_area $keepout $blockage] >= [overlap_area $keepout $keepout] - 1.0} {
-      set covered 1
-    }
-  }
   foreach row [$block getRows] {
-    if {!$covered && [overlapping $keepout [rect_of [$row getBBox]]]} {
+    set box [rect_of [$row getBBox]]
+    if {![overlapping $keepout $box]} continue
+    lassign $box rx0 ry0 rx1 ry1
+    lassign $keepout kx0 ky0 kx1 ky1
+    set inside [list [expr {max($rx0, $kx0)}] [expr {max($ry0, $ky0)}] [expr {min($rx1, $kx1)}] [expr {min($ry1, $ky1)}]]
+    set open [overlap_area $inside $inside]
+    foreach blockage $blockages {
+      set open [expr {$open - [overlap_area $inside $blockage]}]
+    }
+    if {$open > 1.0} {
       fail "row [$row getName] inside the halo of [$macro getName]"
       break
     }

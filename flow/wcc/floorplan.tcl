@@ -30,21 +30,27 @@ foreach engine $engines {
 }
 set top_region_x1 $engine_x0
 
-# blend srams lie flat in two columns from the west edge, two deep along the north and south
-# edges, every one with its pins to the south in the north half and to the north in the south half;
-# the inner srams face the band between the halves, which stays free for the stream, bus and
-# blend logic and for the routes from the ports to the engines, and the edge srams face a pin
-# channel behind the inner ones, so that only their own nets cross an sram
+# blend srams lie flat in two columns, the west one at the core's west edge and the east one just
+# short of engine 0, two deep along the north and south edges, every one with its pins to the south
+# in the north half and to the north in the south half; the inner srams face the band between the
+# halves, which stays free for the stream, bus and blend logic and for the routes from the ports to
+# the engines, and the edge srams face a pin channel behind the inner ones, so that only their own
+# nets cross an sram. The gap between the columns is what the region's width leaves; a second gap
+# of 13 um at engine 0 left a corner there whose global route overflowed.
 set srams_placed [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
 set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+set sram_columns [dict create]
 set index 0
 foreach sram $srams_placed {
   set pair [expr {$index / 2}]
   set column [expr {$pair % 2}]
   set inner [expr {$index % 2}]
-  set x [expr {ceil(($core_x0 + $column * ($sram_width + 2 * $macro_halo)) / 0.48) * 0.48}]
+  set x [expr {ceil($core_x0 / 0.48) * 0.48}]
+  if {$column} {
+    set x [expr {floor(($top_region_x1 - $sram_east_gap - $sram_width) / 0.48) * 0.48}]
+  }
   if {$pair < 2} {
     set y [expr {$core_y1 - $sram_height - $inner * ($sram_height + $sram_pin_channel)}]
     set orientation R0
@@ -54,23 +60,27 @@ foreach sram $srams_placed {
   }
   place_macro -macro_name $sram -location [list $x $y] -orientation $orientation -exact
   [$block findInst $sram] setPlacementStatus FIRM
+  dict set sram_columns $sram $column
   incr index
 }
 
-# rows stop at the engines, whose channels keep their rows for ties and repeaters, and
-# a hard blockage keeps a halo clear around every sram
+# rows stop at the engines, whose channels keep their rows for ties and repeaters, and a hard
+# blockage keeps a halo clear above and below every sram and the whole width of its column
 cut_rows -halo_width_x 0 -halo_width_y 0
+set halo [ord::microns_to_dbu $macro_halo]
+set west_column_x1 [expr {ceil($core_x0 / 0.48) * 0.48 + $sram_width}]
+set east_column_x0 [expr {floor(($top_region_x1 - $sram_east_gap - $sram_width) / 0.48) * 0.48}]
+set column_spans [list [list $core_x0 $east_column_x0] [list $west_column_x1 $top_region_x1]]
 foreach sram $srams_placed {
   set box [[$block findInst $sram] getBBox]
-  set halo [ord::microns_to_dbu $macro_halo]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  lassign [lindex $column_spans [dict get $sram_columns $sram]] x0 x1
+  odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [expr {[$box yMin] - $halo}] \
+    [ord::microns_to_dbu $x1] [expr {[$box yMax] + $halo}]
 }
 
 # rows beside an sram give up the span of its halo: no cell may sit there, and the power grid's
 # Metal1 rail on a row that ran up to the sram ended 0.06 um from the sram's own Metal1 (M1.b in
 # top-signoff-3); the rail now ends a halo away
-set halo [ord::microns_to_dbu $macro_halo]
 set trimmed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -78,7 +88,8 @@ foreach row [$block getRows] {
   foreach sram $srams_placed {
     set sram_box [[$block findInst $sram] getBBox]
     if {[$sram_box yMin] >= [$box yMax] || [$sram_box yMax] <= [$box yMin]} continue
-    lappend keepouts [list [expr {[$sram_box xMin] - $halo}] [expr {[$sram_box xMax] + $halo}]]
+    lassign [lindex $column_spans [dict get $sram_columns $sram]] x0 x1
+    lappend keepouts [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $x1]]
   }
   if {$keepouts eq ""} continue
   set site [$row getSite]

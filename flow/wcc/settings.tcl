@@ -41,10 +41,12 @@ set scan_domains {clk 24 6 hclk 30 1}
 set scan_max_length 1000
 
 # floorplan
-set die_width 6480.0
+set die_width 6444.0
 set die_height 1620.0
 set core_margin 10.0
 set macro_halo 20.0
+set sram_side_halo 10.0
+set sram_east_gap 4.8
 set sram_pin_channel 60.0
 set engine_width 1165.44
 set engine_channel 40.0
