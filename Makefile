@@ -10,7 +10,7 @@ include flow/Makefile
 # the flat netlist's stage for the own scripts: place before routing, final once routed
 FLAT_STAGE ?= final
 
-.PHONY: ci xcheck check-levels bus-registers flat-timing idle-power model-check cases bench-top bench-engine early-engine early-top signoff signoff-engine signoff-top scan-flush-engine scan-flush-top
+.PHONY: ci xcheck check-levels bus-registers flat-timing idle-power views views-check model-check cases bench-top bench-engine early-engine early-top signoff signoff-engine signoff-top scan-flush-engine scan-flush-top
 
 model-check:
 	python3 model/check_model.py
@@ -57,7 +57,7 @@ signoff-engine: build/wcc_engine/final.gds
 
 signoff-top: build/wcc/final.gds build/wcc_engine/wcc_engine_typ.lib signoff-engine
 	@status=0; \
-	for check in bus-registers flat-timing idle-power check-levels; do $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; done; \
+	for check in bus-registers flat-timing idle-power check-levels views views-check; do $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; done; \
 	python3 scripts/scan_flush.py --top wcc --netlist build/wcc/final.v --block wcc_engine=build/wcc_engine/final.v --out build/flush/wcc_final --threads $(JOBS) || status=1; \
 	signoff run signoff/wcc.toml -j $(JOBS) --out build/signoff/wcc || status=1; \
 	exit $$status
@@ -123,3 +123,20 @@ idle-power: build/wcc/final.v build/wcc_engine/final.v build/wcc/final.spef buil
 	@grep -q '^FAIL idle power is' build/idle/stuck.log && grep -q '^IDLE POWER FAIL' build/idle/stuck.log || \
 	  { echo "idle power failed on the stuck gates for another reason"; tail -5 build/idle/stuck.log; exit 1; }
 	@echo "idle power fails with the engines' root clock gates stuck open, as it must"
+
+# hand-off views of both levels from their final databases; no flow stage runs, and a missing
+# database fails
+views:
+	$(PYTHON_EXE) scripts/views.py --out build/views --threads $(JOBS)
+
+# every view read once as chip integration reads it, with the flat figures against flat timing's
+# within 1 ps; and once with an engine instance's SPEF missing from the manifest, which must fail
+views-check:
+	$(PYTHON_EXE) scripts/read_views.py --views build/views --out build/views_check --threads $(JOBS)
+	@sed 's#^\(u_engine2 \+fast \+\).*#\1spef/none.spef#' build/views/spef/manifest.txt > build/views_check/no_spef_manifest.txt
+	@if $(PYTHON_EXE) scripts/read_views.py --views build/views --out build/views_check/no_spef \
+	    --manifest build/views_check/no_spef_manifest.txt > build/views_check/no_spef.log 2>&1; then \
+	  echo "views check passed without an engine SPEF"; exit 1; fi
+	@grep -q '^missing build/views/spef/none.spef$$' build/views_check/no_spef.log && grep -q '^views check FAIL' build/views_check/no_spef.log || \
+	  { echo "views check failed without the engine SPEF for another reason"; tail -5 build/views_check/no_spef.log; exit 1; }
+	@echo "views check fails with an engine SPEF missing, as it must"

@@ -59,6 +59,12 @@ if {$period_scale != 1.0} {
 set ::MODE $mode
 set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 read_sdc $::env(FLAT_SDC)
+# the constraints as applied, for the hand-off views
+if {[info exists ::env(FLAT_WRITE_SDC)]} {
+  write_sdc -no_timestamp -digits 4 $::env(FLAT_WRITE_SDC)
+  puts "flat sdc $::env(FLAT_WRITE_SDC)"
+  exit
+}
 foreach clock [all_clocks] {
   puts "flat clock [get_name $clock] [get_property $clock period] [expr {[get_property $clock is_propagated] ? "propagated" : "ideal"}]"
 }

@@ -169,10 +169,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make ci` | the test command: model checks, the bench with coverage and mutants through `signoff`, the engine flow through placement with its checks, `signoff --early` on both levels, the floorplan check and the engine's scan flush and the four-state run |
 | `make wcc-place ENGINE_VIEW_STAGE=place` | the top through placement, on the placed engine's views |
 | `make signoff-engine` | the engine to GDS, its scan flush and a full `signoff` run |
-| `make signoff` | both levels to GDS, the scan flushes, a full `signoff` run of each, the bus register count, flat timing and the idle power ratio |
+| `make signoff` | both levels to GDS, the scan flushes, a full `signoff` run of each, the bus register count, flat timing, the idle power ratio and the hand-off views with their read check |
 | `make bus-registers FLAT_STAGE=place` | the register count along every bus of the flat netlist, and once with a station bypassed, which must fail |
 | `make flat-timing` | flat timing of both routed levels in both modes at the slow and fast corners, and twice on bad inputs, which must fail |
 | `make idle-power` | idle against workload standard-cell power on the routed netlists, and once with the engines' root gates held open, which must fail |
+| `make views` | the hand-off views of both levels into build/views/, from their final databases (no flow stage runs) |
+| `make views-check` | every view read once as chip integration reads it, flat setup and hold from the views against flat timing's within 1 ps, and once with an engine SPEF missing, which must fail |
 | `make images IMAGE_STAGE=final` | a picture of each level at a stage |
 | `make wcc_engine-place` | one level through one stage (any level and stage) |
 | `make cases` | regenerates tests/cases/ from the model |
