@@ -159,10 +159,14 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # the routed engine's
 ENGINE_VIEW_STAGE ?= final
 export VIEW_STAGE := $(ENGINE_VIEW_STAGE)
-build/wcc_engine/abstract.sha: build/wcc_engine/$(ENGINE_VIEW_STAGE).odb $(if $(filter final,$(ENGINE_VIEW_STAGE)),build/wcc_engine/final.spef build/wcc_engine/final_slow.spef build/wcc_engine/final_fast.spef) flow/abstract.tcl flow/views.tcl $(FLOW_COMMON) $(wcc_engine_SETTINGS)
+# the abstract carries the gate and diffusion areas behind every pin, so that the top's antenna
+# repair and sign-off's antenna check see the engine's gates
+build/wcc_engine/abstract.sha: build/wcc_engine/$(ENGINE_VIEW_STAGE).odb $(if $(filter final,$(ENGINE_VIEW_STAGE)),build/wcc_engine/final.spef build/wcc_engine/final_slow.spef build/wcc_engine/final_fast.spef) flow/abstract.tcl flow/engine_antenna.py flow/views.tcl $(FLOW_COMMON) $(wcc_engine_SETTINGS)
 	$(content_stamp)
 build/wcc_engine/wcc_engine.lef: build/wcc_engine/abstract.sha
 	$(call run_stage,wcc_engine,abstract,$(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,wcc_engine,abstract_antenna,openroad -python -exit flow/engine_antenna.py -- \
+	  --db build/wcc_engine/$(ENGINE_VIEW_STAGE).odb --lef build/wcc_engine/wcc_engine_bare.lef --out $@)
 build/wcc_engine/wcc_engine_slow.lib: build/wcc_engine/wcc_engine.lef
 	$(call run_stage,wcc_engine,views_slow,CORNER=slow $(OPENROAD) flow/views.tcl)
 build/wcc_engine/wcc_engine_fast.lib: build/wcc_engine/wcc_engine.lef

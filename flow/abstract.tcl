@@ -2,11 +2,11 @@ source flow/lib.tcl
 read_db $out/[expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "place"}].odb
 
 # Metal1 to Metal5 belong to the engine, so the top sees them closed over the whole block
-write_abstract_lef -bloat_occupied_layers $out/$top.lef
+write_abstract_lef -bloat_occupied_layers $out/${top}_bare.lef
 
 # TopMetal1 carries only the supply straps, which are pins already; a closed TopMetal1 would
 # keep the top's grid from dropping vias onto them
-set file [open $out/$top.lef]
+set file [open $out/${top}_bare.lef]
 set lines [split [read $file] "\n"]
 close $file
 set kept {}
@@ -27,6 +27,6 @@ foreach line $lines {
     lappend kept $line
   }
 }
-set file [open $out/$top.lef w]
+set file [open $out/${top}_bare.lef w]
 puts -nonewline $file [join $kept "\n"]
 close $file

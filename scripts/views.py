@@ -48,7 +48,7 @@ def inputs():
     for level in ("wcc", "wcc_engine"):
         files += [f"build/{level}/final.odb", f"build/{level}/final.v", f"build/{level}/final.gds"]
         files += [f"build/{level}/{spef_name(corner)}" for corner in CORNERS]
-    files += ["build/wcc_engine/wcc_engine.lef"]
+    files += ["build/wcc_engine/wcc_engine.lef", "build/wcc_engine/wcc_engine_bare.lef"]
     files += [f"build/wcc_engine/wcc_engine_{corner}.lib" for corner in CORNERS]
     files += ["flow/wcc/constraints.sdc", "flow/wcc_engine/constraints.sdc", "signoff/wcc_engine.toml"]
     return files
@@ -86,7 +86,7 @@ def sessions(arguments, out):
         jobs.append((f"block liberty {corner}", openroad + ["flow/block_views.tcl"],
                      {"LEVEL": "wcc", "THREADS": "1", "CORNER": corner, "VIEW_OUT": block}))
     jobs.append(("engine antenna", [arguments.openroad, "-python", "-exit", "flow/engine_antenna.py", "--",
-                                    "--db", "build/wcc_engine/final.odb", "--lef", "build/wcc_engine/wcc_engine.lef",
+                                    "--db", "build/wcc_engine/final.odb", "--lef", "build/wcc_engine/wcc_engine_bare.lef",
                                     "--out", os.path.join(engine, "wcc_engine.lef")], {}))
     for mode in MODES:
         jobs.append((f"engine budgets {mode}", sta + ["flow/engine_budgets.tcl"], {"MODE": mode, "VIEW_OUT": engine}))
