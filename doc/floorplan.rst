@@ -10,9 +10,9 @@ the same orientation, so its feedthrough slots line up across every channel.
 =====================  =====================  ================================
 Object                 Size (um)              Lower left (um)
 =====================  =====================  ================================
-block ``wcc``          6,480 x 1,620          0, 0
-top region             1,638.1 x 1,595.2      10.1, 11.3
-engine ``u_engineK``   1,165.4 x 1,595.2      1,648.2 + 1,205.4 K, 11.3
+block ``wcc``          6,444 x 1,620          0, 0
+top region             1,602.1 x 1,595.2      10.1, 11.3
+engine ``u_engineK``   1,165.4 x 1,595.2      1,612.2 + 1,205.4 K, 11.3
 channel                40 x 1,595.2           east of engines 0 to 2
 east strip             40 x 1,595.2           east of engine 3
 =====================  =====================  ================================
@@ -43,8 +43,8 @@ starting utilization                   53.3%            49.2%
 The engine's outline was set from its first synthesis (712,560 um2 after scan,
 52.0%) and kept when the timing work of the RTL added cells. The top's row
 area counts only the top region, as explained below. ``flow/check_floorplan.tcl``
-measures both figures and holds them within 2 points of 52%. The top misses
-that by 2.8 points, because its SRAM columns set the region's width.
+measures both figures and holds them within 2 points of 52%. The top starts
+1.3 points below 52%, for the reasons given below.
 
 A scan flip-flop (``sg13g2_sdfrbpq_1``, 63.5 um2) is 14.5 um2 larger than the
 plain one, so scan replacement adds 14% to the engine's cell area. Every
@@ -63,19 +63,52 @@ holds the rows, the three SRAMs and their keep-outs (431,720 um2 that carry
 no rows), so it is (1,370,308 + 431,720) / 1,572.5 = 1,146.0 um wide, and
 1,165.4 um with the margins, rounded to the cell site.
 
-The block is a 4:1 strip, 4 x 1,620 = 6,480 um long, and the top region takes
-what the engines, the channels, the east strip and the margins leave:
-6,480 - 20 - 4 x 1,165.44 - 4 x 40 = 1,638.1 um. Its two SRAM columns need
-2 x 784.48 + 40 = 1,609.0 um, and 1,629.0 um with the keep-out towards
-engine 0, so the region can't be made narrower. It holds 1,170,300 um2 of rows
-once the SRAMs' keep-outs are taken out, and the top starts at 49.2%, below the
-52% that would need 1,106,300 um2. The channels and the east strip hold another
-254,200 um2, but they are 40 um wide and sit next to the engines' slot pins, so
-they serve the engines' ties and repeaters and take no share of the top's
-logic. A first floorplan that counted them and made the block 6,293.8 um long
-left the top region 824,600 um2 of rows for about 630,000 um2 of cells, ties and
-repair buffers, and its global placement spread the top's cells over engine 0
-instead.
+The block is a strip 1,620 um tall, and its length is held to the outline goal
+of at most 10,440,000 um2, so it is at most 6,444.4 um long. At 6,444 um the
+top region takes what the engines, the channels, the east strip and the margins
+leave: 6,444 - 20 - 4 x 1,165.44 - 4 x 40 rounds to 1,602.1 um on the cell
+site. Its two flat SRAM columns take 2 x 784.48 = 1,569.0 um of that, so the
+east column stands 4.8 um short of engine 0 and the columns are 28.2 um apart.
+Both gaps carry no rows. The region then holds 1,133,900 um2 of rows and the top
+starts at 50.7%, within the floorplan check's 2 points but below 52%.
+
+Three floorplans of this outline were built to 52% and judged at placement and
+global route against the chosen one, all on the same netlist (runs
+top-grt-11 to top-grt-14):
+
+=====================================  =========  ==================================
+Floorplan                              Start      Result
+=====================================  =========  ==================================
+column gaps of 20 and 13 um, 30 um     52.0%      global route ends with one
+keep-out between the inner SRAMs                  overflow in the corner between
+and the band                                      the east column and engine 0,
+                                                  after 50 extra iterations that
+                                                  lengthen the route by 12%
+column gap 28.2 um, gap of 4.8 um at   52.2%      global route converges after 49
+engine 0, 30 um keep-out to the band              extra iterations with 15% more
+                                                  wire, and the first repair round
+                                                  stops on GRT-0229 at -8.1 ns
+as above, 30 um keep-out behind the    52.2%      detailed placement fails
+inner SRAMs and 20 um to the band                 (DPL-0036): the 10 um of rows
+                                                  left in each pin channel can't
+                                                  hold the edge SRAMs' captures and
+                                                  input drivers
+column gap 28.2 um, gap of 4.8 um at   50.7%      global route converges with no
+engine 0, 20 um keep-outs (chosen)                overflow, setup -0.076 ns and
+                                                  hold +0.090 ns after repair
+=====================================  =========  ==================================
+
+The top's logic sits in the band between the SRAM halves, and at 52% the band
+is too full to route. The pin channels hold only their SRAMs' captures and
+drivers and can't give up rows. A narrower region is not possible either, as
+the SRAM columns fill it, so 50.7% is the highest start this outline allows.
+
+The channels and the east strip hold another 254,200 um2 of rows, but they are
+40 um wide and sit next to the engines' slot pins, so they serve the engines'
+ties and repeaters and take no share of the top's logic. A first floorplan that
+counted them and made the block 6,293.8 um long left the top region 824,600 um2
+of rows for about 630,000 um2 of cells, ties and repair buffers, and its global
+placement spread the top's cells over engine 0 instead.
 
 Engine
 ------
@@ -189,9 +222,9 @@ of the cell grid.
 Top region
 ----------
 
-The top region is 1,638.1 um wide. Its eight blend SRAMs lie flat in two
-columns, 40 um apart, from the west edge of the core, two deep along the north
-and south edges. Every SRAM in the north half has its pins to the south, and
+The top region is 1,602.1 um wide. Its eight blend SRAMs lie flat in two
+columns, 28.2 um apart, the west one at the west edge of the core and the east
+one 4.8 um short of engine 0, two deep along the north and south edges. Every SRAM in the north half has its pins to the south, and
 every SRAM in the south half to the north. The inner SRAMs face the band
 between the halves, and the edge SRAMs face a 60 um pin channel behind the
 inner ones, which holds their read capture registers and input drivers in the
@@ -206,7 +239,7 @@ inner ones, which holds their read capture registers and input drivers in the
 5, 7                  west, east     MX           north   south, inner
 ====================  =============  ===========  ======  ==================
 
-The band, from y = 473 um to y = 1,147 um, is free of macros. It holds the
+The band, from y = 474 um to y = 1,144 um, is free of macros. It holds the
 stream, AHB, dispatch, collect, station and blend logic, and every route from
 the ports to engine 0. Only the edge SRAMs' nets cross an SRAM, on TopMetal1,
 or pass the column ends. An earlier floorplan stood the SRAMs upright in two
@@ -224,8 +257,9 @@ nearest free rows on their SRAM's pin side, at most 28.5 um from their pins
 SRAMs followed their loads into the band, the read data nets crossed the inner
 SRAMs, and the capture paths missed setup by 3.1 ns after global routing.
 
-A hard blockage keeps a 20 um halo clear around each SRAM, and the engines'
-channels keep their rows for tie cells and repeaters. Global placement starts
+A hard blockage keeps a 20 um halo clear above and below each SRAM and spans
+its column's gap at either side, and the engines' channels keep their rows for
+tie cells and repeaters. Global placement starts
 every top cell at a spot in the top region given by a hash of its name and
 skips the initial placement, because the placer can't move a cell out of an
 engine once its initial placement has dropped it there, and its fence regions
