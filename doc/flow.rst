@@ -26,6 +26,20 @@ finish           final database, DEF, netlists, extracted SPEF at each corner
 gds              GDS stream with the kit's layouts
 ===============  =====================================================================
 
+Synthesis
+---------
+
+Synthesis keeps every register of the RTL under its own name. The flip-flops
+carry a keep attribute from the coarse passes until they are mapped, and
+``wreduce`` runs with ``-keepdc``, so that no register is merged with an equal
+one or narrowed to its sign bit. Merged registers left the sign-off comparison
+with the RTL without a partner for 38 registers, and it then failed the 131
+registers that read them (engine-signoff-5). At the top, the merge made one
+flip-flop of the ``kind`` field's bit 1 for all four engines, at the port
+register and at station S1, against the bus plan's register per engine and
+bit. Keeping them costs 39 flip-flops in the engine and 17 at the top. Flip-flops
+that drive nothing are still removed after mapping.
+
 Timing models and wire estimates
 --------------------------------
 
@@ -242,10 +256,17 @@ Ports and block edges
 Each level buffers every port that switches with one ``sg13g2_buf_4`` beside
 its pin at placement (``flow/LEVEL/port_buffers.tcl``). The clock ports keep
 their root gates instead, and the AHB inputs that the design never reads have
-no load to buffer.
+no load to buffer. Hold repair leaves the input port nets alone, so its delay
+cells go behind the port buffers and every input pin keeps one buffer as its
+only load (antenna diodes aside). Before, 44 ``fwd_w0`` pins of the engine and
+58 stream and scan inputs of the top met a delay cell first. The floorplan
+check holds the rule from placement on (``make check-levels`` at every stage of
+both routed levels).
 
-An engine's abstract carries no antenna values, so the top's router can't see
-the gates behind an engine input or the engine's drivers. Before global
-routing, the top puts an ``sg13g2_antennanp`` just outside each engine beside
+The engine's abstract carries the gate area behind each input pin and the
+diffusion area of each output's driver, taken from the routed engine by
+``flow/engine_antenna.py``. OpenROAD's abstract has none, and an abstract
+without them hid the engine's gates from the top's antenna repair and from
+sign-off's antenna check. Before global routing, the top also puts an ``sg13g2_antennanp`` just outside each engine beside
 each of its inputs, and one beside each gate that an engine output drives
 (``flow/block_diodes.tcl``).
