@@ -84,8 +84,9 @@ check-levels: build/wcc_engine/final.odb build/wcc/final.odb
 	  echo "$$level $$stage: $$(grep '^utilization' $$log), $$(tail -1 $$log)"; \
 	done; done
 
-# register count along every tile bus of the flat netlist, and once with a station register of
-# engine 2 bypassed and once with it merged into engine 1's, which must both fail
+# register count along every tile bus of the flat netlist against the bus plan's bus table, once with
+# a station register of engine 2 bypassed, once with it merged into engine 1's, and once with a
+# wrong slot in the table's fwd2 row, which must all fail
 bus-registers: build/wcc/$(FLAT_STAGE).v build/wcc_engine/$(FLAT_STAGE).v
 	@mkdir -p build/busreg
 	python3 scripts/bus_registers.py --top build/wcc/$(FLAT_STAGE).v --engine build/wcc_engine/$(FLAT_STAGE).v
@@ -97,7 +98,11 @@ bus-registers: build/wcc/$(FLAT_STAGE).v build/wcc_engine/$(FLAT_STAGE).v
 	  echo "bus register count passed a station shared by two engines"; exit 1; fi
 	@grep -q '^MISS shared: .* of u_engine1, u_engine2$$' build/busreg/merge.log && grep -q '^BUS REGISTERS FAIL' build/busreg/merge.log || \
 	  { echo "bus register count failed on the merged station for another reason"; tail -5 build/busreg/merge.log; exit 1; }
-	@echo "bus register count fails with a station bypassed and with a station shared by two engines, as it must"
+	@if python3 scripts/bus_registers.py --top build/wcc/$(FLAT_STAGE).v --engine build/wcc_engine/$(FLAT_STAGE).v --mutate table > build/busreg/table.log 2>&1; then \
+	  echo "bus register count passed a wrong row of the bus table"; exit 1; fi
+	@grep -q '^fwd2 .*MISS u_engine1: table fwd_w2>fwd_e0, traced fwd_w1>fwd_e0' build/busreg/table.log && grep -q '^BUS REGISTERS FAIL' build/busreg/table.log || \
+	  { echo "bus register count failed on the wrong table row for another reason"; tail -5 build/busreg/table.log; exit 1; }
+	@echo "bus register count fails with a station bypassed, with a station shared by two engines and with a wrong table row, as it must"
 
 # flat timing of both routed levels with extracted parasitics; a core clock at 80% and a missing
 # SPEF must both fail

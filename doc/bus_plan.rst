@@ -87,6 +87,175 @@ top's east edge, and at the engine's port register. A word takes two cycles from
 the top's port register to the engine's port register, and two cycles back, for
 all four engines. The scan field bypasses the stations.
 
+Buses
+-----
+
+The table gives each of the eight buses from its launch to its capture, one
+line per segment: the top region, every engine it meets, and every channel
+between two engines. Wires are the registered bits and the scan wires, which
+travel in the same slot. A register is named as in the RTL, the top's by its
+hierarchical name and the engine's inside the engine. The feedthrough ports are
+those of the engine on that line, so engine k's forward bus enters engine j
+(j < k) at ``fwd_w(k-j)`` and leaves it at ``fwd_e(k-j-1)``, and its return
+bus enters at ``ret_e(k-j-1)`` and leaves at ``ret_w(k-j)``.
+
+Layers and repeaters are measured on the routed databases by
+``scripts/bus_layers.py``: the top region and the channels on the top of run
+top-eco-2, and every engine line on the engine of run engine-signoff-5. Because
+the engines are one hardened block, a slot is routed alike in every engine.
+Lengths are per wire, averaged over all wires of the slot, and shares are of
+that length. Repeater spacing is measured between the centres of successive
+cells of one wire. The engine's feedthrough repeaters are placed by the port
+buffer stage of its flow: a buffer at each pin and one repeater at mid-engine.
+The top places no repeater in a channel. Hold repair put three delay cells in
+channel 0 of ``fwd3``, the only cells found in a channel. The scan wires start
+at the top's scan ports on the west edge, so in the top region they have spans
+of up to 1,923 um between cells, within the scan budget given below.
+
+====  ======  ==========  =============================  ====================  ==============================  ========================  ======
+Bus   Wires   Segment     Registers                      Ports                 Layers (share of wire length)   Repeaters                 Cycles
+====  ======  ==========  =============================  ====================  ==============================  ========================  ======
+fwd0  38 + 6  top region  ``u_dispatch.fwd_data[0]``,                          450 um: Metal5 55%, Metal3      0 or 1 buffer a wire, at  2
+                          ``u_dispatch.fwd_control[0]``                        29%, Metal2 9%, Metal4 8%       most 243 um apart
+                          (port register),
+                          ``u_station_fwd0`` (S1)
+fwd0          u_engine0   ``fwd_data``, ``fwd_valid``,   ``fwd_w0``,           282 um: Metal3 41%, Metal4      a hold delay cell and
+                          ``fwd_first``, ``fwd_last``,   ``scan_in``           25%, Metal5 25%, Metal2 9%      the port buffer a wire
+                          ``fwd_kind``, ``fwd_credit``
+                          (port register)
+fwd1  38 + 6  top region  ``u_dispatch.fwd_data[1]``,                          419 um: Metal5 57%, Metal3      0 or 1 buffer and 0 or 1  2
+                          ``u_dispatch.fwd_control[1]``                        21%, Metal2 12%, Metal4 9%      hold delay cell a wire,
+                          (port register),                                                                     at most 208 um apart
+                          ``u_station_fwd1`` (S1)
+fwd1          u_engine0                                  ``fwd_w1`` to         1,275 um: Metal5 83%, Metal3    3 a wire (west pin,
+                                                         ``fwd_e0``            8%, Metal4 7%, Metal2 2%        middle, east pin), 527
+                                                                                                               to 585 um apart
+fwd1          channel 0                                                        42 um: Metal3 91%, Metal2 5%,   none
+                                                                               Metal1 4%
+fwd1          u_engine1   ``fwd_data``, ``fwd_valid``,   ``fwd_w0``,           282 um: Metal3 41%, Metal4      a hold delay cell and
+                          ``fwd_first``, ``fwd_last``,   ``scan_in``           25%, Metal5 25%, Metal2 9%      the port buffer a wire
+                          ``fwd_kind``, ``fwd_credit``
+                          (port register)
+fwd2  38 + 6  top region  ``u_dispatch.fwd_data[2]``,                          483 um: Metal5 57%, Metal3      0 or 1 buffer and 0 or 1  2
+                          ``u_dispatch.fwd_control[2]``                        26%, Metal2 9%, Metal4 8%       hold delay cell a wire,
+                          (port register),                                                                     at most 255 um apart
+                          ``u_station_fwd2`` (S1)
+fwd2          u_engine0                                  ``fwd_w2`` to         1,307 um: Metal5 77%, Metal3    3 a wire (west pin,
+                                                         ``fwd_e1``            13%, Metal4 8%, Metal2 2%       middle, east pin), 499
+                                                                                                               to 591 um apart
+fwd2          channel 0                                                        43 um: Metal3 86%, Metal1 7%,   none
+                                                                               Metal2 6%
+fwd2          u_engine1                                  ``fwd_w1`` to         1,275 um: Metal5 83%, Metal3    3 a wire (west pin,
+                                                         ``fwd_e0``            8%, Metal4 7%, Metal2 2%        middle, east pin), 527
+                                                                                                               to 585 um apart
+fwd2          channel 1                                                        43 um: Metal3 76%, Metal1 18%,  none
+                                                                               Metal2 6%
+fwd2          u_engine2   ``fwd_data``, ``fwd_valid``,   ``fwd_w0``,           282 um: Metal3 41%, Metal4      a hold delay cell and
+                          ``fwd_first``, ``fwd_last``,   ``scan_in``           25%, Metal5 25%, Metal2 9%      the port buffer a wire
+                          ``fwd_kind``, ``fwd_credit``
+                          (port register)
+fwd3  38 + 6  top region  ``u_dispatch.fwd_data[3]``,                          440 um: Metal5 56%, Metal3      0 or 1 buffer and 0 or 1  2
+                          ``u_dispatch.fwd_control[3]``                        24%, Metal2 11%, Metal4 9%      hold delay cell a wire,
+                          (port register),                                                                     at most 264 um apart
+                          ``u_station_fwd3`` (S1)
+fwd3          u_engine0                                  ``fwd_w3`` to         1,307 um: Metal5 76%, Metal3    3 a wire (west pin,
+                                                         ``fwd_e2``            12%, Metal4 9%, Metal2 2%       middle, east pin), 494
+                                                                                                               to 590 um apart
+fwd3          channel 0                                                        43 um: Metal3 87%, Metal2 7%,   none (3 hold delay
+                                                                               Metal1 6%                       cells)
+fwd3          u_engine1                                  ``fwd_w2`` to         1,307 um: Metal5 77%, Metal3    3 a wire (west pin,
+                                                         ``fwd_e1``            13%, Metal4 8%, Metal2 2%       middle, east pin), 499
+                                                                                                               to 591 um apart
+fwd3          channel 1                                                        43 um: Metal3 84%, Metal1 10%,  none
+                                                                               Metal2 6%
+fwd3          u_engine2                                  ``fwd_w1`` to         1,275 um: Metal5 83%, Metal3    3 a wire (west pin,
+                                                         ``fwd_e0``            8%, Metal4 7%, Metal2 2%        middle, east pin), 527
+                                                                                                               to 585 um apart
+fwd3          channel 2                                                        43 um: Metal3 90%, Metal2 6%,   none
+                                                                               Metal1 4%
+fwd3          u_engine3   ``fwd_data``, ``fwd_valid``,   ``fwd_w0``,           282 um: Metal3 41%, Metal4      a hold delay cell and
+                          ``fwd_first``, ``fwd_last``,   ``scan_in``           25%, Metal5 25%, Metal2 9%      the port buffer a wire
+                          ``fwd_kind``, ``fwd_credit``
+                          (port register)
+ret0  35 + 6  u_engine0   ``ret_data``, ``ret_valid``,   ``ret_w0``,           410 um: Metal3 37%, Metal5      a port buffer a wire,     2
+                          ``ret_last``, ``ret_free``     ``scan_out``          33%, Metal4 21%, Metal2 8%      and a buffer on 36 of 41
+                          (port register)                                                                      wires
+ret0          top region  ``u_station_ret0`` (S1),                             402 um: Metal5 63%, Metal3      0 or 1 buffer a wire, at
+                          ``u_collect.port_data``,                             18%, Metal4 10%, Metal2 9%      most 142 um apart
+                          ``u_collect.port_valid``,
+                          ``u_collect.port_last``,
+                          ``u_dispatch.free_seen[0]``
+                          (port register)
+ret1  35 + 6  u_engine1   ``ret_data``, ``ret_valid``,   ``ret_w0``,           410 um: Metal3 37%, Metal5      a port buffer a wire,     2
+                          ``ret_last``, ``ret_free``     ``scan_out``          33%, Metal4 21%, Metal2 8%      and a buffer on 36 of 41
+                          (port register)                                                                      wires
+ret1          channel 0                                                        45 um: Metal3 86%, Metal2 11%,  none
+                                                                               Metal1 3%
+ret1          u_engine0                                  ``ret_e0`` to         1,279 um: Metal5 80%, Metal3    3 a wire (east pin,
+                                                         ``ret_w1``            11%, Metal4 7%, Metal2 2%       middle, west pin), 524
+                                                                                                               to 586 um apart
+ret1          top region  ``u_station_ret1`` (S1),                             387 um: Metal5 66%, Metal3      0 or 1 buffer a wire, at
+                          ``u_collect.port_data``,                             18%, Metal4 10%, Metal2 7%      most 143 um apart
+                          ``u_collect.port_valid``,
+                          ``u_collect.port_last``,
+                          ``u_dispatch.free_seen[1]``
+                          (port register)
+ret2  35 + 6  u_engine2   ``ret_data``, ``ret_valid``,   ``ret_w0``,           410 um: Metal3 37%, Metal5      a port buffer a wire,     2
+                          ``ret_last``, ``ret_free``     ``scan_out``          33%, Metal4 21%, Metal2 8%      and a buffer on 36 of 41
+                          (port register)                                                                      wires
+ret2          channel 1                                                        45 um: Metal3 86%, Metal2 11%,  none
+                                                                               Metal1 3%
+ret2          u_engine1                                  ``ret_e0`` to         1,279 um: Metal5 80%, Metal3    3 a wire (east pin,
+                                                         ``ret_w1``            11%, Metal4 7%, Metal2 2%       middle, west pin), 524
+                                                                                                               to 586 um apart
+ret2          channel 0                                                        46 um: Metal3 85%, Metal2 12%,  none
+                                                                               Metal1 3%
+ret2          u_engine0                                  ``ret_e1`` to         1,277 um: Metal5 82%, Metal3    3 a wire (east pin,
+                                                         ``ret_w2``            9%, Metal4 7%, Metal2 2%        middle, west pin), 511
+                                                                                                               to 589 um apart
+ret2          top region  ``u_station_ret2`` (S1),                             408 um: Metal5 60%, Metal3      0 or 1 buffer a wire, at
+                          ``u_collect.port_data``,                             19%, Metal4 11%, Metal2 8%      most 155 um apart
+                          ``u_collect.port_valid``,
+                          ``u_collect.port_last``,
+                          ``u_dispatch.free_seen[2]``
+                          (port register)
+ret3  35 + 6  u_engine3   ``ret_data``, ``ret_valid``,   ``ret_w0``,           410 um: Metal3 37%, Metal5      a port buffer a wire,     2
+                          ``ret_last``, ``ret_free``     ``scan_out``          33%, Metal4 21%, Metal2 8%      and a buffer on 36 of 41
+                          (port register)                                                                      wires
+ret3          channel 2                                                        46 um: Metal3 85%, Metal2 11%,  none
+                                                                               Metal1 3%
+ret3          u_engine2                                  ``ret_e0`` to         1,279 um: Metal5 80%, Metal3    3 a wire (east pin,
+                                                         ``ret_w1``            11%, Metal4 7%, Metal2 2%       middle, west pin), 524
+                                                                                                               to 586 um apart
+ret3          channel 1                                                        46 um: Metal3 85%, Metal2 12%,  none
+                                                                               Metal1 3%
+ret3          u_engine1                                  ``ret_e1`` to         1,277 um: Metal5 82%, Metal3    3 a wire (east pin,
+                                                         ``ret_w2``            9%, Metal4 7%, Metal2 2%        middle, west pin), 511
+                                                                                                               to 589 um apart
+ret3          channel 0                                                        46 um: Metal3 83%, Metal2 12%,  none
+                                                                               Metal1 4%
+ret3          u_engine0                                  ``ret_e2`` to         1,282 um: Metal5 77%, Metal3    3 a wire (east pin,
+                                                         ``ret_w3``            14%, Metal4 6%, Metal2 3%       middle, west pin), 521
+                                                                                                               to 585 um apart
+ret3          top region  ``u_station_ret3`` (S1),                             444 um: Metal5 54%, Metal4      0 or 1 buffer a wire, at
+                          ``u_collect.port_data``,                             19%, Metal3 18%, Metal2 8%      most 157 um apart
+                          ``u_collect.port_valid``,
+                          ``u_collect.port_last``,
+                          ``u_dispatch.free_seen[3]``
+                          (port register)
+====  ======  ==========  =============================  ====================  ==============================  ========================  ======
+
+The top-eco-2 database comes from a synthesis that merged the kind bit 36 of
+the four forward buses into one port register (``fwd[150]``) and one station
+register in ``u_station_fwd3``. Synthesis now keeps one of each per engine, so
+the figures of the top region for that bit were measured on a route that the
+current netlists no longer have.
+
+``scripts/bus_registers.py`` holds every line of this table, except layers and
+repeaters, to the flat netlist: the wires traced, the port registers and the
+station S1 found on the traced paths, the ports crossed at each engine, and the
+cycles. A row that differs is a miss.
+
 Budgets
 -------
 

@@ -7,7 +7,11 @@
 
 --mutate edits the top netlist in memory (bypass turns the station register of engine 2's forward
 data bit 0 into a buffer, extra adds a register behind it, unknown gives it a cell type that no
-Liberty file has, merge drives its output from engine 1's station register), and that run must fail.
+Liberty file has, merge drives its output from engine 1's station register), or with table gives
+the bus table's fwd2 row the wrong input slot at u_engine1, and that run must fail.
+
+Every row of the bus table in the bus plan is held to the traced paths: the wires, the port
+registers and station S1 on the path, the slot ports crossed at each engine, and the cycles.
 """
 
 import argparse
@@ -622,13 +626,15 @@ class Design:
         paths = []
         for node, flop in found:
             registers = []
+            route = []
             step = node
             while step is not None:
+                route.append(step)
                 previous = parent[step]
                 if previous is not None and distance[previous] != distance[step]:
                     registers.append((previous[0], self.flop_at(*previous)))
                 step = previous
-            paths.append((node, flop, registers))
+            paths.append((node, flop, registers, route))
         return best, paths, stops
 
     def comb_sources(self, context, net):
@@ -738,12 +744,15 @@ def plan_tables(text):
             border = lines[index]
             spans = [match.span() for match in re.finditer(r"=+", border)]
             rows = []
+            header = []
             index += 1
             borders = 1
             while index < len(lines) and borders < 3:
                 line = lines[index]
                 if line.strip() and set(line.strip()) <= {"=", " "}:
                     borders += 1
+                elif borders == 1 and line.strip():
+                    header = line.split()
                 elif borders == 2 and line.strip():
                     cells = []
                     for number, (start, end) in enumerate(spans):
@@ -754,7 +763,7 @@ def plan_tables(text):
                     else:
                         rows[-1] = [previous + " " + extra if extra else previous for previous, extra in zip(rows[-1], cells)]
                 index += 1
-            tables.append((border, rows))
+            tables.append((border, rows, header))
         else:
             index += 1
     return tables
@@ -764,7 +773,7 @@ def check_plan_document(path, plan):
     text = read_text(path, "bus plan")
     problems = []
     tables = plan_tables(text)
-    field_tables = [rows for _border, rows in tables if rows and rows[0][:2] == ["31:0", "data"]]
+    field_tables = [rows for _border, rows, _header in tables if rows and rows[0][:2] == ["31:0", "data"]]
     if len(field_tables) < 2:
         return [f"{path}: the two field tables were not found"]
     for direction, rows in zip(("forward", "return"), field_tables[:2]):
@@ -787,6 +796,216 @@ def check_plan_document(path, plan):
     return problems
 
 
+# bus table of the bus plan
+
+TABLE_HEADER = ["Bus", "Wires", "Segment", "Registers", "Ports"]
+QUOTED = re.compile(r"``([^`]+)``")
+
+
+def slot_of(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def crossed(design, route, ports):
+    # route runs from the launch to the capture; a step between the top and an engine is a port
+    for upstream, downstream in zip(route, route[1:]):
+        if upstream[0] == TOP and downstream[0] != TOP:
+            driver = design.engine.driver.get(downstream[1])
+            ports.setdefault(downstream[0], {"in": set(), "out": set()})["in"].add(slot_of(driver[1]))
+        elif upstream[0] != TOP and downstream[0] == TOP:
+            driver = design.top.driver.get(downstream[1])
+            ports.setdefault(upstream[0], {"in": set(), "out": set()})["out"].add(slot_of(driver[2]))
+    return ports
+
+
+def register_name(design, plan, context, cell):
+    name = design.module_of(context).cell_name[cell].split("$")[0]
+    match = re.match(r"^fwd\[(\d+)\]$", name) if context == TOP else None
+    if match:
+        # the dispatcher's port registers take the name of the top's net fwd, which is
+        # {fwd_control[e], fwd_data[e]} for engine e
+        width = len(design.engine.port_bits(plan["forward"]["port"]))
+        engine, bit = divmod(int(match[1]), width)
+        return f"u_dispatch.{'fwd_data' if bit < 32 else 'fwd_control'}[{engine}][{bit}]"
+    return name
+
+
+def names_match(found, documented, instance=False):
+    if instance:
+        return found.startswith(documented + ".")
+    return found == documented or re.fullmatch(re.escape(documented) + r"\[\d+\]", found) is not None
+
+
+def bus_table(text):
+    rows = None
+    for _border, table_rows, header in plan_tables(text):
+        if header[:len(TABLE_HEADER)] == TABLE_HEADER:
+            if rows is not None:
+                raise CheckError("the bus plan has two bus tables")
+            rows = table_rows
+    if rows is None:
+        raise CheckError("the bus plan has no bus table (columns Bus, Wires, Segment, Registers, Ports)")
+    buses = {}
+    for row in rows:
+        if len(row) < 8:
+            raise CheckError(f"bus table row {row[0]!r} has {len(row)} columns")
+        bus, wires, segment, registers, ports, _layers, _repeaters, cycles = row[:8]
+        entry = buses.setdefault(bus, {"wires": None, "cycles": None, "segments": []})
+        if wires:
+            entry["wires"] = wires
+        if cycles:
+            entry["cycles"] = cycles
+        entry["segments"].append((segment, registers, ports))
+    return buses
+
+
+def documented_roles(registers):
+    roles = {}
+    for part in re.split(r"\)\s*,?", registers):
+        if "(" not in part:
+            if part.strip():
+                raise CheckError(f"bus table: registers {part.strip()!r} have no role in parentheses")
+            continue
+        names, role = part.split("(", 1)
+        roles.setdefault(role.strip(), []).extend(QUOTED.findall(names))
+    return roles
+
+
+def check_bus_table(design, plan, text, rows, scan_rows, traced_paths, shared_registers):
+    engines = plan["engines"]
+    buses = bus_table(text)
+    expected_labels = [("fwd" if direction == "forward" else "ret") + str(position)
+                       for direction in ("forward", "return") for position in range(len(engines))]
+    misses = 0
+    for label in sorted(set(buses) - set(expected_labels)):
+        print(f"table {label}: MISS no such bus")
+        misses += 1
+    print()
+    print(f"{'table':<6} {'wires':>7} {'station':<15} {'feedthrough ports':<66} {'cycles':>6}  result")
+    scan_ports = {(row[0], row[1]): row[7] for row in scan_rows}
+    scan_traced = {(row[0], row[1]): row[3] for row in scan_rows}
+    for direction, position, instance, traced, total, counts, failures in rows:
+        label = ("fwd" if direction == "forward" else "ret") + str(position)
+        row = buses.get(label)
+        if row is None:
+            print(f"{label:<6} MISS no row in the bus table")
+            misses += 1
+            continue
+        faults = []
+
+        # wires
+        match = re.fullmatch(r"(\d+) \+ (\d+)", row["wires"] or "")
+        if not match:
+            faults.append(f"wires {row['wires']!r} unparsed")
+        else:
+            registered, scan = int(match[1]), int(match[2])
+            if registered != traced or registered != total:
+                faults.append(f"table gives {registered} registered wires, {traced} of {total} traced")
+            if scan != scan_traced[(direction, position)] or scan != plan["scan"]["chains_per_engine"]:
+                faults.append(f"table gives {scan} scan wires, {scan_traced[(direction, position)]} traced")
+
+        # cycles
+        values = sorted(counts)
+        if row["cycles"] is None or not row["cycles"].isdigit():
+            faults.append(f"cycles {row['cycles']!r} unparsed")
+        elif values != [int(row["cycles"])]:
+            faults.append(f"table gives {row['cycles']} cycles, traced {'/'.join(map(str, values)) or '-'}")
+
+        # registers on the traced paths by role
+        found = {"port register top": set(), "S1": set(), "port register engine": set()}
+        ports = {}
+        set_aside = 0
+        for _field, _bit, chain, route in traced_paths.get((direction, position), []):
+            crossed(design, route, ports)
+            if any(register in shared_registers for register in chain):
+                set_aside += 1
+                continue
+            top_end, engine_end = (chain[0], chain[-1]) if direction == "forward" else (chain[-1], chain[0])
+            found["port register top"].add(register_name(design, plan, *top_end))
+            found["port register engine"].add(register_name(design, plan, *engine_end))
+            for context, cell in chain[1:-1]:
+                found["S1"].add(register_name(design, plan, context, cell))
+        for engine_position, scan_crossed in scan_ports[(direction, position)].items():
+            for way, slots in scan_crossed.items():
+                ports.setdefault(engine_position, {"in": set(), "out": set()})[way].update(slots)
+
+        documented = {"port register top": [], "S1": [], "port register engine": []}
+        document_ports = {}
+        own = instance
+        for segment, registers, port_text in row["segments"]:
+            try:
+                roles = documented_roles(registers)
+            except CheckError as error:
+                faults.append(str(error))
+                continue
+            for role, names in roles.items():
+                if role == "port register":
+                    key = "port register engine" if segment == own else "port register top"
+                elif role == "S1":
+                    key = "S1"
+                else:
+                    faults.append(f"unknown register role {role!r}")
+                    continue
+                documented[key].extend(names)
+            if segment in engines:
+                slots = QUOTED.findall(port_text)
+                if " to " in port_text:
+                    left, right = port_text.split(" to ", 1)
+                    entry = {"in": set(QUOTED.findall(left)), "out": set(QUOTED.findall(right))}
+                else:
+                    entry = {"in": set(slots), "out": set()} if direction == "forward" else {"in": set(), "out": set(slots)}
+                document_ports[engines.index(segment)] = entry
+            elif port_text.strip():
+                faults.append(f"ports given on segment {segment!r}")
+
+        for key, names in documented.items():
+            instance_names = key == "S1"
+            for name in sorted(found[key]):
+                if not any(names_match(name, documented_name, instance_names) for documented_name in names):
+                    faults.append(f"{key} {name} on the path, not in the table")
+            for documented_name in names:
+                if not any(names_match(name, documented_name, instance_names) for name in found[key]):
+                    faults.append(f"{key} {documented_name} in the table, not on the path")
+            if not names:
+                faults.append(f"no {key} in the table")
+
+        for engine_position in sorted(set(ports) | set(document_ports)):
+            traced_ports = ports.get(engine_position, {"in": set(), "out": set()})
+            table_ports = document_ports.get(engine_position)
+            name = engines[engine_position]
+            if table_ports is None:
+                faults.append(f"{name} crossed at {describe_ports(traced_ports)}, no row in the table")
+            elif table_ports != traced_ports:
+                faults.append(f"{name}: table {describe_ports(table_ports)}, traced {describe_ports(traced_ports)}")
+
+        stations = ",".join(sorted({name.split(".")[0] for name in found["S1"]})) or "-"
+        through = ", ".join(f"{engines[engine_position][2:]} {describe_ports(ports[engine_position])}"
+                            for engine_position in sorted(ports) if engine_position != position) or "-"
+        result = "ok" if not faults else "MISS " + "; ".join(faults[:3]) + (f"; and {len(faults) - 3} more" if len(faults) > 3 else "")
+        note = f" ({set_aside} bits with a shared register set aside)" if set_aside and not faults else ""
+        print(f"{label:<6} {row['wires'] or '-':>7} {stations:<15} {through:<66} {row['cycles'] or '-':>6}  {result}{note}")
+        misses += bool(faults)
+    print(f"check bus table: {len(expected_labels) - misses} of {len(expected_labels)} rows match the traced paths")
+    return misses
+
+
+def describe_ports(ports):
+    inputs = "/".join(sorted(ports["in"])) or "-"
+    outputs = "/".join(sorted(ports["out"])) or "-"
+    return f"{inputs}>{outputs}"
+
+
+def mutate_table(text):
+    # engine 2's forward bus enters engine 1 at fwd_w1; the mutant gives fwd_w2
+    lines = text.splitlines()
+    for index, line in enumerate(lines):
+        if re.match(r"^fwd2\s+(\S+\s+)?u_engine1\s", line) and "``fwd_w1``" in line:
+            lines[index] = line.replace("``fwd_w1``", "``fwd_w2``", 1)
+            print("mutation table: the bus table's fwd2 row gives fwd_w2 at u_engine1")
+            return "\n".join(lines) + "\n"
+    raise CheckError("mutation: the fwd2 row at u_engine1 was not found in the bus table")
+
+
 # mutations of the top netlist text
 
 def station_of(design, plan, position, bit):
@@ -800,7 +1019,7 @@ def station_of(design, plan, position, bit):
 
 
 def instance_text(text, raw):
-    pattern = re.compile(r"^ (\S+) " + re.escape(raw) + r"\s+\((.*?)\);", re.M | re.S)
+    pattern = re.compile(r"^[ \t]*(\S+) " + re.escape(raw) + r"\s+\((.*?)\);", re.M | re.S)
     match = pattern.search(text)
     if not match:
         raise CheckError(f"mutation: instance {raw} not found in the top netlist")
@@ -842,12 +1061,12 @@ def trace_forward(design, plan, position, bit, launch):
         best, paths, stops = design.trace(starts, target_flops=launch)
         if best is None:
             return None, f"no launch register within {SEARCH_LIMIT} registers (stopped at {stop_summary(stops)})"
-        for _node, flop, registers in paths:
+        for _node, flop, registers, route in paths:
             launched = launch[(TOP, flop)]
             if launched[1] != bit:
                 return None, f"reaches launch register {design.describe(TOP, flop)} of bit {launched[1]}"
             chain = [(TOP, flop)] + registers + [(position, end)]
-            results.append((best + 1, chain))
+            results.append((best + 1, chain, route))
     return results, None
 
 
@@ -863,7 +1082,8 @@ def main():
     parser.add_argument("--plan", default=os.path.join(SCRIPT_DIR, "bus_registers.json"), help="stations and fields of the bus plan")
     parser.add_argument("--plan-document", default=os.path.join(REPOSITORY, "doc/bus_plan.rst"), help="bus plan to cross-check the data file against")
     parser.add_argument("--liberty", action="append", help="Liberty file (repeat); default the kit's slow cells and the SRAMs")
-    parser.add_argument("--mutate", choices=["bypass", "extra", "unknown", "merge"], help="edit the top netlist in memory; the run must fail")
+    parser.add_argument("--mutate", choices=["bypass", "extra", "unknown", "merge", "table"],
+                        help="edit the top netlist in memory, or with table the bus plan's bus table; the run must fail")
     parser.add_argument("--paths", action="store_true", help="print the registers along every traced bit")
     arguments = parser.parse_args()
 
@@ -907,7 +1127,7 @@ def run(arguments):
     engines = plan["engines"]
     design = Design(top_modules["wcc"], engine, library, engines)
 
-    if arguments.mutate:
+    if arguments.mutate and arguments.mutate != "table":
         stations = [station_of(design, plan, position, 0) for position in (1, 2)]
         print(f"mutation {arguments.mutate}: station register {design.top.cell_name[stations[1]]} of engine 2, forward data bit 0")
         other = design.top.cell_raw[stations[0]] if arguments.mutate == "merge" else None
@@ -922,6 +1142,7 @@ def run(arguments):
             raise CheckError(f"the {direction} fields of the bus plan data do not cover {plan[direction]['port']}[{width - 1}:0] once")
 
     launch = forward_launch(design, plan)
+    traced_paths = {}
     rows = []
     classes = {}
     users = {}
@@ -941,7 +1162,8 @@ def run(arguments):
                     if error:
                         failures.append(f"{field} bit {bit}: {error}")
                         continue
-                    for cycles, chain in results:
+                    for cycles, chain, route in results:
+                        traced_paths.setdefault((direction, position), []).append((field, bit, chain, route))
                         # the collector's port register serves every engine by design
                         for register in chain if direction == "forward" else chain[:-1]:
                             users.setdefault(register, set()).add((direction, position, field, bit))
@@ -998,7 +1220,7 @@ def run(arguments):
 
     print()
     print(f"{'scan':<6} {'engine':<10} {'direction':<14} {'chains':>11} {'registers':>9} {'plan':>5}  result")
-    for direction, position, instance, traced, total, registers, failures in scan_rows:
+    for direction, position, instance, traced, total, registers, failures, _ports in scan_rows:
         label = ("in" if direction == "forward" else "out") + str(position)
         way = "top to engine" if direction == "forward" else "engine to top"
         shown = "/".join(str(value) for value in sorted(registers)) or "-"
@@ -1042,6 +1264,12 @@ def run(arguments):
             shared += 1
     print(f"check own registers: {len(users) - shared} of {len(users)} bus registers serve one engine")
     misses += shared
+
+    document = read_text(arguments.plan_document, "bus plan")
+    if arguments.mutate == "table":
+        document = mutate_table(document)
+    shared_registers = {register for register, buses in users.items() if len({bus[1] for bus in buses}) > 1}
+    misses += check_bus_table(design, plan, document, rows, scan_rows, traced_paths, shared_registers)
 
     for problem in sorted(set(clock_problems))[:10]:
         print(f"clock: {problem}")
@@ -1109,8 +1337,8 @@ def trace_return(design, plan, position, bit, field):
     if best is None:
         return None, f"{key} does not reach the port register within {SEARCH_LIMIT} registers (stopped at {stop_summary(stops)})"
     results = []
-    for _node, flop, registers in paths:
-        results.append((best + 1, [(position, flop)] + registers + [(TOP, capture)]))
+    for _node, flop, registers, route in paths:
+        results.append((best + 1, [(position, flop)] + registers + [(TOP, capture)], route))
     return results, None
 
 
@@ -1122,6 +1350,7 @@ def trace_scan(design, plan):
         for position, instance in enumerate(plan["engines"]):
             registers = set()
             failures = []
+            ports = {}
             for chain in range(scan["chains_per_engine"]):
                 top_bit = position * scan["chains_per_engine"] + chain
                 if direction == "forward":
@@ -1133,13 +1362,15 @@ def trace_scan(design, plan):
                 if start[1] is None or target[1] is None:
                     failures.append(f"chain {chain}: port missing")
                     continue
-                best, _paths, stops = design.trace([start], target_nets={target})
+                best, paths, stops = design.trace([start], target_nets={target})
                 if best is None:
                     failures.append(f"chain {chain}: not traced (stopped at {stop_summary(stops)})")
                     continue
                 registers.add(best)
+                for path in paths:
+                    crossed(design, path[3], ports)
             rows.append((direction, position, instance, scan["chains_per_engine"] - len(failures),
-                         scan["chains_per_engine"], registers, failures))
+                         scan["chains_per_engine"], registers, failures, ports))
     return rows
 
 

@@ -170,7 +170,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make wcc-place ENGINE_VIEW_STAGE=place` | the top through placement, on the placed engine's views |
 | `make signoff-engine` | the engine to GDS, its scan flush and a full `signoff` run |
 | `make signoff` | both levels to GDS, the scan flushes, a full `signoff` run of each, the bus register count, flat timing, the idle power ratio and the hand-off views with their read check |
-| `make bus-registers FLAT_STAGE=place` | the register count along every bus of the flat netlist, and once with a station bypassed, which must fail |
+| `make bus-registers FLAT_STAGE=place` | the register count along every bus of the flat netlist, each row of the bus plan's bus table held to the traced paths, and once each with a station bypassed, a station shared by two engines and a wrong table row, which must fail |
 | `make flat-timing` | flat timing of both routed levels in both modes at the slow and fast corners, and twice on bad inputs, which must fail |
 | `make idle-power` | idle against workload standard-cell power on the routed netlists, and once with the engines' root gates held open, which must fail |
 | `make views` | the hand-off views of both levels into build/views/, from their final databases (no flow stage runs) |
