@@ -150,7 +150,7 @@ rtl row and the top through levels.
 | tests/cases/ | generated test cases (generator: model/gen_cases.py) |
 | flow/ | Yosys and OpenROAD scripts, one per stage, with the SDC of each level |
 | designs/, signoff/ | sign-off configuration; the limits files are locked |
-| doc/ | specification, interface, bus plan, floorplan and clocking, review |
+| doc/ | specification, interface, bus plan, floorplan and clocking, chip integration, review |
 | runs/ | run table, run records, pictures and report excerpts |
 
 ## Tools
