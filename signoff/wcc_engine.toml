@@ -69,6 +69,11 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+[frozen]
+start = "build/wcc_engine/route.odb"
+keep = ["logic", "pins", "outline", "clock_tree"]
+reason = "the change stage after routing repairs slew and capacitance on the routed engine"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

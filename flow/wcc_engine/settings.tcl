@@ -83,5 +83,9 @@ set route_repair_steps {repair repair antennas repair antennas}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 # finishing
-# no change stage after routing: the engine's routes pass on as they are (engine-signoff-5 found
-# no slew or capacitance miss)
+# the change stage after routing gives each driver of a net over the slew or capacitance limit,
+# by the extracted wires, a stronger cell: engine-signoff-6 found one fanout buffer at 325 fF
+# against 300 at the slow corner after the route stage
+set eco_upsize 1
+# the buffer that the change stage puts after a driver with no stronger cell
+set eco_buffer sg13g2_buf_4
