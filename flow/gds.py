@@ -21,6 +21,9 @@ def main():
     config = options.lefdef_config
     # klayout takes relative paths from the DEF's folder, so the build's own views go in absolute
     config.lef_files = [os.path.abspath(path) for path in args.lef]
+    # only the LEFs named here: the engine's folder also holds its abstracts, which define the
+    # engine as a macro a second time
+    config.read_lef_with_def = False
     config.map_file = os.path.abspath(args.map)
     config.macro_layout_files = [os.path.abspath(path) for path in args.gds]
     # cells come only from their GDS, never from LEF geometry (mode 1 would draw the LEF abstracts);
