@@ -104,6 +104,17 @@ if {[info exists eco_output_hold_ports]} {
     }
   }
 }
+# input ports under eco_input_hold_margin likewise; a scan input that drives an engine's chain
+# straight through its port buffer met hold in this view and missed it in shift mode at the fast
+# corner (top-signoff-9, scan_in[0] to u_engine0 by 0.093 ns)
+set early_ports {}
+if {[info exists eco_input_hold_ports]} {
+  foreach port [get_ports -filter "direction == input" $eco_input_hold_ports] {
+    if {[get_property $port slack_min] < $eco_input_hold_margin} {
+      lappend early_ports [get_full_name $port]
+    }
+  }
+}
 set upsized 0
 set buffered 0
 foreach name [dict keys $drivers] {
@@ -183,6 +194,23 @@ foreach port_name $late_ports {
   incr delayed
 }
 puts "change stage: $delayed output ports with a delay cell before their buffer"
+# each such port's input buffer drives a delay cell beside it, which takes all the buffer's loads
+set delayed_inputs 0
+foreach port_name $early_ports {
+  set loads [[[$block findBTerm $port_name] getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    puts "change stage: $port_name has no port buffer as its only load, no delay cell"
+    continue
+  }
+  set buffer_inst [[lindex $loads 0] getInst]
+  set buffer_output [get_pins -of_objects [get_cells [string map {\\ {}} [$buffer_inst getName]]] -filter "direction == output"]
+  set loc [$buffer_inst getLocation]
+  insert_buffer -buffer_cell $eco_delay_cell -net [get_nets -of_objects $buffer_output] \
+    -buffer_name eco_input_delay_$delayed_inputs -net_name eco_input_delay_net_$delayed_inputs \
+    -location [list [ord::dbu_to_microns [lindex $loc 0]] [ord::dbu_to_microns [lindex $loc 1]]]
+  incr delayed_inputs
+}
+puts "change stage: $delayed_inputs input ports with a delay cell after their buffer"
 # only new and resized cells move: every other placed cell is locked while legalizing
 set locked {}
 foreach inst [$block getInsts] {

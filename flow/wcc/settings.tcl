@@ -152,3 +152,7 @@ set eco_buffer sg13g2_buf_4
 set eco_output_hold_ports {m_axis_* s_axis_* scan_out*}
 set eco_output_hold_margin 0.35
 set eco_delay_cell sg13g2_dlygate4sd3_1
+# scan inputs under the same margin take a delay cell after their buffer: the flow mode times them
+# with the functional budget and its own reference, and one missed hold in shift mode
+set eco_input_hold_ports {scan_in*}
+set eco_input_hold_margin 0.35
