@@ -22,16 +22,16 @@ wcc_engine,bench_idle_from_ns,313325
 wcc_engine,bench_idle_to_ns,330345
 wcc_engine,bench_steady_from_ns,207409
 wcc_engine,bench_steady_to_ns,305232
-wcc_engine,cell_area_um2,868114
+wcc_engine,cell_area_um2,862500
 wcc_engine,core_area_um2,1.80093e+06
 wcc_engine,die_area_um2,1.85906e+06
-wcc_engine,excepted_endpoints,1026
+wcc_engine,excepted_endpoints,1030
 wcc_engine,exceptions,9
-wcc_engine,hold_slack_ns,0.088188
+wcc_engine,hold_slack_ns,0.056539
 wcc_engine,max_delays_ns,5.5
 wcc_engine,period_ns,8.51
-wcc_engine,power_mw,61.2401
-wcc_engine,setup_slack_ns,0.190786
-wcc_engine,synth_cells,40043
-wcc_engine,timed_endpoints,25116
-wcc_engine,wire_length_um,2.57703e+06
+wcc_engine,power_mw,61.4908
+wcc_engine,setup_slack_ns,0.380543
+wcc_engine,synth_cells,39392
+wcc_engine,timed_endpoints,25276
+wcc_engine,wire_length_um,2.5639e+06
