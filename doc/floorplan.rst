@@ -32,19 +32,19 @@ the row area (core minus macros, blocks and their keep-outs).
 =====================================  ===============  ===============
 Figure                                 Engine           Top
 =====================================  ===============  ===============
-synthesized cells                      40,043           23,968
-flip-flops, all replaced by scan       5,906            5,875
-cell area after scan (um2)             729,583          575,292
-row area needed at 52% (um2)           1,403,044        1,106,331
-row area of the floorplan (um2)        1,368,906        1,170,273
-starting utilization                   53.3%            49.2%
+synthesized cells                      39,395           24,252
+flip-flops, all replaced by scan       5,945            5,892
+cell area after scan (um2)             726,201          577,538
+row area needed at 52% (um2)           1,396,540        1,110,650
+row area of the floorplan (um2)        1,368,906        1,133,925
+starting utilization                   53.0%            50.9%
 =====================================  ===============  ===============
 
 The engine's outline was set from its first synthesis (712,560 um2 after scan,
 52.0%) and kept when the timing work of the RTL added cells. The top's row
 area counts only the top region, as explained below. ``flow/check_floorplan.tcl``
 measures both figures and holds them within 2 points of 52%. The top starts
-1.3 points below 52%, for the reasons given below.
+1.1 points below 52%, for the reasons given below.
 
 A scan flip-flop (``sg13g2_sdfrbpq_1``, 63.5 um2) is 14.5 um2 larger than the
 plain one, so scan replacement adds 14% to the engine's cell area. Every
@@ -70,7 +70,8 @@ leave: 6,444 - 20 - 4 x 1,165.44 - 4 x 40 rounds to 1,602.1 um on the cell
 site. Its two flat SRAM columns take 2 x 784.48 = 1,569.0 um of that, so the
 east column stands 4.8 um short of engine 0 and the columns are 28.2 um apart.
 Both gaps carry no rows. The region then holds 1,133,900 um2 of rows and the top
-starts at 50.7%, within the floorplan check's 2 points but below 52%.
+starts at 50.9% (50.7% with the netlist of the trials below), within the
+floorplan check's 2 points but below 52%.
 
 Three floorplans of this outline were built to 52% and judged at placement and
 global route against the chosen one, all on the same netlist (runs
@@ -101,7 +102,7 @@ engine 0, 20 um keep-outs (chosen)                overflow, setup -0.076 ns and
 The top's logic sits in the band between the SRAM halves, and at 52% the band
 is too full to route. The pin channels hold only their SRAMs' captures and
 drivers and can't give up rows. A narrower region is not possible either, as
-the SRAM columns fill it, so 50.7% is the highest start this outline allows.
+the SRAM columns fill it, so about 51% is the highest start this outline allows.
 
 The channels and the east strip hold another 254,200 um2 of rows, but they are
 40 um wide and sit next to the engines' slot pins, so they serve the engines'
@@ -403,8 +404,8 @@ on a synchronizer's first stage.
 =========  ==========  ==========  ===========================
 Level      Chains      Clock       Flip-flops a chain
 =========  ==========  ==========  ===========================
-engine     0 to 5      ``clk``     988 (989 in chain 5)
-top        24 to 29    ``clk``     962 or 963
+engine     0 to 5      ``clk``     991 (990 in one chain)
+top        24 to 29    ``clk``     965 (966 in one chain)
 top        30          ``hclk``    101
 =========  ==========  ==========  ===========================
 
