@@ -194,7 +194,9 @@ foreach port_name $late_ports {
   incr delayed
 }
 puts "change stage: $delayed output ports with a delay cell before their buffer"
-# each such port's input buffer drives a delay cell beside it, which takes all the buffer's loads
+# each such port's input buffer drives a delay cell placed among the buffer's loads, which it
+# takes over, so that the buffer keeps the long wire and the delay cell drives a short one (a delay
+# cell beside the port buffer drove 366 fF to an engine's pin in top-signoff-10)
 set delayed_inputs 0
 foreach port_name $early_ports {
   set loads [[[$block findBTerm $port_name] getNet] getITerms]
@@ -204,7 +206,22 @@ foreach port_name $early_ports {
   }
   set buffer_inst [[lindex $loads 0] getInst]
   set buffer_output [get_pins -of_objects [get_cells [string map {\\ {}} [$buffer_inst getName]]] -filter "direction == output"]
-  set loc [$buffer_inst getLocation]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$buffer_inst findITerm X] getNet] getITerms] {
+    if {[$iterm getInst] eq $buffer_inst || [$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    # a block's pin is approached from outside its edge
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set x [expr {$x - [ord::microns_to_dbu 10.0]}]
+    }
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  set loc [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   insert_buffer -buffer_cell $eco_delay_cell -net [get_nets -of_objects $buffer_output] \
     -buffer_name eco_input_delay_$delayed_inputs -net_name eco_input_delay_net_$delayed_inputs \
     -location [list [ord::dbu_to_microns [lindex $loc 0]] [ord::dbu_to_microns [lindex $loc 1]]]
