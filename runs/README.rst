@@ -110,9 +110,43 @@ own-checks-4           d6002a1   flat        routed        +0.016               
 clean-signoff-3        d6002a1   both        routed,       +0.081     0         +0.092     0          make signoff on a clean
                                              sign-off                                                 clone, 182 min; top as
                                                                                                       top-signoff-8; stale rows
+views-1                0e9a845   both        routed                                                   hand-off views of top-eco-2
+                                                                                                      and engine-signoff-5; flat
+                                                                                                      figures equal within 1 ps
+engine-rtl-1           41e1cee   wcc_engine  scan                                                     rtl check alone: 133
+                                                                                                      registers unproved, as in
+                                                                                                      engine-signoff-5
+engine-rtl-2           bee0fcf   wcc_engine  scan                                                     every register kept: rtl
+                                                                                                      passes; 5,945 flip-flops
+mutants-1              0a34289   both        function                                                 survivors traced, none
+                                                                                                      killed; scores unchanged
+top-grt-11             trial     wcc         global route                                  1          52.0%, column gaps 20 and
+                                                                                                      13 um, band keep-out 30 um
+top-grt-12             trial     wcc         global route  -8.1                            0          52.2%, column gap 28.2 um;
+                                                                                                      repair stopped (GRT-0229)
+top-grt-13             ed521b9   wcc         global route  -0.076               +0.090     0          50.7%, chosen floorplan;
+                                                                                                      netlist of top-grt-10
+top-grt-14             trial     wcc         placement                                                52.2%, pin channel rows
+                                                                                                      halved; DPL-0036
+engine-signoff-6       ea010c8   wcc_engine  routed,       +0.381     0         +0.057     0          one buffer at 325.1 fF
+                                             sign-off                                                 (electrical); change stage
+                                                                                                      turned on
+engine-signoff-7       1e8b332   wcc_engine  routed,       +0.381     0         +0.057     0          SIGNOFF PASS, --record;
+                                             sign-off                                                 53,138 cells, 61.5 mW
+top-signoff-9          957afa5   wcc         routed,                            -0.093     0          stopped: shift hold at
+                                             sign-off                                                 scan_in[0] to u_engine0
+top-signoff-10         1ae4517   wcc         routed,                                       0          stopped: input delay cells
+                                             sign-off                                                 at 366 fF, 2.68 ns slew
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
+
+- engine_rtl_1.rst: the registers that synthesis merged or narrowed, and the
+  synthesis that keeps them.
+- mutants_1.rst: why no test at the block's ports sees the surviving mutants,
+  and the core reset run's TABLE write sweep.
+- top_floorplan_3.rst: the outline at the die_area goal and the floorplans
+  built to 52%.
 
 - top_eco_1.rst: the change stage on the routed top, its sign-off and the own
   checks.
