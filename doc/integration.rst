@@ -36,12 +36,11 @@ The flat port slacks were read from the views of views-1 with the flat
 netlist, its constraints and every instance's SPEF, as ``make views-check``
 reads them.
 
-The outline in the settings is now 6,444 x 1,620 um, 36 um shorter, to meet
+The outline is 6,444 x 1,620 um, 36 um shorter than in top-signoff-8, to meet
 the outline goal of 10,440,000 um2. The height, the pins and the supply straps'
-y positions stay as they are, the east edge, the engines and the straps' east
-ends move 36 um west, and every routed figure will be taken again from the
-build of that outline. Figures that depend on the outline and have not been
-measured yet are marked "(run: new build)".
+y positions are those of top-signoff-8, and the east edge, the engines and the
+straps' east ends lie 36 um further west. The figures of the new outline were
+measured on the final database of top-signoff-11.
 
 Outline and keep-outs
 ---------------------
@@ -55,16 +54,16 @@ Item                           Settings, 6,444 um outline           top-signoff-
 outline                        6,444 x 1,620 um, 10,439,280 um2     6,480 x 1,620 um, 10,497,600 um2
 core (rows)                    x 10.08 to 6,433.92 um,              x 10.08 to 6,469.92 um,
                                y 11.34 to 1,606.50 um               y 11.34 to 1,606.50 um
-                               (run: new build)
+                               (top-signoff-11)
 engine ``u_engineK``, lower    1,612.16 + 1,205.44 K, 11.34 um      1,648.16 + 1,205.44 K, 11.34 um
-left                           (run: new build)
+left                           (top-signoff-11)
 engine size                    1,165.44 x 1,595.16 um               1,165.44 x 1,595.16 um
 =============================  ===================================  ===================================
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the area from
 the west edge (x = 0) to the east edge of the core and from y = 10.71 um to
 y = 1,607.13 um (views-1, east end x = 6,469.92 um; for the 6,444 um outline
-(run: new build)). The chip routes nothing across the block on any layer. The
+6,433.92 um in top-signoff-11). The chip routes nothing across the block on any layer. The
 top's own clock branches run east over the engines on TopMetal2 and its grid
 uses TopMetal1 and TopMetal2, so no layer is left free.
 
@@ -121,7 +120,8 @@ an ``sg13g2_buf_4`` beside its pin, and 79 inputs meet one ``sg13g2_buf_4``
 inputs meet a hold delay cell (``sg13g2_dlygate4sd3_1``) first. The flow now
 puts hold delays behind the port buffers, so that every switching input meets
 exactly one ``sg13g2_buf_4`` (Implementation flow, section Ports and block
-edges), which the build of the new outline will show (run: new build).
+edges), and ``make check-levels`` finds that true on both levels of
+top-signoff-11 at placement and once routed.
 ``clk`` drives the four engines' root clock gates and one ``sg13g2_buf_4``,
 and ``hclk`` one ``sg13g2_buf_16`` (36.1 fF and 33.8 fF in the slow timing
 view of views-1). ``ahb_htrans[0]``, ``ahb_hburst`` and ``ahb_hprot`` are never
@@ -151,8 +151,7 @@ There are 21 straps of each net, alternating every 37.8 um. Measured on the
 final database of top-signoff-8, the ``VSS`` straps are centred at
 y = 31.34 + 75.6 k um and the ``VDD`` straps at y = 69.14 + 75.6 k um
 (k = 0 to 20), and every strap runs from x = 10.08 um to the east edge of the
-core, 6,469.92 um in that run and 6,433.92 um for the 6,444 um outline
-(run: new build).
+core, 6,469.92 um in that run and 6,433.92 um in top-signoff-11.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -446,12 +445,11 @@ port budgets                    ``wcc_engine/wcc_engine_func.sdc``,        ``flo
 
 The layout holds the cell ``wcc`` with four placements of ``wcc_engine``, at
 x = 1,648.16, 2,853.60, 4,059.04 and 5,264.48 um in views-1, and
-x = 1,612.16, 2,817.60, 4,023.04 and 5,228.48 um for the 6,444 um outline
-(run: new build). ``make views`` opens it in KLayout and fails unless
+x = 1,612.16, 2,817.60, 4,023.04 and 5,228.48 um in top-signoff-11. ``make views`` opens it in KLayout and fails unless
 ``wcc_engine`` is placed exactly four times and holds cells and shapes.
 
 The abstract in views-1 is 6,480 x 1,620 um, and for the 6,444 um outline
-6,444 x 1,620 um (run: new build). It has the 263 signal pins of the table
+6,444 x 1,620 um (top-signoff-11). It has the 263 signal pins of the table
 above and the supply straps as ``VDD`` and ``VSS`` pins.
 
 The timing views are written with the functional constraints, each engine's
