@@ -4,19 +4,19 @@ wcc,bench_idle_from_ns,313325
 wcc,bench_idle_to_ns,330345
 wcc,bench_steady_from_ns,207409
 wcc,bench_steady_to_ns,305232
-wcc,cell_area_um2,756169
-wcc,core_area_um2,1.03045e+07
-wcc,die_area_um2,1.04976e+07
-wcc,excepted_endpoints,5948
+wcc,cell_area_um2,760223
+wcc,core_area_um2,1.02471e+07
+wcc,die_area_um2,1.04393e+07
+wcc,excepted_endpoints,5968
 wcc,exceptions,19
-wcc,hold_slack_ns,0.092447
+wcc,hold_slack_ns,0.085738
 wcc,max_delays_ns,8.51
 wcc,period_ns,8.51
-wcc,power_mw,280.57
-wcc,setup_slack_ns,0.081237
-wcc,synth_cells,23956
-wcc,timed_endpoints,30225
-wcc,wire_length_um,3.04706e+06
+wcc,power_mw,282.143
+wcc,setup_slack_ns,0.111251
+wcc,synth_cells,24240
+wcc,timed_endpoints,30313
+wcc,wire_length_um,2.99027e+06
 wcc_engine,bench_four_tile_cycles,4195
 wcc_engine,bench_idle_from_ns,313325
 wcc_engine,bench_idle_to_ns,330345
