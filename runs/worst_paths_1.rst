@@ -80,7 +80,7 @@ shift    fast    same                                                      +5.35
 
 Flat timing finds the same path as the top's sign-off run at the slow corner,
 0.102 ns worse: the flat script reads the kit's standard-cell Liberty (revision
-0.1.4), which is slower than the one sign-off reads (0.1.3), and the path has
-1.1 ns more data delay than clock. Only 9 ps are left there, so the select
+0.1.4), which is slower than the one sign-off reads (0.1.3): the data path
+takes 0.084 ns longer and the launch clock 0.023 ns. Only 9 ps are left there, so the select
 tree above is the first thing to improve. The shift-mode setup path is the reset's bound through engine 0's pin
 and three engines' feedthroughs to engine 3 (7.65 ns of 8.51 in 24 stages).
