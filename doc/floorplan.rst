@@ -331,9 +331,21 @@ VSS    0.957 mV (0.080%),           0.944 mV (0.079%),             1.901 mV (0.1
                                     the engines' pins
 =====  ===========================  =============================  =================
 
+The same analysis on this round's levels, whose engines draw 61.49 mW each
+(engine-signoff-7 and top-signoff-11, the 6,444 um outline):
+
+=====  ===========================  =============================  =================
+Rail   Engine, engine-signoff-7     Top, top-signoff-11            Both levels
+=====  ===========================  =============================  =================
+VDD    0.884 mV (0.074%),           1.04 mV (0.087%),              1.92 mV (0.160%)
+       ``clkload46``                ``clkload185``
+VSS    1.16 mV (0.097%),            0.94 mV (0.078%),              2.10 mV (0.175%)
+       ``clkload249``               ``clk_delay_3``
+=====  ===========================  =============================  =================
+
 The sum adds each level's worst point wherever it lies, so it bounds the drop
-at every cell of an engine. Both rails stay below 0.16% of the 3% (36 mV)
-budget, and each level below 0.08% of its 1.5%. The four engines see the same
+at every cell of an engine. Both rails stay below 0.18% of the 3% (36 mV)
+budget, and each level below 0.1% of its 1.5%. The four engines see the same
 drop at their pins to within 1 uV, because every TopMetal2 strap runs the full
 length of the block.
 

@@ -11,14 +11,26 @@ clock of 117.5 MHz (8.51 ns).
 
 ![Routed top](runs/wcc_final.png)
 
-@PICTURE@
+The routed top of this round (runs top-signoff-11 and clean-signoff-4, flow of
+commit `abddc13`): from west to east the top region, whose eight blend SRAMs
+lie flat along the north and south edges with the logic band between them,
+then the four engine abstracts with a 40 um channel after each of the first
+three and the 40 um east strip. runs/wcc_engine_place.png shows the placed
+engine.
 
-@STATUS@
+Both levels are SIGNOFF PASS: the engine in engine-signoff-7 and the top, with
+that engine, in top-signoff-11, each recorded in runs/signoff.csv. Both ran on
+the work build of the flow of commit `abddc13`. `make signoff` on a clean clone
+(clean-signoff-4, started at commit `53abe7e` and brought forward to `d0051ac`
+before each changed stage ran, so its build is that of `d0051ac`) rebuilt both
+levels bit for bit (identical databases) and @CLEAN_VERDICT@ The one open target
+is the top's starting utilization (50.9% against 52%, signoff/pending). The
+figures below come from those runs; later commits change only documents.
 
 ## Targets and measured results
 
 Every figure names the run that made it; runs/README.rst gives each run's
-commit and runs/signoff.csv the recorded sign-off figures. @RUNS@
+commit and runs/signoff.csv the recorded sign-off figures.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
@@ -33,14 +45,28 @@ commit and runs/signoff.csv the recorded sign-off figures. @RUNS@
 | Engine static IR drop | at most 1.5% | 0.097% | met | engine-signoff-7 |
 | Engine netlist against RTL, equivalence | equal | equal (427 of 18,862 compare points rest on random runs, as the check notes) | met | engine-signoff-7 |
 | Engine power, workload | none | 61.5 mW (typical) | | engine-signoff-7 |
-@TOP_ROWS@
-| Static IR drop, both levels | at most 3% per rail | @IR_BOTH@ | met | engine-signoff-7, @TOPRUN@ |
-| Bench, coverage, mutants | sign-off bars | lines 98.8%, branches 97.8%, mutants 86.7% (engine draw); top draw 93.3% | met | engine-signoff-7, @TOPRUN@ |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | met | top-signoff-11 |
+| Top setup and hold, routed | not negative | setup +0.111 ns (functional, slow), +3.842 ns (shift); hold +0.086 ns (fast, both modes) | met | top-signoff-11 |
+| Top slew, capacitance, fanout, port buffers | kit limits | within limits (worst capacitance 282.7 fF of 300) | met | top-signoff-11 |
+| Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | pass (frozen): 5 cells resized, 53 added, 185 nets routed again | met | top-signoff-11 |
+| Top clocks | port skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | met | top-signoff-11 |
+| Top antennas | ratio at most 200 | no net over the ratio, with the engines' gate areas in their abstract | met | top-signoff-11 |
+| Top DRC, LVS | clean | clean | met | top-signoff-11 |
+| Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs, as the check notes) | met | top-signoff-11 |
+| Top gate-level bench, power, IR drop | pass, none, at most 1.5% | gatesim passes; 282.1 mW on the workload (typical; each engine with its own run's 61.5 mW); IR drop 0.087% | met | top-signoff-11 |
+| Static IR drop, both levels | at most 3% per rail | VDD 0.160%, VSS 0.175% (each level's worst drop added) | met | engine-signoff-7, top-signoff-11 |
+| Bench, coverage, mutants | sign-off bars | lines 98.8%, branches 97.8%, mutants 86.7% (engine draw); top draw 93.3% | met | engine-signoff-7, top-signoff-11 |
 | Starting utilization | 52% | engine 53.0%, top 50.9% | top missed (pending) | floorplan check, top-grt-11 to 14 |
-| Outline | at most 10,440,000 um2 (goal) | 6,444 x 1,620 um, 10,439,280 um2 | met | @TOPRUN@ |
+| Outline | at most 10,440,000 um2 (goal) | 6,444 x 1,620 um, 10,439,280 um2 | met | top-signoff-11 |
 | Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | met | floorplan check |
 | Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | met | `make check-levels` |
-@OWN_ROWS@
+| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | met | clean-signoff-4 |
+| Flat timing, both modes, slow and fast | met | setup +0.009 ns (functional), +0.504 ns (shift); hold +0.054 ns in both modes | met | clean-signoff-4 |
+| Idle power | at most 15% of workload | @IDLE@ | @IDLE_STATUS@ | clean-signoff-4 |
+| Scan flush, every chain | passes, fails on a cut chain | @FLUSH@ | @FLUSH_STATUS@ | clean-signoff-4, `make scan-flush-engine` |
+| Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed | met | `make xcheck` |
+| Hand-off views | built from the final databases and read back | @VIEWS@ | @VIEWS_STATUS@ | clean-signoff-4 |
+| `make signoff` from a clean checkout | runs to its end | @CLEAN_ROW@ | @CLEAN_STATUS@ | clean-signoff-4 |
 
 ## RTL freeze
 
