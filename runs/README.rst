@@ -137,6 +137,16 @@ top-signoff-9          957afa5   wcc         routed,                            
                                              sign-off                                                 scan_in[0] to u_engine0
 top-signoff-10         1ae4517   wcc         routed,                                       0          stopped: input delay cells
                                              sign-off                                                 at 366 fF, 2.68 ns slew
+top-signoff-11         abddc13   wcc         routed,       +0.111     0         +0.086     0          SIGNOFF PASS, --record;
+                                             sign-off                                                 41,951 cells, 282.1 mW
+clean-signoff-4        d0051ac   both        routed,       +0.111     0         +0.086     0          make signoff on a clean
+                                             sign-off                                                 clone; databases equal to
+                                                                                                      engine-signoff-7, top-
+                                                                                                      signoff-11; flat +0.009 /
+                                                                                                      +0.054; idle 2.85%
+antenna-probe-2        d0051ac   wcc         routed                                                   deck without diode credit
+                                                                                                      on clean-signoff-4's GDS:
+                                                                                                      8 gate polygons, worst 209.2
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
@@ -147,6 +157,8 @@ Records:
   and the core reset run's TABLE write sweep.
 - top_floorplan_3.rst: the outline at the die_area goal and the floorplans
   built to 52%.
+- worst_paths_1.rst: the worst setup and hold paths of both levels and flat,
+  by mode and corner.
 
 - top_eco_1.rst: the change stage on the routed top, its sign-off and the own
   checks.

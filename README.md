@@ -62,10 +62,10 @@ commit and runs/signoff.csv the recorded sign-off figures.
 | Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | met | `make check-levels` |
 | Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | met | clean-signoff-4 |
 | Flat timing, both modes, slow and fast | met | setup +0.009 ns (functional), +0.504 ns (shift); hold +0.054 ns in both modes | met | clean-signoff-4 |
-| Idle power | at most 15% of workload | @IDLE@ | @IDLE_STATUS@ | clean-signoff-4 |
-| Scan flush, every chain | passes, fails on a cut chain | @FLUSH@ | @FLUSH_STATUS@ | clean-signoff-4, `make scan-flush-engine` |
+| Idle power | at most 15% of workload | 2.85% (routed netlists with extracted wires); fails with the engines' root gates stuck open | met | clean-signoff-4 |
+| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines pass (990 or 991 flip-flops through each engine's chains); engine chains pass in CI, and a cut chain fails there | met | clean-signoff-4, `make scan-flush-engine` |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed | met | `make xcheck` |
-| Hand-off views | built from the final databases and read back | @VIEWS@ | @VIEWS_STATUS@ | clean-signoff-4 |
+| Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas on all 602 signal pins, Liberty and budgets; flat setup and hold from the views equal flat timing's within 1 ps; fails with an engine SPEF missing | met | clean-signoff-4 |
 | `make signoff` from a clean checkout | runs to its end | @CLEAN_ROW@ | @CLEAN_STATUS@ | clean-signoff-4 |
 
 ## RTL freeze
@@ -82,7 +82,49 @@ test, and is listed here. None was made.
 
 ## What is closed and what is open
 
-@CLOSED_OPEN@
+Closed: the specification, interface, bus plan with its table of the eight
+buses, chip integration manual and review table (doc/), the bit-exact
+reference model and its generated cases, the RTL of every unit at full size
+with all 20 SRAMs (frozen), the self-checking testbench with coverage and
+mutants passing the sign-off bars, the constraints of both levels and modes,
+synthesis that keeps every register of the RTL (engine-rtl-2), both levels
+routed to GDS and SIGNOFF PASS (engine-signoff-7, top-signoff-11), a change
+stage after routing at both levels, one port buffer as the only load of every
+input pin of both levels, the engines' antenna areas in their abstract, flat
+setup and hold met in both modes, the bus register count against the bus
+table, idle power, scan flush of every chain, and the hand-off views with their
+read check (`make views`, `make views-check`). Each level's thread count is
+pinned in flow/Makefile, and two builds of the same flow gave identical
+databases.
+
+Open, or listed as a weakness:
+
+- The top region starts at 50.9%, not 52% (signoff/pending). The SRAM columns
+  fill the region that the outline goal allows, and three floorplans at 52%
+  failed in global routing or placement (runs/top_floorplan_3.rst).
+- Flat functional setup keeps 9 ps at the slow corner (a dispatcher select
+  gate driving 267 fF, runs/worst_paths_1.rst).
+- Surviving mutants: none was killed. Each has a written reason why no test at
+  the block's ports sees it (runs/mutants_1.rst). Five engine survivors are
+  visible only at the engine's own ports, which have no testbench.
+- A TABLE write answered OKAY and then cut by a core reset within about two
+  cycles is lost in all four engines. The specification gives no outcome for
+  that case, so the testbench does not judge it.
+- The fabric reset during a write (S3) can't be seen at the ports in
+  zero-delay simulation.
+- The kit's antenna deck made blind to diodes, run by KLayout on the top GDS
+  as a probe: on clean-signoff-4's top GDS it marks 32
+  markers on 8 gate polygons, all in the top region and none at an engine's
+  pins; the worst summed ratio is 209.2 against 200 (204.1 on top-eco-2's
+  GDS). Sign-off's antenna check, which now sees the engines' gates through
+  their abstract, passes.
+- Sign-off reads the standard-cell Liberty of the OpenROAD flow scripts'
+  platform (revision 0.1.3); the flow and flat timing read the kit's (0.1.4),
+  which is slower (runs/engine_signoff_5.rst).
+- The supply straps are the block's pins on TopMetal2 and are taken as ideal;
+  fed only at their ends they would drop about 26 mV (Floorplan and clocking,
+  section IR drop across the levels).
+
 
 ## Layout of the repository
 
