@@ -165,9 +165,10 @@ round.
 Change stage on the routed database
 -----------------------------------
 
-``flow/eco.tcl`` runs between the route stage and the finish stage. A level
-without ``eco_upsize`` in its settings (the engine) passes its routes on as
-they are. At the top it:
+``flow/eco.tcl`` runs between the route stage and the finish stage at both
+levels. The engine's stage only resizes drivers (engine-signoff-6 found one
+fanout buffer at 325.1 fF against 300 fF, and the stage made it an
+``sg13g2_buf_2``). At the top it:
 
 - extracts the routed database in a session of its own (``flow/extract.tcl``,
   each corner's capacitance scaled as sign-off scales it) and reads the SPEF
@@ -188,6 +189,13 @@ they are. At the top it:
   of ``scan_out[28]``, whose register also drives ``m_axis_tdata[6]``, went
   from +0.031 to -0.030 ns, since that register's output lost the long wire to
   the stream port's buffer;
+- puts a ``sg13g2_dlygate4sd3_1`` after the port buffer of each scan input
+  whose hold slack in the flow's mode is under 0.35 ns, placed among the
+  buffer's loads, which it takes over. The flow's mode times the scan inputs
+  with the functional budget, and top-signoff-9 missed shift-mode hold at the
+  fast corner by 0.093 ns from ``scan_in[0]`` to engine 0, a path the flow
+  mode had met. A first form placed the delay cell beside the port buffer,
+  where it drove the long wire to the engine (366 fF, top-signoff-10);
 - locks every other cell, legalizes the changed ones within 100 sites and 20
   rows, and routes only the nets of changed cells again, each inside the guides
   it was routed in, with Metal1 and Metal2 guides around the changed cells (a
