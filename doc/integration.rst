@@ -9,38 +9,35 @@ views, flat netlist with constraints and parasitics. The function is given in
 the specification, the ports and registers in the Interface document, and the
 floorplan in the Floorplan and clocking document.
 
-The block is not signed off. The engine's sign-off run is OPEN on its netlist
-to RTL comparison, and the top's run is OPEN through that level (Runs).
+Both levels are SIGNOFF PASS, the engine in engine-signoff-7 and the top, with
+that engine, in top-signoff-11 (Runs). The open item is the top's starting
+utilization, 50.9% against the 52% goal.
 
 Figures and their runs
 ----------------------
 
-Every routed figure below comes from one of these runs. The top's runs use the
-engine of engine-signoff-5:
+Every routed figure below comes from one of these runs, all on the
+6,444 x 1,620 um outline. The top's run uses the engine of engine-signoff-7:
 
-====================  ===================================================  ==================
-Run                   What it is                                           Block outline
-====================  ===================================================  ==================
-engine-signoff-5      the engine routed to GDS and signed off in full      engine only
-top-signoff-8         the routed top (database of top-eco-2) signed off    6,480 x 1,620 um
-                      in full
-own-checks-4          flat timing, bus register count, idle power and      6,480 x 1,620 um
-                      scan flush on those two databases
-views-1               ``make views`` and ``make views-check`` on those     6,480 x 1,620 um
-                      databases
-====================  ===================================================  ==================
+======================  ===================================================
+Run                     What it is
+======================  ===================================================
+engine-signoff-7        the engine routed to GDS and signed off in full
+top-signoff-11          the routed top signed off in full
+clean-signoff-4         ``make signoff`` on a clean clone, which rebuilt
+                        both levels with databases identical to those of
+                        the two runs above, with flat timing and the own
+                        checks
+clean-signoff-4 views   ``make views`` and ``make views-check`` run
+                        separately on the final databases and the flat
+                        timing results of clean-signoff-4
+======================  ===================================================
 
-Pin positions, supply straps, keep-outs and chain lengths were read from the
-final databases and the GDS that top-signoff-8 and engine-signoff-5 judged.
-The flat port slacks were read from the views of views-1 with the flat
-netlist, its constraints and every instance's SPEF, as ``make views-check``
-reads them.
-
-The outline is 6,444 x 1,620 um, 36 um shorter than in top-signoff-8, to meet
-the outline goal of 10,440,000 um2. The height, the pins and the supply straps'
-y positions are those of top-signoff-8, and the east edge, the engines and the
-straps' east ends lie 36 um further west. The figures of the new outline were
-measured on the final database of top-signoff-11.
+Pin positions, supply straps, port cells and chain lengths were read from the
+final databases that top-signoff-11 and engine-signoff-7 judged, and the
+keep-outs from the GDS of clean-signoff-4. The flat port slacks were read in
+OpenSTA from the final netlists of clean-signoff-4, the constraints and every
+instance's SPEF, as flat timing reads them.
 
 Outline and keep-outs
 ---------------------
@@ -48,26 +45,25 @@ Outline and keep-outs
 The views describe the block in R0, with its west edge facing the image
 formation DMA, whose closeness the input stream budget assumes.
 
-=============================  ===================================  ===================================
-Item                           Settings, 6,444 um outline           top-signoff-8, measured
-=============================  ===================================  ===================================
-outline                        6,444 x 1,620 um, 10,439,280 um2     6,480 x 1,620 um, 10,497,600 um2
-core (rows)                    x 10.08 to 6,433.92 um,              x 10.08 to 6,469.92 um,
-                               y 11.34 to 1,606.50 um               y 11.34 to 1,606.50 um
-                               (top-signoff-11)
-engine ``u_engineK``, lower    1,612.16 + 1,205.44 K, 11.34 um      1,648.16 + 1,205.44 K, 11.34 um
-left                           (top-signoff-11)
-engine size                    1,165.44 x 1,595.16 um               1,165.44 x 1,595.16 um
-=============================  ===================================  ===================================
+=============================  ===================================
+Item                           top-signoff-11, measured
+=============================  ===================================
+outline                        6,444 x 1,620 um, 10,439,280 um2
+core (rows)                    x 10.08 to 6,433.92 um,
+                               y 11.34 to 1,606.50 um
+engine ``u_engineK``, lower    1,612.16 + 1,205.44 K, 11.34 um
+left
+engine size                    1,165.44 x 1,595.16 um
+=============================  ===================================
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the area from
-the west edge (x = 0) to the east edge of the core and from y = 10.71 um to
-y = 1,607.13 um (views-1, east end x = 6,469.92 um; for the 6,444 um outline
-6,433.92 um in top-signoff-11). The chip routes nothing across the block on any layer. The
+the west edge (x = 0) to the east edge of the core (x = 6,433.92 um) and from
+y = 10.71 um to y = 1,607.13 um (clean-signoff-4 views). The chip routes nothing
+across the block on any layer. The
 top's own clock branches run east over the engines on TopMetal2 and its grid
 uses TopMetal1 and TopMetal2, so no layer is left free.
 
-Outside the obstruction the GDS of top-signoff-8 holds no metal apart from the
+Outside the obstruction the GDS of clean-signoff-4 holds no metal apart from the
 signal pins at the west edge. The margins are 10.71 um at the south edge,
 12.87 um at the north edge and 10.08 um at the east edge. Only NWell and pSD
 of the last cell in each row reach past the core's east edge, by up to
@@ -83,8 +79,7 @@ rectangle from x = 0 to x = 1.2 um. They are stacked at a pitch of 0.84 um,
 with 3.36 um more between groups, around mid-height. Within a group the ports
 follow the order of the table, and bits rise with y, so bit n of a bus lies
 0.84 n um above its bit 0. The positions were measured on the final database
-of top-signoff-8, and the 6,444 um outline keeps them, since the pin script
-centres the stack on the unchanged height.
+of top-signoff-11.
 
 ==========================  ==========================================  ====  ======  ================
 Group, south to north       Ports                                       Pins  Clock   Pin centres, y
@@ -114,18 +109,15 @@ scan                        ``scan_in[30:0]``, ``scan_out[30:0]``       62    sh
 For example, ``scan_in[k]`` lies at y = 878.64 + 0.84 k um and ``scan_out[k]``
 at y = 904.68 + 0.84 k um.
 
-In the final database of top-signoff-8, each of the 116 outputs is driven by
-an ``sg13g2_buf_4`` beside its pin, and 79 inputs meet one ``sg13g2_buf_4``
-(8 of them with an antenna diode beside it). The other 58 stream and scan
-inputs meet a hold delay cell (``sg13g2_dlygate4sd3_1``) first. The flow now
-puts hold delays behind the port buffers, so that every switching input meets
-exactly one ``sg13g2_buf_4`` (Implementation flow, section Ports and block
-edges), and ``make check-levels`` finds that true on both levels of
-top-signoff-11 at placement and once routed.
+In the final database of top-signoff-11, each of the 116 outputs is driven by
+an ``sg13g2_buf_4`` beside its pin, and each of the 137 switching inputs meets
+exactly one ``sg13g2_buf_4`` (5 of them with an antenna diode beside it). The
+hold delay cells (``sg13g2_dlygate4sd3_1``) of 68 stream and scan inputs lie
+behind the port buffer (Implementation flow, section Ports and block edges).
 ``clk`` drives the four engines' root clock gates and one ``sg13g2_buf_4``,
-and ``hclk`` one ``sg13g2_buf_16`` (36.1 fF and 33.8 fF in the slow timing
-view of views-1). ``ahb_htrans[0]``, ``ahb_hburst`` and ``ahb_hprot`` are never
-read and have no load.
+and ``hclk`` one ``sg13g2_buf_16`` (39.6 fF and 37.2 fF in the slow timing
+view of clean-signoff-4 views). ``ahb_htrans[0]``, ``ahb_hburst`` and
+``ahb_hprot`` are never read and have no load.
 
 Supply
 ------
@@ -148,10 +140,10 @@ Metal1        0.44 um                    cell rails along the rows
 ============  =========================  ===================================================
 
 There are 21 straps of each net, alternating every 37.8 um. Measured on the
-final database of top-signoff-8, the ``VSS`` straps are centred at
+final database of top-signoff-11, the ``VSS`` straps are centred at
 y = 31.34 + 75.6 k um and the ``VDD`` straps at y = 69.14 + 75.6 k um
 (k = 0 to 20), and every strap runs from x = 10.08 um to the east edge of the
-core, 6,469.92 um in that run and 6,433.92 um in top-signoff-11.
+core at x = 6,433.92 um.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -162,27 +154,27 @@ clocking, section IR drop across the levels). Each share is a limit of its
 level's sign-off run.
 
 =====  ====================================  ====================================  ==========================
-Rail   Engine share, engine-signoff-5        Top share, top-signoff-8              Both levels, limit 3%
+Rail   Engine share, engine-signoff-7        Top share, top-signoff-11             Both levels, limit 3%
 =====  ====================================  ====================================  ==========================
-VDD    0.784 mV, 0.065% of 1.5%              0.824 mV, 0.069% of 1.5%              1.608 mV, 0.134%
-VSS    0.957 mV, 0.080% of 1.5%              0.944 mV, 0.079% of 1.5%              1.901 mV, 0.158%
+VDD    0.884 mV, 0.074% of 1.5%              1.04 mV, 0.087% of 1.5%               1.92 mV, 0.161%
+VSS    1.16 mV, 0.097% of 1.5%               0.94 mV, 0.078% of 1.5%               2.10 mV, 0.175%
 =====  ====================================  ====================================  ==========================
 
-The top's run loads every engine with the 61.24 mW of the engine's own
-workload run, so the block draws 280.6 mW (typical corner, sustained
-workload), about 234 mA per rail.
+The top's run loads every engine with the 61.49 mW of the engine's own
+workload run, so the block draws 282.1 mW (typical corner, sustained
+workload), about 235 mA per rail.
 
 Both runs take the supply pins as ideal along their whole length. The figures
 therefore hold only when the chip feeds every TopMetal2 strap along its length.
 TopMetal2 is the kit's top metal and the abstract obstructs it over the block,
 so a chip grid reaches the straps at their west and east ends, unless pads or
-bumps are opened over them. Fed at both ends alone, a strap has 18.7 ohm
+bumps are opened over them. Fed at both ends alone, a strap has 18.6 ohm
 between them, and the straps would drop about 26 mV (2.2%) at mid-length. That
 is within 3% with the engine's share added, but over the top's 1.5%. Fed from
 the west end alone they would drop about 104 mV (8.7%). These two figures are
-hand estimates for the 6,460 um straps of top-signoff-8 (Floorplan and
-clocking, section IR drop across the levels), and no IR run was made with the
-straps fed at their ends.
+hand estimates (Floorplan and clocking, section IR drop across the levels)
+scaled to the 6,424 um straps and the 282.1 mW of top-signoff-11, and no IR
+run was made with the straps fed at their ends.
 
 Clocks and resets
 -----------------
@@ -207,20 +199,23 @@ corner (1.2 V, 25 C) also timed. The two clocks meet only inside the AHB
 bridge, through two-flop synchronizers under a four-phase handshake, so the
 chip needs no phase relation between them.
 
-=======================================================  ======================  ==============
+=======================================================  ======================  ===============
 Clock figure                                             Value                   Run
-=======================================================  ======================  ==============
-mean arrival of ``clk`` at the top's registers           2.83 ns slow,           top-signoff-8
-                                                         1.17 ns fast
-mean arrival of ``hclk`` at the bridge's registers       0.60 ns slow,           top-signoff-8
+=======================================================  ======================  ===============
+mean arrival of ``clk`` at the top's registers           2.99 ns slow,           top-signoff-11
+                                                         1.23 ns fast
+mean arrival of ``hclk`` at the bridge's registers       0.59 ns slow,           top-signoff-11
                                                          0.25 ns fast
-clock tree path of ``clk`` in the slow timing view,      1.57 ns min,            views-1
-rising edge                                              1.59 ns max
-clock tree path of ``hclk`` in the slow timing view,     0.49 ns min,            views-1
-rising edge                                              0.53 ns max
-skew of the port registers, limit 0.5 ns                 0.228 ns                top-signoff-8
-clock slew at the registers, typical, limit 150 ps       82.6 ps                 top-signoff-8
-=======================================================  ======================  ==============
+clock tree path of ``clk`` in the slow timing view,      1.78 ns min,            clean-signoff-4
+rising edge                                              1.64 ns max             views
+clock tree path of ``hclk`` in the slow timing view,     0.48 ns min,            clean-signoff-4
+rising edge                                              0.52 ns max             views
+skew of the port registers, slow, limit 0.5 ns           0.257 ns                top-signoff-11
+clock slew at the registers, typical, limit 150 ps       87.1 ps                 top-signoff-11
+=======================================================  ======================  ===============
+
+The model writer gives the rising edge of ``clk`` a minimum clock tree path
+above its maximum, and the view is handed off as written.
 
 ``rst_n`` (core) and ``hresetn`` (fabric) are active low. Each asserts
 asynchronously and is released inside the block by a reset synchronizer on
@@ -238,29 +233,30 @@ mode both must be low, and in scan shift both are high. ``test_mode`` opens
 every clock gate and bypasses the reset synchronizers, so that ``rst_n`` and
 ``hresetn`` reach every flip-flop directly, and ``scan_en`` shifts every chain
 by one bit a clock edge. Both resets must therefore be held high during
-shift. The scan flush
-drives ``scan_en``, ``test_mode``, ``rst_n`` and ``hresetn`` high and shifts
-every chain of the routed top with its four routed engines, and it passed in
-own-checks-4.
+shift. The scan flush drives ``scan_en``, ``test_mode``, ``rst_n`` and
+``hresetn`` high and shifts every chain of the routed top with its four routed
+engines. In clean-signoff-4 it ran on the engine's final netlist alone and
+passed on its six chains (990 and 991 flip-flops), and the flush of the whole
+block was not run on the final databases of this build.
 
 Every flip-flop is on a chain, each chain holds flip-flops of one clock only,
 so no lockup latch is needed, and no chain is longer than 1,000 flip-flops.
 The engines' chains pass through the top unregistered, along the forward and
 return slots (Bus plan, section Slots). Lengths were counted on the final
-databases of engine-signoff-5 and top-signoff-8 by following each chain from
+databases of engine-signoff-7 and top-signoff-11 by following each chain from
 its scan input:
 
 ========================  ====================================  =========  ========================
 ``scan_in[k]``,           Chain                                 Clock      Flip-flops
 ``scan_out[k]``
 ========================  ====================================  =========  ========================
-k = 6 e to 6 e + 5,       chains 0 to 5 of engine e             ``clk``    984 or 985 (5,906 an
+k = 6 e to 6 e + 5,       chains 0 to 5 of engine e             ``clk``    990 or 991 (5,945 an
 e = 0 to 3                (``u_engine0`` to ``u_engine3``)                 engine)
-k = 24 to 29              top, core domain                      ``clk``    962 or 963 (5,774)
+k = 24 to 29              top, core domain                      ``clk``    965 or 966 (5,791)
 k = 30                    top, AHB bridge                       ``hclk``   101
 ========================  ====================================  =========  ========================
 
-The block holds 29,499 scan flip-flops in all. No capture cycle
+The block holds 29,672 scan flip-flops in all. No capture cycle
 (``test_mode`` high, ``scan_en`` low) is timed or simulated, and no test
 patterns have been generated.
 
@@ -296,8 +292,8 @@ ports above in the other mode
 ==============================  ======  ========  ==========  ==========  ================  =====
 
 The stream budgets hold in both directions of each stream, so ``s_axis_tready``
-has 3.4 ns and ``m_axis_tready`` 3.8 ns. The flat slack at the ports, read
-from the views of views-1, is below. In shift mode ``rst_n`` reaches engine
+has 3.4 ns and ``m_axis_tready`` 3.8 ns. The flat slack at the ports in
+clean-signoff-4 is below. In shift mode ``rst_n`` reaches engine
 3's registers through the reset bypass, and that path is the worst of the
 mode.
 
@@ -305,15 +301,15 @@ mode.
 Ports                           Mode    Setup, slow     Hold, fast
                                         (ns)            (ns)
 ==============================  ======  ==============  ==============
-``s_axis_*`` inputs             func    +0.755          +0.496
-``s_axis_tready``               func    +3.674          +0.281
-``m_axis_*`` outputs            func    +2.751          +0.130
-``m_axis_tready``               func    +0.160          +0.535
-``ahb_*`` inputs                func    +5.726          +0.129
-``ahb_*`` outputs               func    +8.885          +0.151
-``scan_in``                     shift   +23.067         +0.398
-``scan_out``                    shift   +23.334         +0.156
-``rst_n``                       shift   +1.112
+``s_axis_*`` inputs             func    +1.551          +0.334
+``s_axis_tready``               func    +3.834          +0.239
+``m_axis_*`` outputs            func    +2.036          +0.116
+``m_axis_tready``               func    +0.032          +0.536
+``ahb_*`` inputs                func    +7.273          +0.124
+``ahb_*`` outputs               func    +8.861          +0.156
+``scan_in``                     shift   +21.782         +0.351
+``scan_out``                    shift   +22.828         +0.214
+``rst_n``                       shift   +0.504
 ==============================  ======  ==============  ==============
 
 Engine
@@ -323,8 +319,8 @@ The engine's budgets are the same at all four positions, since every instance
 is one hardened block, and the top was built and signed off against them. The
 engine's clock is ``clk`` at 8.51 ns in functional mode and 40 ns in shift.
 Its budgets count from the mean clock arrival at the engine's registers,
-2.25 ns at the slow corner in engine-signoff-5, where the skew of its port
-registers was 36 ps against 0.5 ns.
+2.38 ns at the slow corner in engine-signoff-7, where the skew of its port
+registers was 47 ps against 0.5 ns.
 
 =======================================  ======  ==========  ==========  ================  =====
 Ports                                    Mode    Input (ns)  Output      Driver            Load
@@ -383,7 +379,7 @@ under a four-phase handshake, the resets because they enter through their
 synchronizers, and the ports that a mode holds static because the tester holds
 them. In the engines, ``test_mode`` and ``scan_en`` are held at their pins as
 well, because the engines' timing views pass them on without a constant.
-top-signoff-8 counted 19 exceptions covering 5,948 endpoints.
+top-signoff-11 counted 19 exceptions covering 5,968 endpoints.
 
 For the chip, the views carry the flat constraints per mode and corner
 (``wcc_flat_func_slow.sdc``, ``wcc_flat_func_fast.sdc``,
@@ -444,13 +440,13 @@ port budgets                    ``wcc_engine/wcc_engine_func.sdc``,        ``flo
 ==============================  =========================================  ==================================================
 
 The layout holds the cell ``wcc`` with four placements of ``wcc_engine``, at
-x = 1,648.16, 2,853.60, 4,059.04 and 5,264.48 um in views-1, and
-x = 1,612.16, 2,817.60, 4,023.04 and 5,228.48 um in top-signoff-11. ``make views`` opens it in KLayout and fails unless
-``wcc_engine`` is placed exactly four times and holds cells and shapes.
+x = 1,612.16, 2,817.60, 4,023.04 and 5,228.48 um (clean-signoff-4 views).
+``make views`` opens it in KLayout and fails unless ``wcc_engine`` is placed
+exactly four times and holds cells and shapes.
 
-The abstract in views-1 is 6,480 x 1,620 um, and for the 6,444 um outline
-6,444 x 1,620 um (top-signoff-11). It has the 263 signal pins of the table
-above and the supply straps as ``VDD`` and ``VSS`` pins.
+The abstract in clean-signoff-4 views is 6,444 x 1,620 um. It has the 263
+signal pins of the table above and the supply straps as ``VDD`` and ``VSS``
+pins.
 
 The timing views are written with the functional constraints, each engine's
 view of the same corner and the extracted SPEF of that corner. ``test_mode``
@@ -468,11 +464,12 @@ and each engine instance reads the one engine file with
 ``read_spef -path u_engineN``.
 
 The engine's abstract carries an ``ANTENNAGATEAREA`` on each of its 303 input
-pins and an ``ANTENNADIFFAREA`` on each of its 299 output pins, taken from the
-routed engine (views-1). The budget constraints take the port delays at the engine's
-mean clock arrival, name the reference register in each delay, and are
-compared by ``make views`` with the port budgets of the engine's sign-off
-configuration (170 port delays in the two modes).
+pins and an ``ANTENNADIFFAREA`` on each of its 299 output pins and on its
+``clk`` input, taken from the routed engine (clean-signoff-4 views). The
+budget constraints take the port delays at the engine's mean clock arrival,
+name the reference register in each delay, and are compared by ``make views``
+with the port budgets of the engine's sign-off configuration (170 port delays
+in the two modes).
 
 ``make views-check`` reads the block's abstract and timing views in OpenROAD,
 with the block placed in an empty wrapper design, and checks the size, that
@@ -482,22 +479,24 @@ engine's abstract with its antenna areas. It reads the flat netlist with its
 constraints and every instance's SPEF in OpenSTA, in both modes at the slow
 and fast corners, and the worst setup and hold must equal those of flat timing
 within 1 ps. It then runs once more with one engine's SPEF missing from the
-manifest, which must fail. In views-1 (``make views`` in 138 to 145 s,
-``make views-check`` in 73 to 88 s, ``JOBS=4``):
+manifest, which must fail. In clean-signoff-4 views (``make views`` in 127 s,
+``make views-check`` in 72 s, ``JOBS=4``) both passed, and the check failed
+with the engine SPEF missing, as it must:
 
 ======  ======  ===============  ===================  ===============  ===================
 Mode    Corner  Setup, views     Setup, flat timing   Hold, views      Hold, flat timing
-                (ns)             own-checks-4 (ns)    (ns)             own-checks-4 (ns)
+                (ns)             clean-signoff-4      (ns)             clean-signoff-4
+                                 (ns)                                  (ns)
 ======  ======  ===============  ===================  ===============  ===================
-func    slow    +0.0160          +0.016               +0.2399          +0.240
-func    fast    +2.6683          +2.668               +0.0605          +0.060
-shift   slow    +1.1123          +1.112               +0.2400          +0.240
-shift   fast    +5.6603          +5.660               +0.0605          +0.060
+func    slow    +0.0085          +0.009               +0.1724          +0.172
+func    fast    +2.6070          +2.607               +0.0541          +0.054
+shift   slow    +0.5044          +0.504               +0.1725          +0.173
+shift   fast    +5.3570          +5.357               +0.0541          +0.054
 ======  ======  ===============  ===================  ===============  ===================
 
 On ideal clocks, with 3.4 ns input and 3.8 ns output delay, the block's slow
-timing view gave a worst setup slack of +2.889 ns into the block and +1.258 ns
-out of it in views-1. These rest on the timing model and are estimates.
+timing view gave a worst setup slack of +3.608 ns into the block and +0.494 ns
+out of it in clean-signoff-4 views. These rest on the timing model and are estimates.
 
 What was not verified
 ---------------------
@@ -509,23 +508,21 @@ What was not verified
   partial metal areas of the wires inside the engine. No chip router has
   reached the block's pins through this abstract.
 - The GDS has not been checked in a chip context. DRC and LVS are clean on the
-  block alone (top-signoff-8), and no chip that places it was run. A probe of
-  the kit's antenna deck without diode credit, which is stricter than sign-off's
-  antenna check, marked 10 gate sites in the top region on the GDS of top-eco-2, the
-  worst at 204.1 against 200 (README, section What is closed and what is
-  open).
+  block alone (top-signoff-11), and no chip that places it was run. The probe
+  of the kit's antenna deck without diode credit, which is stricter than
+  sign-off's antenna check, was run on an earlier GDS (top-eco-2), where it
+  marked 10 gate sites in the top region, the worst at 204.1 against 200, and
+  was not repeated on this GDS.
 - The IR drop figures take the supply pins as ideal along their length. Feeding
   the straps from their ends was estimated by hand, not run.
 - The top's sign-off timing rests on the engine's abstract and timing views,
-  and its power of 280.6 mW on the engine's own workload run (typical corner).
-  Flat timing (own-checks-4) is the check across both levels.
+  and its power of 282.1 mW on the engine's own workload run (typical corner).
+  Flat timing (clean-signoff-4) is the check across both levels.
+- The scan flush of the whole block was not run on the final databases of
+  this build. In clean-signoff-4 only the engine's flush ran.
 - No capture cycle is timed and no test pattern was generated. The scan flush
   checks shift alone.
 - The ports were timed with ``sg13g2_buf_2`` or ``sg13g2_buf_4`` drivers and
   20 fF loads, not with the chip's drivers and wires.
-- Every routed figure is from the 6,480 um outline. The figures marked
-  "(run: new build)" are derived from the settings and await the build of the
-  6,444 um outline.
-- The block is not signed off: the engine's netlist to RTL comparison is open
-  with 133 registers unproved (engine-signoff-5), and the top is OPEN through
-  that level.
+- The top's starting utilization is 50.9% against the 52% goal, and this is
+  the one open item of the block.
