@@ -28,9 +28,10 @@ clean-signoff-4         ``make signoff`` on a clean clone, which rebuilt
                         both levels with databases identical to those of
                         the two runs above, with flat timing and the own
                         checks
-clean-signoff-4 views   ``make views`` and ``make views-check`` run
-                        separately on the final databases and the flat
-                        timing results of clean-signoff-4
+clean-signoff-4 views   ``make views`` and ``make views-check`` on the
+                        final databases and flat timing results of
+                        clean-signoff-4 (make signoff builds them too, with
+                        the same figures)
 ======================  ===================================================
 
 Pin positions, supply straps, port cells and chain lengths were read from the
@@ -235,9 +236,9 @@ every clock gate and bypasses the reset synchronizers, so that ``rst_n`` and
 by one bit a clock edge. Both resets must therefore be held high during
 shift. The scan flush drives ``scan_en``, ``test_mode``, ``rst_n`` and
 ``hresetn`` high and shifts every chain of the routed top with its four routed
-engines. In clean-signoff-4 it ran on the engine's final netlist alone and
-passed on its six chains (990 and 991 flip-flops), and the flush of the whole
-block was not run on the final databases of this build.
+engines. In clean-signoff-4 it passed on all 31 chains of the routed top with
+its four routed engines (990 or 991 flip-flops through each engine's chains,
+29,672 flip-flops in all).
 
 Every flip-flop is on a chain, each chain holds flip-flops of one clock only,
 so no lockup latch is needed, and no chain is longer than 1,000 flip-flops.
@@ -510,16 +511,14 @@ What was not verified
 - The GDS has not been checked in a chip context. DRC and LVS are clean on the
   block alone (top-signoff-11), and no chip that places it was run. The probe
   of the kit's antenna deck without diode credit, which is stricter than
-  sign-off's antenna check, was run on an earlier GDS (top-eco-2), where it
-  marked 10 gate sites in the top region, the worst at 204.1 against 200, and
-  was not repeated on this GDS.
+  sign-off's antenna check, marks 32 markers on 8 gate polygons of
+  clean-signoff-4's GDS, all in the top region, the worst at a summed ratio of
+  209.2 against 200.
 - The IR drop figures take the supply pins as ideal along their length. Feeding
   the straps from their ends was estimated by hand, not run.
 - The top's sign-off timing rests on the engine's abstract and timing views,
   and its power of 282.1 mW on the engine's own workload run (typical corner).
   Flat timing (clean-signoff-4) is the check across both levels.
-- The scan flush of the whole block was not run on the final databases of
-  this build. In clean-signoff-4 only the engine's flush ran.
 - No capture cycle is timed and no test pattern was generated. The scan flush
   checks shift alone.
 - The ports were timed with ``sg13g2_buf_2`` or ``sg13g2_buf_4`` drivers and
