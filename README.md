@@ -23,8 +23,11 @@ that engine, in top-signoff-11, each recorded in runs/signoff.csv. Both ran on
 the work build of the flow of commit `abddc13`. `make signoff` on a clean clone
 (clean-signoff-4, started at commit `53abe7e` and brought forward to `d0051ac`
 before each changed stage ran, so its build is that of `d0051ac`) rebuilt both
-levels bit for bit (identical databases) and @CLEAN_VERDICT@ The one open target
-is the top's starting utilization (50.9% against 52%, signoff/pending). The
+levels bit for bit (identical databases) and ended with SIGNOFF PASS at both
+levels, every own script passing, in 192 min. `signoff run --release` on each
+level of that build gave SIGNOFF PASS too. No commit is tagged `v1.0` yet,
+since the release commit must itself be built from a clean checkout. The one
+open target is the top's starting utilization (50.9% against 52%, signoff/pending). The
 figures below come from those runs; later commits change only documents.
 
 ## Targets and measured results
@@ -66,7 +69,7 @@ commit and runs/signoff.csv the recorded sign-off figures.
 | Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines pass (990 or 991 flip-flops through each engine's chains); engine chains pass in CI, and a cut chain fails there | met | clean-signoff-4, `make scan-flush-engine` |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed | met | `make xcheck` |
 | Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas on all 602 signal pins, Liberty and budgets; flat setup and hold from the views equal flat timing's within 1 ps; fails with an engine SPEF missing | met | clean-signoff-4 |
-| `make signoff` from a clean checkout | runs to its end | @CLEAN_ROW@ | @CLEAN_STATUS@ | clean-signoff-4 |
+| `make signoff` from a clean checkout | runs to its end | ran to its end in 192 min (`make -j2 signoff JOBS=4`): engine and top SIGNOFF PASS, record within 2% of runs/signoff.csv; scan flushes, bus registers, flat timing, idle power, floorplan check of both levels at three stages, views and their read check all pass; `--release` on each level: SIGNOFF PASS | met | clean-signoff-4 |
 
 ## RTL freeze
 
@@ -166,6 +169,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make wcc_engine-place` | one level through one stage (any level and stage) |
 | `make cases` | regenerates tests/cases/ from the model |
 
-`make ci` took 20 minutes on a clean clone of commit `bee769e` (run as `.ci/run`
+`make ci` took 16 minutes on a clean clone of commit `f985f1f` (run as `.ci/run`
 with an empty HOME, beside other jobs on the machine). `build/` is the build
 folder; on a work machine it can be a link to a folder outside the checkout.
