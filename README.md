@@ -25,10 +25,15 @@ the work build of the flow of commit `abddc13`. `make signoff` on a clean clone
 before each changed stage ran, so its build is that of `d0051ac`) rebuilt both
 levels bit for bit (identical databases) and ended with SIGNOFF PASS at both
 levels, every own script passing, in 192 min. `signoff run --release` on each
-level of that build gave SIGNOFF PASS too. No commit is tagged `v1.0` yet,
-since the release commit must itself be built from a clean checkout. The one
-open target is the top's starting utilization (50.9% against 52%, signoff/pending). The
-figures below come from those runs; later commits change only documents.
+level of that build gave SIGNOFF PASS too. The one open target is the top's
+starting utilization (50.9% against 52%, signoff/pending). The figures below
+come from those runs; later commits change only documents.
+
+Release 1.0 is the commit tagged `v1.0`. It is built by `make signoff` on a
+clean checkout of that commit, followed by `signoff run --release` on each
+level. A commit can't hold the outcome of its own build, so that build's
+verdicts are recorded in the commit after the tag (runs/README.rst, run
+clean-release-1) and in the tag's message.
 
 ## Targets and measured results
 
