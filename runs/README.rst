@@ -147,12 +147,19 @@ clean-signoff-4        d0051ac   both        routed,       +0.111     0         
 antenna-probe-2        d0051ac   wcc         routed                                                   deck without diode credit
                                                                                                       on clean-signoff-4's GDS:
                                                                                                       8 gate polygons, worst 209.2
+clean-release-1        384dc72   both        routed,       +0.111     0         +0.086     0          v1.0: make signoff on a clean
+                                             sign-off                                                 clone, 172 min; --release
+                                                                                                      SIGNOFF PASS at both levels;
+                                                                                                      databases equal to clean-
+                                                                                                      signoff-4
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
 
 - engine_rtl_1.rst: the registers that synthesis merged or narrowed, and the
   synthesis that keeps them.
+- release_1.rst: release 1.0, its clean build and the release sign-off of
+  each level.
 - mutants_1.rst: why no test at the block's ports sees the surviving mutants,
   and the core reset run's TABLE write sweep.
 - top_floorplan_3.rst: the outline at the die_area goal and the floorplans

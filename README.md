@@ -18,22 +18,17 @@ then the four engine abstracts with a 40 um channel after each of the first
 three and the 40 um east strip. runs/wcc_engine_place.png shows the placed
 engine.
 
-Both levels are SIGNOFF PASS: the engine in engine-signoff-7 and the top, with
-that engine, in top-signoff-11, each recorded in runs/signoff.csv. Both ran on
-the work build of the flow of commit `abddc13`. `make signoff` on a clean clone
-(clean-signoff-4, started at commit `53abe7e` and brought forward to `d0051ac`
-before each changed stage ran, so its build is that of `d0051ac`) rebuilt both
-levels bit for bit (identical databases) and ended with SIGNOFF PASS at both
-levels, every own script passing, in 192 min. `signoff run --release` on each
-level of that build gave SIGNOFF PASS too. The one open target is the top's
-starting utilization (50.9% against 52%, signoff/pending). The figures below
-come from those runs; later commits change only documents.
-
-Release 1.0 is the commit tagged `v1.0`. It is built by `make signoff` on a
-clean checkout of that commit, followed by `signoff run --release` on each
-level. A commit can't hold the outcome of its own build, so that build's
-verdicts are recorded in the commit after the tag (runs/README.rst, run
-clean-release-1) and in the tag's message.
+Release 1.0 is commit `384dc72`, tagged `v1.0`. `make -j2 signoff JOBS=4` on
+a clean checkout of that commit (run clean-release-1) ran to its end in 172 min
+with SIGNOFF PASS at both levels: the engine with 30 checks passing and the top
+with 31, each within 2% of the record in runs/signoff.csv. Every own script of
+that build passed. `signoff run --release` on each level of the same build gave
+SIGNOFF PASS too (engine 18 min, top 16 min). Its databases are bit for bit
+those of engine-signoff-7 and top-signoff-11, the recorded sign-off runs of the
+flow of commit `abddc13`, and of clean-signoff-4. The one open target is the
+top's starting utilization (50.9% against 52%, signoff/pending). The figures
+below come from those runs; the commits after `v1.0` change only documents and
+run records.
 
 ## Targets and measured results
 
@@ -68,13 +63,13 @@ commit and runs/signoff.csv the recorded sign-off figures.
 | Outline | at most 10,440,000 um2 (goal) | 6,444 x 1,620 um, 10,439,280 um2 | met | top-signoff-11 |
 | Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | met | floorplan check |
 | Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | met | `make check-levels` |
-| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | met | clean-signoff-4 |
-| Flat timing, both modes, slow and fast | met | setup +0.009 ns (functional), +0.504 ns (shift); hold +0.054 ns in both modes | met | clean-signoff-4 |
-| Idle power | at most 15% of workload | 2.85% (routed netlists with extracted wires); fails with the engines' root gates stuck open | met | clean-signoff-4 |
-| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines pass (990 or 991 flip-flops through each engine's chains); engine chains pass in CI, and a cut chain fails there | met | clean-signoff-4, `make scan-flush-engine` |
+| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | met | clean-release-1 |
+| Flat timing, both modes, slow and fast | met | setup +0.009 ns (functional), +0.504 ns (shift); hold +0.054 ns in both modes | met | clean-release-1 |
+| Idle power | at most 15% of workload | 2.85% (routed netlists with extracted wires); fails with the engines' root gates stuck open | met | clean-release-1 |
+| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines pass (990 or 991 flip-flops through each engine's chains); engine chains pass in CI, and a cut chain fails there | met | clean-release-1, `make scan-flush-engine` |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed | met | `make xcheck` |
-| Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas on all 602 signal pins, Liberty and budgets; flat setup and hold from the views equal flat timing's within 1 ps; fails with an engine SPEF missing | met | clean-signoff-4 |
-| `make signoff` from a clean checkout | runs to its end | ran to its end in 192 min (`make -j2 signoff JOBS=4`): engine and top SIGNOFF PASS, record within 2% of runs/signoff.csv; scan flushes, bus registers, flat timing, idle power, floorplan check of both levels at three stages, views and their read check all pass; `--release` on each level: SIGNOFF PASS | met | clean-signoff-4 |
+| Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas on all 602 signal pins, Liberty and budgets; flat setup and hold from the views equal flat timing's within 1 ps; fails with an engine SPEF missing | met | clean-release-1 |
+| `make signoff` from a clean checkout of the release | runs to its end | ran to its end in 172 min (`make -j2 signoff JOBS=4`): engine and top SIGNOFF PASS, record within 2% of runs/signoff.csv; scan flushes, bus registers, flat timing, idle power, floorplan check of both levels at three stages, views and their read check all pass; `--release` on each level: SIGNOFF PASS | met | clean-release-1 (`v1.0`) |
 
 ## RTL freeze
 
@@ -174,6 +169,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make wcc_engine-place` | one level through one stage (any level and stage) |
 | `make cases` | regenerates tests/cases/ from the model |
 
-`make ci` took 16 minutes on a clean clone of commit `f985f1f` (run as `.ci/run`
+`make ci` took 16 minutes on a clean clone of commit `384dc72` (run as `.ci/run`
 with an empty HOME, beside other jobs on the machine). `build/` is the build
 folder; on a work machine it can be a link to a folder outside the checkout.
