@@ -520,7 +520,8 @@ What was not verified
   of the kit's antenna deck without diode credit, which is stricter than
   sign-off's antenna check, marks 32 markers on 8 gate polygons of
   clean-signoff-4's GDS, all in the top region, the worst at a summed ratio of
-  209.2 against 200.
+  209.2 against 200. On the GDS of release 1.0 (clean-release-1) it marks the
+  same 32 markers.
 - The IR drop figures take the supply pins as ideal along their length. Feeding
   the straps from their ends was estimated by hand, not run.
 - The top's sign-off timing rests on the engine's abstract and timing views,

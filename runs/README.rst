@@ -152,6 +152,9 @@ clean-release-1        384dc72   both        routed,       +0.111     0         
                                                                                                       SIGNOFF PASS at both levels;
                                                                                                       databases equal to clean-
                                                                                                       signoff-4
+antenna-probe-3        384dc72   wcc         routed                                                   deck without diode credit
+                                                                                                      on clean-release-1's GDS: the
+                                                                                                      32 markers of antenna-probe-2
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:

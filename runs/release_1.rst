@@ -64,6 +64,14 @@ views check                     flat setup and hold from the views equal flat ti
                                 fails with an engine SPEF missing
 ==============================  ===================================================================
 
+Antenna probe
+-------------
+
+Run antenna-probe-3: the kit's antenna deck with its diode credit removed, run
+by KLayout on this build's top GDS in 22 min, marks 32 markers on 8 gate
+polygons. Each marker, with its polygon and ratios, equals one of the 32 that
+antenna-probe-2 marked on clean-signoff-4's GDS.
+
 Open
 ----
 

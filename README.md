@@ -116,8 +116,9 @@ Open, or listed as a weakness:
 - The fabric reset during a write (S3) can't be seen at the ports in
   zero-delay simulation.
 - The kit's antenna deck made blind to diodes, run by KLayout on the top GDS
-  as a probe: on clean-signoff-4's top GDS it marks 32
-  markers on 8 gate polygons, all in the top region and none at an engine's
+  as a probe: on the top GDS of release 1.0 (clean-release-1, run
+  antenna-probe-3) it marks the same 32 markers as on clean-signoff-4's, on 8
+  gate polygons, all in the top region and none at an engine's
   pins; the worst summed ratio is 209.2 against 200 (204.1 on top-eco-2's
   GDS). Sign-off's antenna check, which now sees the engines' gates through
   their abstract, passes.
