@@ -241,11 +241,17 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
   fast corner by 0.093 ns from ``scan_in[0]`` to engine 0, a path the flow
   mode had met. A first form placed the delay cell beside the port buffer,
   where it drove the long wire to the engine (366 fF, top-signoff-10);
-- locks every other cell, legalizes the changed ones within 100 sites and 20
-  rows (a resized cell that was fixed in place, such as an SRAM read capture,
+- locks every other cell, legalizes the changed ones within 100 um across and
+  20 um (five rows) up or down (a resized cell that was fixed in place, such as an SRAM read capture,
   is legalized too: on trial engine-ndr-1 nine upsized captures overlapped
   their neighbours, which sign-off's placement check failed and LVS read as a
-  short), and routes only the nets of changed cells again, each inside the guides
+  short). Where that fails, it frees the unchanged cells within 20 um across
+  and 8 um up or down of a changed cell and legalizes again: in the top's left
+  column, an upsized register of the input stream found no gap of its width
+  (17.28 um) within that reach, since the widest gap in its eleven rows was
+  14.4 um (DPL-0036 after trial top-route-18; the retry freed 2,034 cells and
+  placed all). A level that legalizes at the first attempt is unchanged by
+  this. It then routes only the nets of changed cells again, each inside the guides
   it was routed in, with Metal1 and Metal2 guides around the changed cells (a
   new net takes the guides of the net its pins were on);
 - routes each net that is over the antenna ratio again with Metal1 and Metal2

@@ -343,7 +343,51 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement -max_displacement {100 20}
+# Where a changed cell finds no gap, the unchanged cells near the changed ones may move as well:
+# the top's left column is packed so tightly that an upsized register found no gap of its width
+# within 100 um and five rows (DPL-0036 in trial top-route-18's change stage). The first attempt
+# moves only the changed cells, so a block that legalizes that way is unchanged by this.
+set movable {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend movable [list $inst [$inst getLocation]]
+  }
+}
+if {[catch {detailed_placement -max_displacement {100 20}} err]} {
+  puts "change stage: legalization with every unchanged cell locked failed ($err)"
+  set reach_x [ord::microns_to_dbu 20.0]
+  set reach_y [ord::microns_to_dbu 8.0]
+  set boxes_near {}
+  foreach entry $movable {
+    lassign $entry inst loc
+    $inst setLocation {*}$loc
+    set b [$inst getBBox]
+    lappend boxes_near [list [expr {[$b xMin] - $reach_x}] [expr {[$b yMin] - $reach_y}] \
+      [expr {[$b xMax] + $reach_x}] [expr {[$b yMax] + $reach_y}]]
+  }
+  set still_locked {}
+  set freed 0
+  foreach inst $locked {
+    set b [$inst getBBox]
+    set near 0
+    foreach box $boxes_near {
+      lassign $box x0 y0 x1 y1
+      if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    } else {
+      lappend still_locked $inst
+    }
+  }
+  puts "change stage: $freed unchanged cells within 20 um and two rows of a changed cell may move"
+  detailed_placement -max_displacement {100 20}
+  set locked $still_locked
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
