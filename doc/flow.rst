@@ -255,7 +255,11 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
   it was routed in, with Metal1 and Metal2 guides around the changed cells (a
   new net takes the guides of the net its pins were on);
 - routes each net that is over the antenna ratio again with Metal1 and Metal2
-  only at its pins and Metal3 to Metal5 over the span of its pins, then runs
+  only at its pins and Metal3 to Metal5 over the span of its pins (a pin on an
+  SRAM or an engine by the pin's own box: boxed by the whole engine, the nets
+  of four scan input delay cells into engine 0 made one tile of the router's
+  guide-tile pass run for over half an hour after trial top-route-18, and the
+  stage was stopped), then runs
   up to two diode rounds as the route stage does for what is left. The two
   nets that the route stage left over the ratio ran 208 um along the die edge
   on Metal2 and 166 um on Metal1; two diode rounds had put five diodes on each

@@ -532,7 +532,14 @@ proc route_above_metal2 {names} {
     $net clearGuides
     set span {}
     foreach iterm [$net getITerms] {
-      set b [[$iterm getInst] getBBox]
+      # a macro's or an engine's pin is boxed by itself: the box of a whole engine made the router's
+      # guide-tile pass work one tile over the engine for over half an hour (the top's change stage
+      # after trial top-route-18, on delay cells' nets into engine 0's pins)
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set b [$iterm getBBox]
+      } else {
+        set b [[$iterm getInst] getBBox]
+      }
       set box [list [expr {[$b xMin] - $pin_margin}] [expr {[$b yMin] - $pin_margin}] \
         [expr {[$b xMax] + $pin_margin}] [expr {[$b yMax] + $pin_margin}]]
       odb::dbGuide_create $net $m1 $m2 [odb::new_Rect {*}$box] 0
