@@ -236,7 +236,12 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
   the stream port's buffer;
 - puts a ``sg13g2_dlygate4sd3_1`` after the port buffer of each scan input
   whose hold slack in the flow's mode is under 0.35 ns, placed among the
-  buffer's loads, which it takes over. The flow's mode times the scan inputs
+  buffer's loads, which it takes over, with an ``sg13g2_antennanp`` diode
+  beside it on the port buffer's wire. That wire, 1,600 um from the west edge
+  to engine 0, used to end at the engine's pin and the diode beside it; ending
+  at the delay cell's gate, four of them were over the antenna ratio after
+  trial top-route-18, and routing them again above Metal2 along the whole band
+  stalled the router's guide-tile pass for over half an hour. The flow's mode times the scan inputs
   with the functional budget, and top-signoff-9 missed shift-mode hold at the
   fast corner by 0.093 ns from ``scan_in[0]`` to engine 0, a path the flow
   mode had met. A first form placed the delay cell beside the port buffer,
@@ -256,10 +261,7 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
   new net takes the guides of the net its pins were on);
 - routes each net that is over the antenna ratio again with Metal1 and Metal2
   only at its pins and Metal3 to Metal5 over the span of its pins (a pin on an
-  SRAM or an engine by the pin's own box: boxed by the whole engine, the nets
-  of four scan input delay cells into engine 0 made one tile of the router's
-  guide-tile pass run for over half an hour after trial top-route-18, and the
-  stage was stopped), then runs
+  SRAM or an engine by the pin's own box, not the macro's), then runs
   up to two diode rounds as the route stage does for what is left. The two
   nets that the route stage left over the ratio ran 208 um along the die edge
   on Metal2 and 166 um on Metal1; two diode rounds had put five diodes on each

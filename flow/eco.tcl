@@ -295,6 +295,7 @@ puts "change stage: $delayed output ports with a delay cell before their buffer"
 # takes over, so that the buffer keeps the long wire and the delay cell drives a short one (a delay
 # cell beside the port buffer drove 366 fF to an engine's pin in top-signoff-10)
 set delayed_inputs 0
+set input_diodes 0
 foreach port_name $early_ports {
   set loads [[[$block findBTerm $port_name] getNet] getITerms]
   if {[llength $loads] != 1 || ![string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
@@ -322,9 +323,33 @@ foreach port_name $early_ports {
   insert_buffer -buffer_cell $eco_delay_cell -net [get_nets -of_objects $buffer_output] \
     -buffer_name eco_input_delay_$delayed_inputs -net_name eco_input_delay_net_$delayed_inputs \
     -location [list [ord::dbu_to_microns [lindex $loc 0]] [ord::dbu_to_microns [lindex $loc 1]]]
+  # The port buffer's long wire now ends at the delay cell's gate, where it ended at an engine's pin
+  # with a diode beside it (flow/block_diodes.tcl), so the delay cell gets a diode of its own on that
+  # wire. Without it four such wires of the scan inputs, 1,600 um from the west edge to engine 0,
+  # were over the antenna ratio, and routing them again above Metal2 along the whole band stalled
+  # the router's guide-tile pass for over half an hour (the top's change stage after trial
+  # top-route-18).
+  if {[info exists block_diode_cell]} {
+    set diode_master [[ord::get_db] findMaster $block_diode_cell]
+    foreach mterm [$diode_master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL"} {
+        set diode_pin [$mterm getName]
+      }
+    }
+    set wire_net [[$buffer_inst findITerm X] getNet]
+    foreach iterm [$wire_net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $eco_delay_cell} {
+        set diode [odb::dbInst_create $block $diode_master eco_input_diode_$delayed_inputs]
+        $diode setLocation {*}[[$iterm getInst] getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm $diode_pin] connect $wire_net
+        incr input_diodes
+      }
+    }
+  }
   incr delayed_inputs
 }
-puts "change stage: $delayed_inputs input ports with a delay cell after their buffer"
+puts "change stage: $delayed_inputs input ports with a delay cell after their buffer, $input_diodes diodes on their wires"
 # a resized cell that was fixed in place (an sram read capture) is legalized like the new ones,
 # since a stronger cell is wider and overlapped its neighbours where it stood (trial engine-ndr-1)
 foreach inst [$block getInsts] {
@@ -532,9 +557,8 @@ proc route_above_metal2 {names} {
     $net clearGuides
     set span {}
     foreach iterm [$net getITerms] {
-      # a macro's or an engine's pin is boxed by itself: the box of a whole engine made the router's
-      # guide-tile pass work one tile over the engine for over half an hour (the top's change stage
-      # after trial top-route-18, on delay cells' nets into engine 0's pins)
+      # a macro's or an engine's pin is boxed by itself, not by the whole macro, which would open
+      # Metal1 to Metal3 over an SRAM or an engine to the net
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set b [$iterm getBBox]
       } else {
