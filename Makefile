@@ -50,18 +50,20 @@ scan-flush-top: build/wcc/place.v build/wcc_engine/place.v
 
 # every level from a clean checkout to GDS, the sign-off command and the own scripts
 # each part runs whatever the others gave, and the target fails at the end if any part failed
+# SIGNOFF_FLAGS=--release applies the release bars in the same runs
+SIGNOFF_FLAGS ?=
 signoff-engine: build/wcc_engine/final.gds
 	@mkdir -p build/flush
 	@status=0; \
 	python3 scripts/scan_flush.py --top wcc_engine --netlist build/wcc_engine/final.v --out build/flush/wcc_engine_final --threads $(JOBS) || status=1; \
-	signoff run signoff/wcc_engine.toml -j $(JOBS) --out build/signoff/wcc_engine || status=1; \
+	signoff run signoff/wcc_engine.toml $(SIGNOFF_FLAGS) -j $(JOBS) --out build/signoff/wcc_engine || status=1; \
 	exit $$status
 
 signoff-top: build/wcc/final.gds build/wcc_engine/wcc_engine_typ.lib signoff-engine
 	@status=0; \
 	for check in dispatch-equiv bus-registers flat-timing idle-power check-levels views views-check; do $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; done; \
 	python3 scripts/scan_flush.py --top wcc --netlist build/wcc/final.v --block wcc_engine=build/wcc_engine/final.v --out build/flush/wcc_final --threads $(JOBS) || status=1; \
-	signoff run signoff/wcc.toml -j $(JOBS) --out build/signoff/wcc || status=1; \
+	signoff run signoff/wcc.toml $(SIGNOFF_FLAGS) -j $(JOBS) --out build/signoff/wcc || status=1; \
 	$(MAKE) --no-print-directory margins || { echo "margins failed"; status=1; }; \
 	exit $$status
 

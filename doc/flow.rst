@@ -246,6 +246,14 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
   fast corner by 0.093 ns from ``scan_in[0]`` to engine 0, a path the flow
   mode had met. A first form placed the delay cell beside the port buffer,
   where it drove the long wire to the engine (366 fF, top-signoff-10);
+- moves each tie cell whose net is over the antenna ratio beside its loads,
+  for an SRAM pin to the first row outside the SRAM's halo, and routes its net
+  again. The top's ties are split by load before global placement, and the
+  placer can leave one on the far side of the SRAM whose pin it ties: after
+  trial top-route-18 the tie of blend SRAM 3's ``A_BIST_BM[3]`` stood 215 um
+  north of its pin, in the pin channel behind the SRAM, and its net, which
+  crossed the SRAM, was the one antenna net that the route stage left (221
+  against 200 on Metal2 at the pin, with three diodes on it);
 - locks every other cell, legalizes the changed ones within 100 um across and
   20 um (five rows) up or down (a resized cell that was fixed in place, such as an SRAM read capture,
   is legalized too: on trial engine-ndr-1 nine upsized captures overlapped
@@ -259,10 +267,14 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
   this. It then routes only the nets of changed cells again, each inside the guides
   it was routed in, with Metal1 and Metal2 guides around the changed cells (a
   new net takes the guides of the net its pins were on);
-- routes each net that is over the antenna ratio again with Metal1 and Metal2
-  only at its pins and Metal3 to Metal5 over the span of its pins (a pin on an
-  SRAM or an engine by the pin's own box, not the macro's), then runs
-  up to two diode rounds as the route stage does for what is left. The two
+- routes each net that is over the antenna ratio on Metal1 or Metal2 again
+  with Metal1 and Metal2 only at its pins and Metal3 to Metal5 over the span of
+  its pins (a pin on an SRAM or an engine by the pin's own box, not the
+  macro's), then runs up to two diode rounds as the route stage does for what
+  is left, nets over the ratio on Metal3 and above included: climbing above
+  Metal2 leaves a long Metal3 run as it is, and after trial top-route-18 such a
+  reroute of a blend SRAM write data net over its whole span kept the router's
+  guide-tile pass running for over half an hour. The two
   nets that the route stage left over the ratio ran 208 um along the die edge
   on Metal2 and 166 um on Metal1; two diode rounds had put five diodes on each
   without changing their ratios, since the router joined the diodes above

@@ -49,6 +49,26 @@ proc report_electrical {when} {
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -violators
 }
+# the nets of an antenna report, or those over the ratio on one of the given layers
+proc antenna_nets {report {layers {}}} {
+  set names {}
+  set name ""
+  set layer ""
+  set f [open $report]
+  foreach line [split [read $f] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      if {![llength $layers]} {
+        lappend names $name
+      }
+    } elseif {[regexp {^\s+Layer: (\S+)} $line -> layer]} {
+    } elseif {[string match "*VIOLATED*" $line] && [llength $layers] && $layer in $layers
+              && $name ni $names} {
+      lappend names $name
+    }
+  }
+  close $f
+  return $names
+}
 # the first pass extracts the routes; the second reads the extraction that the first made of its own
 if {$pass == 1} {
   read_extracted eco_before $out/route.odb
@@ -87,6 +107,57 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+# A tie whose net is over the antenna ratio moves beside its loads, and its net is routed again. The
+# top's ties are split by load before global placement (flow/ties.tcl), and the placer can leave
+# one on the far side of the SRAM whose pin it ties: after trial top-route-18 the tie of blend SRAM
+# 3's A_BIST_BM[3] stood 215 um north of its pin, in the pin channel behind the SRAM, its wire
+# crossed the SRAM, and the route stage's three diodes left its Metal2 at the pin over the ratio
+# (221 against 200). A macro pin is approached from the first row outside the halo at the macro's
+# nearest edge (placed 3 um outside the SRAM, within the halo, the tie found no row in reach).
+set moved_ties [dict create]
+if {[check_antennas -report_file $out/eco_antenna_start.rpt] > 0} {
+  set outside [ord::microns_to_dbu [expr {([info exists macro_halo] ? $macro_halo : 0.0) + 1.0}]]
+  foreach name [antenna_nets $out/eco_antenna_start.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set tie ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        set tie [$iterm getInst]
+      }
+    }
+    if {$tie eq "" || [$tie getPlacementStatus] ne "PLACED"} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal]} continue
+      if {[info exists block_diode_cell] && [$master getName] eq $block_diode_cell} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      if {[$master isBlock]} {
+        set b [$inst getBBox]
+        set edges [list [list [expr {$y - [$b yMin]}] $x [expr {[$b yMin] - $outside - [[$tie getMaster] getHeight]}]] \
+          [list [expr {[$b yMax] - $y}] $x [expr {[$b yMax] + $outside}]] \
+          [list [expr {$x - [$b xMin]}] [expr {[$b xMin] - $outside - [[$tie getMaster] getWidth]}] $y] \
+          [list [expr {[$b xMax] - $x}] [expr {[$b xMax] + $outside}] $y]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+      }
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {$count == 0} continue
+    lassign [$tie getLocation] old_x old_y
+    $tie setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    dict set moved_ties [$tie getName] 1
+    puts [format "change stage: tie %s of antenna net %s moved from (%.1f, %.1f) to (%.1f, %.1f) um" \
+      [$tie getName] $name [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
+      [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+  }
+}
 # each driver of a net over the slew or capacitance limit takes the next stronger cell of its kind,
 # so that its net keeps its pins and the guides it was routed in; a driver without a stronger cell
 # gets one buffer beside it that drives all its loads
@@ -364,7 +435,8 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]
-      || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+      || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+      || [dict exists $moved_ties $name]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -441,10 +513,13 @@ foreach inst [$block getInsts] {
       }
       if {!$moved} continue
     }
-    set x0 [expr {min($x0, $ox0)}]
-    set y0 [expr {min($y0, $oy0)}]
-    set x1 [expr {max($x1, $ox1)}]
-    set y1 [expr {max($y1, $oy1)}]
+    # a moved tie has nothing left at its old place
+    if {![dict exists $moved_ties $name]} {
+      set x0 [expr {min($x0, $ox0)}]
+      set y0 [expr {min($y0, $oy0)}]
+      set x1 [expr {max($x1, $ox1)}]
+      set y1 [expr {max($y1, $oy1)}]
+    }
   }
   incr changed
   set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
@@ -528,17 +603,6 @@ detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -
 # changing their ratios. Each such net is routed again with Metal1 and Metal2 only at its pins and
 # Metal3 to Metal5 over the span of its pins, so that every gate climbs to Metal3 at once; a diode
 # round as in the route stage then takes what is left.
-proc antenna_nets {report} {
-  set names {}
-  set f [open $report]
-  foreach line [split [read $f] "\n"] {
-    if {[regexp {^Net: (\S+)} $line -> name]} {
-      lappend names $name
-    }
-  }
-  close $f
-  return $names
-}
 proc route_above_metal2 {names} {
   global block fill_cells route_iterations out
   set tech [ord::get_db_tech]
@@ -596,8 +660,15 @@ proc route_above_metal2 {names} {
   global_connect
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
+# only nets over the ratio on Metal1 or Metal2, which climbing at once cures; a net over it on Metal3
+# or above goes to the diode rounds, since climbing above Metal2 leaves its Metal3 as it is (after
+# trial top-route-18 the change stage routed a write data net of the blend SRAMs over the ratio on
+# Metal3 again that way, and the router's guide-tile pass over its span ran for over half an hour)
 if {[check_antennas -report_file $out/eco_antenna.rpt] > 0} {
-  route_above_metal2 [antenna_nets $out/eco_antenna.rpt]
+  set low_nets [antenna_nets $out/eco_antenna.rpt {Metal1 Metal2}]
+  if {[llength $low_nets]} {
+    route_above_metal2 $low_nets
+  }
 }
 source flow/antenna_round.tcl
 for {set round 0} {$round < 2 && [check_antennas -report_file $out/eco_antenna.rpt] > 0} {incr round} {
