@@ -410,7 +410,9 @@ foreach port_name $early_ports {
     set wire_net [[$buffer_inst findITerm X] getNet]
     foreach iterm [$wire_net getITerms] {
       if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $eco_delay_cell} {
-        set diode [odb::dbInst_create $block $diode_master eco_input_diode_$delayed_inputs]
+        # the second pass names its own, since the first pass's names stand in the database
+        set diode [odb::dbInst_create $block $diode_master \
+          [expr {$pass == 1 ? "eco_input_diode" : "eco_2_input_diode"}]_$delayed_inputs]
         $diode setLocation {*}[[$iterm getInst] getLocation]
         $diode setPlacementStatus PLACED
         [$diode findITerm $diode_pin] connect $wire_net
