@@ -222,6 +222,31 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
   stage resized 18 drivers, found 5 such SRAM pins with no row near them, and
   ended with no pin over 1.88 ns and no net over the antenna ratio. Those
   pins are now routed at wider spacing (section Global routing);
+- sizes cells for setup to ``eco_setup_margin`` (0.25 ns at the top; the
+  engine has none) in the functional mode at the slow corner, with the test
+  controls held low and the scan ports left out, since the flow's mode times
+  them against a 4.3 ns budget that sign-off does not use (-1.1 ns there).
+  Only sizing: no buffer, clone or pin swap, so every net keeps its pins and
+  the guides it was routed in. This step and the next run in the first pass
+  only: in the second, ``repair_timing`` crashed in the global router's
+  callback (``grt::GlobalRouter::addDirtyNet``, signal 11), first on a pin
+  swap and then, without swaps, on the first cell it sized. The route stage repairs setup against the global
+  route's estimate, and the top of a development build read -0.248 ns in
+  flat timing and -0.142 ns in its own sign-off run after a change stage
+  without this step, on ``u_regs.cmd_addr[0]`` to ``ack_rdata[4]``, a register
+  read path that the stage had not touched (a 1.58 ns ramp from an
+  ``sg13g2_a221oi_1`` into 79 fF). Flat timing read that path 0.106 ns below
+  the top's sign-off, hence a margin of 0.25 ns for a hand-off margin of
+  0.10 ns. On the same routes (trial top-eco-5) the step sized 25 cells and
+  took the stage's own functional setup from -0.248 to +0.190 ns;
+- repairs hold to ``eco_hold_margin`` (0.08 ns at both levels) in the
+  functional mode at the fast corner with delay cells
+  (``repair_timing -hold``). The engine's own sign-off kept +0.027 ns after
+  its change stage (engine-signoff-8), and flat timing read +0.015 ns on the
+  same engine path (``pass_wdata[18]`` into tile SRAM A of engine 0), against
+  the hand-off's +0.05 ns. In trial top-eco-5 it added 11 cells (-0.057 to
+  +0.095 ns in the stage's view), in trial engine-eco-3 12 (-0.003 to
+  +0.080 ns);
 - puts a ``sg13g2_dlygate4sd3_1`` before the buffer of each stream or scan
   output whose hold slack at the top, in the flow's mode (functional and scan
   ports timed together), is under 0.35 ns, beside the register that drives it:

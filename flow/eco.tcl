@@ -323,6 +323,68 @@ dict for {net_name iterm} $macro_nets {
   incr buffered
 }
 puts "change stage: $upsized drivers upsized, $buffered buffers added, $unbuffered macro pins without a row near them"
+# Setup to the level's margin at the slow corner, in the functional mode, on the extracted wires,
+# by sizing alone, so that every net keeps its pins and its guides. The route stage repairs setup
+# against the global route's estimate, and the flat netlist of the top after a change stage
+# without this step read -0.248 ns at a register read path whose cells none of the stage had touched
+# (u_regs.cmd_addr[0] to ack_rdata[4], a 1.58 ns ramp from an sg13g2_a221oi_1 into 79 fF).
+# The functional mode holds the test controls low, and bounds the scan ports only by a maximum
+# delay that ignores clock latency: here, with the flow mode's scan budget of 4.3 ns, those ports
+# read -1.1 ns, so they are left out of this step.
+# Both timing steps run in the first pass only: in the second, repair_timing crashed on the first
+# cell it sized, in the global router's callback (grt::GlobalRouter::addDirtyNet from
+# dbInst::swapMaster, signal 11, trial top-eco-5), and the second pass is there for what the first
+# pass's own routes pushed over the electrical margins.
+if {$pass == 1 && [info exists eco_setup_margin]} {
+  set held [concat [get_ports {test_mode scan_en}] [get_pins -quiet {u_engine*/test_mode u_engine*/scan_en}]]
+  set_case_analysis 0 $held
+  set scan_inputs [get_ports -quiet {scan_in*}]
+  set scan_outputs [get_ports -quiet {scan_out*}]
+  set_false_path -setup -from $scan_inputs
+  set_false_path -setup -to $scan_outputs
+  puts "change stage: functional mode, setup before sizing"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_checks -path_delay max -format end -group_path_count 5 -digits 3
+  set sized_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set sized_before [$inst getName] [[$inst getMaster] getName]
+  }
+  # no pin swaps either, so that every pin keeps its net
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 30 \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $sized_before [$inst getName]]
+        && [dict get $sized_before [$inst getName]] ne [[$inst getMaster] getName]} {
+      incr sized
+    }
+  }
+  puts "change stage: $sized cells sized for setup"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_checks -path_delay max -format end -group_path_count 5 -digits 3
+  unset_path_exceptions -setup -from $scan_inputs
+  unset_path_exceptions -setup -to $scan_outputs
+  unset_case_analysis $held
+}
+# Hold to the level's margin at the fast corner, in the functional mode, on the extracted wires. The
+# engine's own sign-off kept +0.027 ns after its change stage (engine-signoff-8), and flat timing
+# read +0.015 ns on the same engine path (pass_wdata[18] into tile SRAM A in engine 0), against the
+# hand-off's +0.05 ns: the routes and the stage's upsized drivers take hold below what the clock
+# tree stage repaired to.
+if {$pass == 1 && [info exists eco_hold_margin]} {
+  set held [concat [get_ports {test_mode scan_en}] [get_pins -quiet {u_engine*/test_mode u_engine*/scan_en}]]
+  set_case_analysis 0 $held
+  puts "change stage: functional mode, hold before repair"
+  report_worst_slack -min -digits 3
+  set count_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $eco_hold_margin
+  puts "change stage: [expr {[llength [$block getInsts]] - $count_before}] cells added for hold"
+  report_worst_slack -min -digits 3
+  report_worst_slack -max -digits 3
+  unset_case_analysis $held
+}
 # each such port's output buffer takes a delay cell at its input, so that the port keeps its
 # buffer as the last cell
 set delayed 0

@@ -155,6 +155,16 @@ set eco_buffer sg13g2_buf_4
 # capacitance limit, which leaves 5% for another extraction under the 80% that the hand-off keeps
 set eco_max_transition 1.88
 set eco_cap_margin 25
+# hold is repaired to this margin in the functional mode at the fast corner, on the extracted wires:
+# the hand-off keeps 0.05 ns in flat timing, which read an engine path 12 ps below the engine's own
+# sign-off (+0.015 against +0.027 ns, pass_wdata[18] into tile SRAM A)
+set eco_hold_margin 0.08
+# setup is sized to this margin in the functional mode at the slow corner, on the extracted wires:
+# the hand-off keeps 0.1 ns in flat timing and in sign-off, and on the same routes flat timing
+# read the worst register path 0.106 ns below the top's own sign-off run (-0.248 against -0.142 ns,
+# u_regs.cmd_addr[0] to ack_rdata[4], in a development build), whose clock tree the engines' views
+# load differently from their netlists
+set eco_setup_margin 0.25
 # an sram or engine output inside the margin takes a buffer only where a row lies this near its pin
 set eco_macro_reach 40.0
 # output ports whose hold slack at the top is under the margin take a delay cell before their
