@@ -49,25 +49,25 @@ proc report_electrical {when} {
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -violators
 }
-# the nets of an antenna report, or those over the ratio on one of the given layers
-proc antenna_nets {report {layers {}}} {
-  set names {}
+# the nets of an antenna report, each with the layers that it breaks the rule on
+proc antenna_violations {report} {
+  set found [dict create]
   set name ""
   set layer ""
   set f [open $report]
   foreach line [split [read $f] "\n"] {
     if {[regexp {^Net: (\S+)} $line -> name]} {
-      if {![llength $layers]} {
-        lappend names $name
-      }
+      dict set found $name {}
     } elseif {[regexp {^\s+Layer: (\S+)} $line -> layer]} {
-    } elseif {[string match "*VIOLATED*" $line] && [llength $layers] && $layer in $layers
-              && $name ni $names} {
-      lappend names $name
+    } elseif {[string match "*VIOLATED*" $line] && $layer ni [dict get $found $name]} {
+      dict lappend found $name $layer
     }
   }
   close $f
-  return $names
+  return $found
+}
+proc antenna_nets {report} {
+  return [dict keys [antenna_violations $report]]
 }
 # the first pass extracts the routes; the second reads the extraction that the first made of its own
 if {$pass == 1} {
@@ -342,6 +342,13 @@ if {$pass == 1 && [info exists eco_setup_margin]} {
   set scan_outputs [get_ports -quiet {scan_out*}]
   set_false_path -setup -from $scan_inputs
   set_false_path -setup -to $scan_outputs
+  # functional inputs are timed against the reference that flat timing gives their budgets
+  if {[info exists eco_flat_inputs]} {
+    set core_reference [at_mean_arrival clk]
+    foreach {ports budget} $eco_flat_inputs {
+      set_input_delay {*}$core_reference -max [expr {$budget + $eco_flat_input_shift}] [get_ports $ports]
+    }
+  }
   puts "change stage: functional mode, setup before sizing"
   report_worst_slack -max -digits 3
   report_tns -digits 3
@@ -366,6 +373,11 @@ if {$pass == 1 && [info exists eco_setup_margin]} {
   report_checks -path_delay max -format end -group_path_count 5 -digits 3
   unset_path_exceptions -setup -from $scan_inputs
   unset_path_exceptions -setup -to $scan_outputs
+  if {[info exists eco_flat_inputs]} {
+    foreach {ports budget} $eco_flat_inputs {
+      set_input_delay {*}$core_reference -max $budget [get_ports $ports]
+    }
+  }
   unset_case_analysis $held
 }
 # Hold to the level's margin at the fast corner, in the functional mode, on the extracted wires. The
@@ -724,12 +736,28 @@ proc route_above_metal2 {names} {
   global_connect
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
-# only nets over the ratio on Metal1 or Metal2, which climbing at once cures; a net over it on Metal3
-# or above goes to the diode rounds, since climbing above Metal2 leaves its Metal3 as it is (after
-# trial top-route-18 the change stage routed a write data net of the blend SRAMs over the ratio on
-# Metal3 again that way, and the router's guide-tile pass over its span ran for over half an hour)
+# Only nets that break the rule on Metal1 to Metal3 alone are routed again so; a net that breaks it on
+# Metal4 or above already climbs, and goes to the diode rounds. The top's write data nets
+# u_blend.column_pair[27] (Metal3 and Metal4) and net8737 (Metal4), routed again above Metal2 over
+# their whole spans, kept one tile of the router's guide-tile pass running for over half an hour
+# (trials top-eco-3 and top-eco-6); a form that took only Metal1 and Metal2 left the engine's
+# net5451, over the ratio on Metal3 at tile SRAM A's A_BM[42], to the diode rounds, which left it at
+# 231 against 200 (clean-release-3), while this reroute had cured it (engine-signoff-8).
 if {[check_antennas -report_file $out/eco_antenna.rpt] > 0} {
-  set low_nets [antenna_nets $out/eco_antenna.rpt {Metal1 Metal2}]
+  set low_nets {}
+  dict for {name layers} [antenna_violations $out/eco_antenna.rpt] {
+    set high 0
+    foreach layer $layers {
+      if {$layer ni {Metal1 Metal2 Metal3 Via1 Via2}} {
+        set high 1
+      }
+    }
+    if {$high} {
+      puts "change stage: antenna net $name over the ratio on [join $layers {, }], left to the diode rounds"
+    } else {
+      lappend low_nets $name
+    }
+  }
   if {[llength $low_nets]} {
     route_above_metal2 $low_nets
   }

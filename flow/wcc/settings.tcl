@@ -165,6 +165,12 @@ set eco_hold_margin 0.08
 # u_regs.cmd_addr[0] to ack_rdata[4], in a development build), whose clock tree the engines' views
 # load differently from their netlists
 set eco_setup_margin 0.25
+# The stream inputs on the core clock, with their budgets from flow/wcc/constraints.sdc, are timed
+# that much later in the setup step: their budgets count from the mean clock arrival, which flat
+# timing takes over the engines' registers too, 0.52 ns later than the top's own view takes it
+# (m_axis_tready to u_blend.fifo_count[3]: +0.583 ns at the top, +0.060 ns flat, trial top-eco-5)
+set eco_flat_input_shift 0.55
+set eco_flat_inputs {{s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid} 3.4 m_axis_tready 3.8}
 # an sram or engine output inside the margin takes a buffer only where a row lies this near its pin
 set eco_macro_reach 40.0
 # output ports whose hold slack at the top is under the margin take a delay cell before their
