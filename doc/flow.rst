@@ -237,16 +237,22 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
   read path that the stage had not touched (a 1.58 ns ramp from an
   ``sg13g2_a221oi_1`` into 79 fF). Flat timing read that path 0.106 ns below
   the top's sign-off, hence a margin of 0.25 ns for a hand-off margin of
-  0.10 ns. On the same routes (trial top-eco-5) the step sized 25 cells and
-  took the stage's own functional setup from -0.248 to +0.190 ns;
+  0.10 ns. The stream inputs on the core clock are timed 0.55 ns later in
+  this step (``eco_flat_inputs``, ``eco_flat_input_shift``): their budgets
+  count from the mean clock arrival, which flat timing takes over the engines'
+  registers too, and after a first form of the step (trial top-eco-5) flat
+  timing read ``m_axis_tready`` to ``u_blend.fifo_count[3]`` at +0.060 ns
+  against +0.583 ns in the top's own view. On top-route-18's routes (trial
+  top-eco-7) the step sized 30 cells and took the stage's own functional setup
+  from -0.248 to +0.190 ns, and flat setup went from -0.248 to +0.193 ns;
 - repairs hold to ``eco_hold_margin`` (0.08 ns at both levels) in the
   functional mode at the fast corner with delay cells
   (``repair_timing -hold``). The engine's own sign-off kept +0.027 ns after
   its change stage (engine-signoff-8), and flat timing read +0.015 ns on the
   same engine path (``pass_wdata[18]`` into tile SRAM A of engine 0), against
-  the hand-off's +0.05 ns. In trial top-eco-5 it added 11 cells (-0.057 to
+  the hand-off's +0.05 ns. In trial top-eco-7 it added 11 cells (-0.057 to
   +0.095 ns in the stage's view), in trial engine-eco-3 12 (-0.003 to
-  +0.080 ns);
+  +0.080 ns), and flat hold with both went from +0.015 to +0.063 ns;
 - puts a ``sg13g2_dlygate4sd3_1`` before the buffer of each stream or scan
   output whose hold slack at the top, in the flow's mode (functional and scan
   ports timed together), is under 0.35 ns, beside the register that drives it:

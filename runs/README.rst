@@ -226,6 +226,32 @@ top-route-18           d139ce2   wcc         route                              
                                                                                                       nets; route ends with 0
                                                                                                       violations, 1 antenna net; change
                                                                                                       stage stopped (DPL-0036)
+top-eco-3              8e2ecc3   wcc         change stage                                             top-route-18's routes: legalized
+                                                                                                      after freeing 2,034 neighbours;
+                                                                                                      detailed route after the antenna
+                                                                                                      reroute stalled (92 violations,
+                                                                                                      one tile over half an hour),
+                                                                                                      stopped; three runs up to 8e2ecc3
+clean-release-3        3c0d649   both        clean build                                              lock beside: engine sign-off
+                                                                                                      with --release: antenna FAIL
+                                                                                                      (net5451, 231 of 200); stopped
+                                                                                                      by hand in the top's clock tree
+top-eco-4              3c0d649   wcc         change stage  -0.248               +0.015                flat, with engine-signoff-8's
+                                                                                                      engine; 450 cells changed, 752
+                                                                                                      nets, no antenna net; top's own
+                                                                                                      sign-off setup -0.142 (stopped)
+engine-eco-3           7f1ad2d   wcc_engine  change stage                       +0.080                engine-signoff-8's routes, hold
+                                                                                                      repair: 12 cells; hold in the
+                                                                                                      stage; every antenna net routed
+                                                                                                      again (the rule before 6bf9260)
+top-eco-5              7f1ad2d   wcc         change stage  +0.060               +0.015                flat; 25 cells sized (stage:
+                                                                                                      -0.248 to +0.190), 11 hold cells;
+                                                                                                      worst: m_axis_tready, +0.583 at
+                                                                                                      the top; engine-signoff-8's engine
+top-eco-6              7f1ad2d   wcc         change stage                                             every antenna net routed again
+                                                                                                      above Metal2 (the rule before
+                                                                                                      6bf9260): stalled on two write
+                                                                                                      data nets (same 92 violations)
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:

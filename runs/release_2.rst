@@ -191,3 +191,152 @@ wider reach, or unchanged neighbours free to move a little, is the next thing
 to try there. The change stage, the finish stage and the top's sign-off, own
 checks and margins have not run on this flow; those are the next steps before
 another clean build.
+
+The top's change stage after top-route-18
+------------------------------------------
+
+Legalization. In the top's left column, beside the input stream's output
+register, the widest free span in the eleven rows within reach of
+``u_stream_in.out_data[27]`` was 14.4 um, and the upsized register
+(``sg13g2_sdfrbpq_2``) is 17.28 um wide. Where legalization with every
+unchanged cell locked fails, the stage now frees the unchanged cells within
+20 um across and 8 um up or down of a changed cell and legalizes again
+(commit ``30aaf4d``): 2,034 cells were freed, and all were placed.
+
+A stalled route. The stage then stopped twice in its own detailed route, each
+time in one tile of the router's guide-tile pass that ran for over half an hour
+at one thread, after 225, 77 and 92 violations (Metal4 shorts most of them);
+both runs were stopped by hand (trial top-eco-3). The antenna check after the
+stage's first detailed route had found six nets over the ratio, and the stage
+had routed all six again above Metal2 over the span of their pins. The
+database of the stage saved just before that reroute and routed on its own
+reached the same 92 violations by layer and entered the same pass, where it
+was stopped. The six nets were:
+
+- four new nets of the stage: each scan input's delay cell had taken the port
+  buffer's 1,600 um wire from the west edge to engine 0, which used to end at
+  the engine's pin and the diode beside it, so the wire now ended at the delay
+  cell's gate with no diode. Each such delay cell now gets a diode beside it
+  on that wire (commit ``8e2ecc3``), and the four nets were no longer over the
+  ratio;
+- ``net4484``, which ties blend SRAM 3's ``A_BIST_BM[3]``. Its tie cell stood
+  at (877.4, 1,375.9) um, in the pin channel north of the SRAM, while the pin is
+  on the SRAM's south edge at y = 1,164 um, so the net crossed the SRAM; it was
+  the one antenna net that the route stage left (221 against 200 on Metal2 at
+  the pin, with three diodes on it). The stage now moves a tie whose net is
+  over the ratio beside its loads, for an SRAM pin to the first row outside
+  the SRAM's 20 um halo (commit ``6bf9260``; a first form, 3 um outside the
+  SRAM, found no row in reach);
+- two write data nets of the blend SRAMs, ``u_blend.column_pair[27]`` (over
+  the ratio on Metal3 and Metal4) and ``net8737`` (Metal4). With the other
+  four cured, these two alone stalled the same pass again, after the same
+  212, 171, 197, 106 and 92 violations (trial top-eco-6). Rerouting above
+  Metal2 suits a net over the ratio on a low metal; these already climb. Since
+  commit ``2f88405`` only nets over the ratio on Metal1 to Metal3
+  alone are routed again above Metal2, and the rest go to the diode rounds. A
+  form between, which took only Metal1 and Metal2 (commit ``6bf9260``), left the
+  engine's ``net5451`` (Metal3, at tile SRAM A's ``A_BM[42]``) to the diode
+  rounds, which left it at 231 against 200 in clean-release-3.
+
+A guide box around a whole SRAM or engine, which the above-Metal2 reroute gave
+a pin on a macro, is now the pin's own box (commit ``d6db563``); it was not the
+cause of the stall. The second pass then stopped on an instance name that the
+first pass had used (``odb::dbInst_create`` returned NULL for a diode), and
+names its own since commit ``3c0d649``.
+
+Trial top-eco-4 (commit ``6bf9260``'s first pass and ``3c0d649``'s second, on
+top-route-18's routes): the first pass moved the tie to (866.3, 1,139.0) um,
+legalized 450 new, resized or moved cells, routed 752 nets again to 0
+violations, found two nets over the antenna ratio, put 4 and then 1 diode on
+them, and ended with no antenna net. The second pass upsized one read capture,
+added one output and one input delay cell with its diode, routed 12 nets again
+and ended with no antenna net. On the finished top and the development
+engine (engine-signoff-8's):
+
+- ``make dispatch-equiv`` passed (666 of 666 compare points) and failed on a
+  wrong select copy; ``make bus-registers`` passed on the routed netlists (2
+  cycles each way on every bus of all four engines, 736 of 736 bus registers
+  serve one engine, 8 of 8 table rows) and failed on its three bad inputs;
+- flat timing: setup -0.248 ns in the functional mode at the slow corner (6
+  endpoints), +0.782 ns in shift mode; hold +0.015 ns at the fast corner in
+  both modes. The setup path is ``u_regs.cmd_addr[0]`` to ``ack_rdata[4]``,
+  a register read whose cells the stage had not touched: an
+  ``sg13g2_a221oi_1`` drives 79 fF at a 1.58 ns ramp, and an
+  ``sg13g2_o21ai_1`` 77 fF at 1.19 ns. The hold path is inside engine 0
+  (``pass_wdata[18]`` into tile SRAM A), which the engine's own sign-off had
+  at +0.027 ns;
+- a sign-off run of the top (stopped before its DRC and LVS ended) read setup
+  -0.142 ns at the slow corner on the same path (2 endpoints). Its typical
+  corner was not valid: the engine's typical view of the development build had
+  been written by hand from the placed engine, without the clock tree, and gave
+  the engine's clock pin 18.9 pF.
+
+Setup and hold in the change stage
+----------------------------------
+
+The route stage repairs setup to 0.1 ns against the global route's estimate
+(top-grt-17 ended at -0.062 ns estimated), and no stage after it repaired
+timing on the extracted wires. Since commit ``7f1ad2d`` the change stage's
+first pass sizes cells for setup to ``eco_setup_margin`` (0.25 ns, top only)
+and repairs hold to ``eco_hold_margin`` (0.08 ns, both levels), in the
+functional mode at the slow and fast corners, on the extracted wires
+(doc/flow.rst, section Change stage on the routed database). The trials ran
+the stage by hand in scratch folders, on top-route-18's routes with
+engine-signoff-8's engine views, and on engine-signoff-8's routes:
+
+- top-eco-5: 25 cells sized (-0.248 to +0.190 ns in the stage's view), 11
+  hold cells; flat setup +0.060 ns, its worst path from ``m_axis_tready``
+  through a hold delay cell to ``u_blend.fifo_count[3]``, which the top's own
+  view had at +0.583 ns. The stream inputs' budgets count from the mean clock
+  arrival, and flat timing takes that over the engines' registers too. The
+  setup step now times those inputs 0.55 ns later (commit ``2f88405``). In
+  this trial the second pass's ``repair_timing`` crashed (signal 11 in the
+  global router's callback), first on a pin swap and then on a sizing; both
+  timing steps now run in the first pass only, and without pin swaps;
+- top-eco-6: the stall of top-eco-3 again, on the two write data nets (above);
+- engine-eco-3: 12 hold cells (-0.003 to +0.080 ns in the stage's view), no
+  antenna net left;
+- top-eco-7 (commit ``2f88405``): 30 cells sized (-0.248 to +0.190 ns), 11
+  hold cells, 541 cells new, resized or moved and 952 nets routed again; the
+  two write data nets went to the diode rounds (4 diodes, then 1) and no
+  antenna net was left; the second pass upsized one driver and routed 9 nets
+  again.
+
+Flat timing (``scripts/flat_timing.py``) on those databases:
+
+===========================================  =========  ===========  ===========  ==================
+Figure                                       top-eco-4  top-eco-7    top-eco-7    hand-off margin
+                                             (engine    (engine      and engine-
+                                             -signoff-8)  -signoff-8)  eco-3
+===========================================  =========  ===========  ===========  ==================
+setup, functional, slow                      -0.248 ns  +0.193 ns    +0.193 ns    at least +0.10 ns
+setup, shift, slow                           +0.782 ns  +0.781 ns    +0.774 ns    at least +0.10 ns
+hold, both modes, fast                       +0.015 ns  +0.015 ns    +0.063 ns    at least +0.05 ns
+===========================================  =========  ===========  ===========  ==================
+
+The last column joins a top built on engine-signoff-8's views with
+engine-eco-3's netlist, whose hold cells lie inside the engine; it is a
+development figure, not a build. The worst functional setup path of
+top-eco-7 is ``u_regs.cmd_addr[0]`` to ``ack_rdata[4]`` again (+0.193 ns),
+and the worst hold path stays inside engine 0 at tile SRAM A's inputs.
+
+clean-release-3
+---------------
+
+``make -j2 signoff JOBS=8 SIGNOFF_FLAGS=--release`` on a clean clone of commit
+``3c0d649`` with the lock beside it, started at 22:09. The engine was built to
+GDS and its views; its sign-off (with the release bars) failed
+``antenna`` on one net: ``net5451 on Metal3 at u_tile_a.u_macro/A_BM[42]
+(ratio 231.38, at most 200.00)``, which the change stage's antenna rule of
+that commit had left to the diode rounds (above). Every other check that
+finished passed (22 checks: ``lock`` judged and passing, slack, electrical,
+clocks, placement, routing, LVS, equivalence, bench and coverage among them);
+DRC, gate-level simulation, mutants, power and IR drop had not finished. The build was stopped by hand in the top's clock tree stage,
+since the development build of the same flow had shown the top's setup below
+zero (top-eco-4). No ``signoff run --release`` verdict of either level exists
+for it.
+
+Not done for release 1.1 on the head's flow (commit ``2f88405`` and after): a
+build from a clean checkout, and on it both levels' sign-off, the own checks,
+the margins and ``--release``; the bus plan's layer figures on a 1.1 build;
+the integration manual for 1.1.

@@ -41,26 +41,27 @@ runs unless a row names another.
 Release 1.1 is not made yet. Since release 1.0 the dispatcher keeps one copy of
 its select registers per engine (RTL freeze, below), both levels repair and
 change their routed databases to hand-off margins, and the engine routes tile
-SRAM A's read data at wider spacing (doc/flow.rst). `make -j2 signoff JOBS=8`
-on a clean checkout of commit `bcf884b` with the lock beside it (run
-clean-release-2, runs/release_2.rst) signed the engine off (SIGNOFF PASS, 31
-checks, `lock` judged and passing), but the top stopped in global routing
-(GRT-0232). The cause was found in that placement: the placer had put write
-data multiplexers of an inner blend SRAM in the pin channel behind it, and
-their nets went round the SRAM column. Commit `0082c3a` fixes each SRAM
-input's sole driver beside its pin for global placement, and runs the change
-stage a second time on its own routes. On the development build of that commit
-the top's global route converged (top-grt-17, -0.062 ns estimated, no
-overflow) and the engine signed off with both hand-off electrical margins met
-(engine-signoff-8: 1.738 ns and 74.6%), but the top's route stage stopped in
-its first antenna round (DRT-0218 on two nets whose global route guides
-left a pin unjoined, runs/release_2.rst). The global route step that left them
-is taken out of the top's flow (commit `d139ce2`); on its routes (top-route-18)
-the route stage ended with no router violation and one net over the antenna
-ratio, and the change stage's first pass then stopped when legalization found
-no place for one upsized register of the input stream (DPL-0036). So the head's flow still
-has no signed-off top, and the margins that release 1.1 is to reach are met only where a
-row below says so.
+SRAM A's read data at wider spacing (doc/flow.rst). The clean build of commit
+`bcf884b` (clean-release-2) signed the engine off and stopped in the top's
+global route; its cause, write data multiplexers of an inner blend SRAM placed
+in the pin channel behind it, is fixed (commit `0082c3a`), and the top's global
+and detailed routes now converge (top-grt-17, top-route-18). The top's change
+stage then stopped, first in legalization and then in a detailed route that
+did not end. The causes were a packed left column and the stage's reroute of
+antenna nets above Metal2 over their whole spans, which stalled on two blend
+SRAM write data nets; the stage's own scan input delay cells had left their
+1,600 um wires without a diode, and a tie cell stood behind the SRAM whose pin
+it ties (runs/release_2.rst). With those fixed, the top of a development
+build was finished (trial top-eco-4): flat setup read -0.248 ns and flat hold
++0.015 ns, and the top's own sign-off run -0.142 ns of setup, so the change
+stage now also sizes for setup and repairs hold to margins of its own (commits
+`7f1ad2d` and `2f88405`); in development trials on the same routes, flat timing
+then met every hand-off slack margin (top-eco-7 with engine-eco-3's netlist:
+setup +0.193 ns and +0.774 ns, hold +0.063 ns). A clean build of commit
+`3c0d649` (clean-release-3) was stopped by hand after the engine's sign-off failed its antenna check on one net, which an
+antenna rule of that commit had left to the diode rounds. So no build of the
+head's flow has a signed-off top yet, and the margins that release 1.1 is to
+reach are met only where a row below says so.
 
 ## Targets and measured results
 
@@ -95,8 +96,8 @@ commit and runs/signoff.csv the recorded sign-off figures.
 | Engine sign-off, head's flow (commit `0082c3a`, development build) | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `lock` judged; setup +0.392 ns, hold +0.027 ns, 61.6 mW | met | engine-signoff-8 |
 | Hand-off transition, slow corner | at most 2.0 ns at every pin | release 1.0: top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns; head's flow: engine 1.738 ns, top not routed | top missed in 1.0 | margins-1, engine-signoff-8 (runs/margins_3.txt) |
 | Hand-off load, slow corner | at most 80% of each driver's own capacitance limit | release 1.0: top 95.4%, engine 96.9% (tile SRAM A's read data, 62.0 of 64 fF); `bcf884b`: engine 80.4% (a read capture at 241.1 of 300 fF, whose wire grew when the change stage routed its neighbours again; worst SRAM read output 41.9 of 64 fF); head's flow, with a second change pass: engine 74.6% (a read capture at 223.9 of 300 fF), top not routed | engine met on the head; top missed in 1.0 | margins-1, clean-release-2, engine-signoff-8 (runs/margins_3.txt) |
-| Hand-off setup and hold, flat | setup at least +0.10 ns in both modes (slow), hold at least +0.05 ns (fast) | release 1.0: setup +0.009 ns (functional), +0.504 ns (shift); hold +0.054 ns; head's flow: not built | functional setup missed in 1.0 | margins-2 |
-| Each level's sign-off setup | at least +0.10 ns | release 1.0: engine +0.381 ns, top +0.111 ns; head's flow: engine +0.392 ns, top not routed | met where built | engine-signoff-7, top-signoff-11, engine-signoff-8 |
+| Hand-off setup and hold, flat | setup at least +0.10 ns in both modes (slow), hold at least +0.05 ns (fast) | release 1.0: setup +0.009 ns (functional), +0.504 ns (shift); hold +0.054 ns. Head's flow, development trials only (no build): `3c0d649` -0.248 ns, +0.782 ns, +0.015 ns (top-eco-4); `2f88405` +0.193 ns, +0.774 ns, +0.063 ns (top-eco-7 with engine-eco-3's netlist) | functional setup missed in 1.0; met in a trial of the head | margins-2, runs/release_2.rst |
+| Each level's sign-off setup | at least +0.10 ns | release 1.0: engine +0.381 ns, top +0.111 ns; head's flow: engine +0.392 ns (engine-signoff-8); top -0.142 ns on `3c0d649` (top-eco-4, a sign-off run stopped before its end) | top missed on `3c0d649` | engine-signoff-7, top-signoff-11, engine-signoff-8 |
 | Starting utilization | 52% | engine 53.0%, top 50.9% | top missed (pending) | floorplan check, top-grt-11 to 14 |
 | Outline | at most 10,440,000 um2 (goal) | 6,444 x 1,620 um, 10,439,280 um2 | met | top-signoff-11 |
 | Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | met | floorplan check |
@@ -143,7 +144,11 @@ copies with their equivalence proof, the margin check (`make margins`), the
 margins in the flow's repair and change stages, and the engine signed off on
 that flow (clean-release-2), the top's SRAM input drivers fixed beside their
 pins for global placement and a second pass of the change stage (commit
-`0082c3a`). Each level's thread count is
+`0082c3a`), and the change stage's fixes for the routed top: a wider
+legalization where the locked one fails, a diode on each scan input delay
+cell's wire, a tie moved beside the SRAM pin it ties, the antenna rule of
+commit `2f88405`, and setup sizing and hold repair on the extracted wires
+(commits `30aaf4d` to `2f88405`). Each level's thread count is
 pinned in flow/Makefile, and two builds of the same flow gave identical
 databases.
 
@@ -152,15 +157,19 @@ Open, or listed as a weakness:
 - The top region starts at 50.9%, not 52% (signoff/pending). The SRAM columns
   fill the region that the outline goal allows, and three floorplans at 52%
   failed in global routing or placement (runs/top_floorplan_3.rst).
-- Release 1.1 is not made. The top of clean-release-2 stopped in global
-  routing (GRT-0232); with its cause fixed (commit `0082c3a`) the global route
-  converges (top-grt-17), but the route stage stopped in its first antenna
-  round (DRT-0218, top-route-17); without the global route's sizing step
-  (commit `d139ce2`, top-route-18) the route stage ends clean, and the change
-  stage then stopped in its legalization (DPL-0036 on
-  `u_stream_in.out_data[27]`); the top's sign-off has not run on this flow. So the head's flow
-  has no signed-off top, the dispatcher change has no routed timing, and the top's
-  hand-off margins are measured only on release 1.0 (runs/release_2.rst).
+- Release 1.1 is not made. No build of the head's flow has a routed top from a
+  clean checkout: clean-release-2 stopped in the top's global route, and
+  clean-release-3 (commit `3c0d649`) was stopped after the engine's sign-off
+  failed its antenna check on `net5451`, a rule since reverted (commit
+  `2f88405`). The head's change stage (setup sizing, hold repair, the antenna
+  rules of commit `2f88405`) has run only in development trials on
+  top-route-18's routes and engine-signoff-8's routes (top-eco-7,
+  engine-eco-3), each stage run by hand; the dispatcher change has routed
+  timing only there. The clean build and `--release` on each level are the next
+  step (runs/release_2.rst).
+- The flat hold figure of +0.063 ns joins a top built on engine-signoff-8's
+  views with engine-eco-3's netlist; a build whose top is placed on the hold
+  repaired engine's own views has not run.
 - Release 1.0 misses the hand-off margins that the project now checks
   (`make margins`): at the top a dispatcher select gate at 2.49 ns and 267 fF,
   95.4% of a limit at worst, and flat functional setup +0.009 ns; in the engine
@@ -238,6 +247,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make cases` | regenerates tests/cases/ and tests/engine/ from the model |
 | `make dispatch-equiv` | the dispatcher proved equivalent to the frozen RTL's by induction, and once with a wrong select copy, which must fail |
 
-`make ci` took 26 minutes on a clean clone of commit `d872756` (run as `.ci/run`
+`make ci` took 20 minutes on a clean clone of commit `7f1ad2d` (run as `.ci/run`
 with an empty HOME, beside other jobs on the machine). `build/` is the build
 folder; on a work machine it can be a link to a folder outside the checkout.
