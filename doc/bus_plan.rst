@@ -101,7 +101,11 @@ bus enters at ``ret_e(k-j-1)`` and leaves at ``ret_w(k-j)``.
 
 Layers and repeaters are measured by ``scripts/bus_layers.py`` on the routed
 databases of run clean-release-1 (commit ``384dc72``), the top for the top
-region and the channels and the engine for every engine line. Because the
+region and the channels and the engine for every engine line. The same script
+on the head's flow, in a development trial (top-eco-7 and engine-signoff-8,
+runs/bus_layers_3.txt), gave the same repeater counts and spacings within
+10 um, Metal5 at 54% to 66% of each top region wire, and no delay cell in any
+channel; no release build of the head's flow has been measured. Because the
 engines are one hardened block, a slot is routed alike in every engine.
 Lengths are per wire, averaged over all wires of the slot, and shares are of
 that length. Repeater spacing is measured between the centres of successive

@@ -290,7 +290,10 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
   is legalized too: on trial engine-ndr-1 nine upsized captures overlapped
   their neighbours, which sign-off's placement check failed and LVS read as a
   short). Where that fails, it frees the unchanged cells within 20 um across
-  and 8 um up or down of a changed cell and legalizes again: in the top's left
+  and 8 um up or down of a changed cell, other than the clock tree's buffers
+  and gates, and legalizes again (freed, two leaf buffers of the engine moved
+  by one site and sign-off's frozen clock tree check failed, trial
+  engine-eco-3): in the top's left
   column, an upsized register of the input stream found no gap of its width
   (17.28 um) within that reach, since the widest gap in its eleven rows was
   14.4 um (DPL-0036 after trial top-route-18; the retry freed 2,034 cells and

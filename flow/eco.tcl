@@ -541,6 +541,18 @@ if {[catch {detailed_placement -max_displacement {100 20}} err]} {
   set still_locked {}
   set freed 0
   foreach inst $locked {
+    # the clock tree stays where it was built: freed, two leaf buffers of the engine moved by one
+    # site, and sign-off's frozen clock tree failed (trial engine-eco-3)
+    set clock_driver 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_driver 1
+      }
+    }
+    if {$clock_driver} {
+      lappend still_locked $inst
+      continue
+    }
     set b [$inst getBBox]
     set near 0
     foreach box $boxes_near {
@@ -557,7 +569,7 @@ if {[catch {detailed_placement -max_displacement {100 20}} err]} {
       lappend still_locked $inst
     }
   }
-  puts "change stage: $freed unchanged cells within 20 um and two rows of a changed cell may move"
+  puts "change stage: $freed unchanged cells within 20 um and two rows of a changed cell may move (clock tree cells stay)"
   detailed_placement -max_displacement {100 20}
   set locked $still_locked
 }

@@ -252,12 +252,19 @@ top-eco-6              7f1ad2d   wcc         change stage                       
                                                                                                       above Metal2 (the rule before
                                                                                                       6bf9260): stalled on two write
                                                                                                       data nets (same 92 violations)
+top-eco-7              2f88405   wcc         change stage  +0.193               +0.015                flat, engine-signoff-8's engine;
+                                                                                                      30 cells sized, 11 hold cells,
+                                                                                                      write data nets to diode rounds,
+                                                                                                      no antenna net; with engine-eco-3's
+                                                                                                      netlist: +0.193, hold +0.063
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
 
 - bus_layers_2.txt: the layers, lengths and repeaters of every tile bus on
   clean-release-1's routed databases, as given in Bus plan, section Buses.
+- bus_layers_3.txt: the same on the databases of trial top-eco-7 and
+  engine-signoff-8 (the head's flow, a development trial).
 - margins_1.rst: the slew and capacitance margins of release 1.0 at the slow
   corner, both levels and flat.
 - margins_2.rst: the setup and hold margins of release 1.0, flat and in each
@@ -267,7 +274,8 @@ Records:
 - release_1.rst: release 1.0, its clean build and the release sign-off of
   each level.
 - release_2.rst: the clean builds towards release 1.1, the engine's figures
-  against release 1.0's and the top's failed global route.
+  against release 1.0's, the top's failed global route and its cause, the top's
+  change stage, and the setup and hold steps with their flat timing.
 - dispatch_select_1.rst: the dispatcher's select copies, the path before and
   after, and the next path family.
 - mutants_2.rst: the engine's testbench at its own ports, the survivors it
