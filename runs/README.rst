@@ -257,6 +257,24 @@ top-eco-7              2f88405   wcc         change stage  +0.193               
                                                                                                       write data nets to diode rounds,
                                                                                                       no antenna net; with engine-eco-3's
                                                                                                       netlist: +0.193, hold +0.063
+top-signoff-12         2f88405   wcc         routed,       +0.303               +0.101     0          top-eco-7's database, scratch
+                                             sign-off                                                 folder: SIGNOFF FAIL, 27 passed
+                                                                                                      (DRC, LVS, antenna, slack,
+                                                                                                      electrical, frozen); size, equiv
+                                                                                                      and gatesim missed synth.v, record
+                                                                                                      differs from 1.0; 282.4 mW
+margins-4              2f88405   both, flat  margins                                                  top-eco-7, engine-signoff-8: top
+                                                                                                      1.725 ns, 74.3%; flat 1.738 ns,
+                                                                                                      74.6%; setup margins pass, flat
+                                                                                                      hold +0.015 fails (runs/margins_4)
+engine-signoff-9       7f1ad2d   wcc_engine  routed,                                                  engine-eco-3's database, scratch
+                                             sign-off                                                 folder, stopped: frozen clock tree
+                                                                                                      failed (two leaf buffers moved one
+                                                                                                      site); 16 other checks passed
+engine-eco-4           cb5c0ac   wcc_engine  change stage                                             engine-eco-3's first pass; second
+                                                                                                      pass stopped in the antenna
+                                                                                                      reroute of tile_word[0][46]
+                                                                                                      (router exception), twice
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
@@ -265,6 +283,8 @@ Records:
   clean-release-1's routed databases, as given in Bus plan, section Buses.
 - bus_layers_3.txt: the same on the databases of trial top-eco-7 and
   engine-signoff-8 (the head's flow, a development trial).
+- margins_4.txt: margins-4's summary, the slew, capacitance and slack margins
+  of trial top-eco-7 with engine-signoff-8's engine.
 - margins_1.rst: the slew and capacitance margins of release 1.0 at the slow
   corner, both levels and flat.
 - margins_2.rst: the setup and hold margins of release 1.0, flat and in each

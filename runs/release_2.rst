@@ -336,7 +336,73 @@ since the development build of the same flow had shown the top's setup below
 zero (top-eco-4). No ``signoff run --release`` verdict of either level exists
 for it.
 
-Not done for release 1.1 on the head's flow (commit ``2f88405`` and after): a
-build from a clean checkout, and on it both levels' sign-off, the own checks,
+The top of top-eco-7 in sign-off, and its margins
+--------------------------------------------------
+
+Trial top-eco-7's database was streamed to GDS and judged by the sign-off
+command in its scratch folder, with engine-signoff-8's engine views (run
+top-signoff-12): ``SIGNOFF FAIL wcc: 27 passed; failed: gatesim, size, equiv,
+record; not applicable: lock``. Size, equivalence and gate-level simulation
+had found no ``build/wcc/synth.v`` in that folder; run again with it
+(``--only size,equiv,gatesim``) all three passed. ``record`` compares with
+release 1.0's row of runs/signoff.csv and failed on the moved figures: setup
++0.303 ns (1.0: +0.111), wire length 3,066,757 um (2,990,300), 6,006 excepted
+endpoints (5,968). DRC, LVS, antenna, frozen, electrical and slack passed:
+setup +0.303 ns at the slow corner, hold +0.101 ns at the fast corner, clock
+slew 148 ps against 150, 282.4 mW on the workload, IR drop 0.079%.
+
+``scripts/margins.py`` on the same databases, with top-signoff-12's and
+engine-signoff-8's reports (run margins-4, runs/margins_4.txt): worst
+transition 1.725 ns at the top and 1.738 ns flat, worst load 74.3% at the top
+(``fanout6242``, 222.8 of 300 fF) and 74.6% flat, both inside the hand-off
+margins; setup margins met (flat +0.193 and +0.781 ns, sign-off +0.392 and
++0.303 ns); flat hold +0.015 ns, below +0.05 ns, since this engine has no hold
+repair: ``MARGINS FAIL``.
+
+==========================================  ================  ================
+Hand-off margin, slow corner unless stated   Release 1.0       head's flow,
+                                                               trials (margins-4;
+                                                               hold with
+                                                               engine-eco-3)
+==========================================  ================  ================
+transition at any pin, top (at most 2.0 ns)  2.493 ns          1.725 ns
+transition at any pin, flat                  2.493 ns          1.738 ns
+load against the driver's limit, top         95.4%             74.3%
+(at most 80%)
+load, flat                                   96.9%             74.6%
+flat setup, functional (at least +0.10 ns)   +0.009 ns         +0.193 ns
+flat setup, shift                            +0.504 ns         +0.781 ns
+flat hold, fast (at least +0.05 ns)          +0.054 ns         +0.063 ns
+top sign-off setup (at least +0.10 ns)       +0.111 ns         +0.303 ns
+engine sign-off setup                        +0.381 ns         +0.392 ns
+==========================================  ================  ================
+
+The engine's change stage on the head's flow
+--------------------------------------------
+
+engine-eco-3's database (hold repair in the first pass) was judged by the
+sign-off command in its scratch folder (run engine-signoff-9, stopped before
+its DRC ended): 16 checks passed and ``frozen`` failed on the clock tree, two
+leaf buffers (``clkbuf_leaf_464_clk``, ``clkbuf_leaf_471_clk``) having moved
+by one site. The second pass had legalized its upsized cells only with their
+neighbours freed (118 cells), and the freed cells included those buffers.
+Since commit ``cb5c0ac`` the freed cells exclude every cell that drives a
+clock net. Run again with that fix (trial engine-eco-4), the second pass
+upsized four read captures (``tile_word[0][47]``, ``[51]``, ``[52]``,
+``[54]``), freed 115 cells, routed 77 nets again, found
+``tile_word[0][46]`` over the antenna ratio and routed it again above Metal2,
+and that detailed route stopped after 70, 35 and 35 violations with a C++
+exception in the router::
+
+    Error: eco.tcl, 774 vector::_M_fill_insert
+
+It stopped the same way with the net's SRAM pin boxed by the whole SRAM as
+before commit ``d6db563``, so that box is not the cause. This is open: the
+engine's change stage of the head's flow has not finished, and the engine
+figures above come from engine-signoff-8's engine and engine-eco-3's first
+pass.
+
+Not done for release 1.1 on the head's flow (commit ``cb5c0ac`` and after): a
+finished engine change stage, a build from a clean checkout, and on it both levels' sign-off, the own checks,
 the margins and ``--release``; the bus plan's layer figures on a 1.1 build;
 the integration manual for 1.1.

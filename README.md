@@ -94,10 +94,10 @@ commit and runs/signoff.csv the recorded sign-off figures.
 | Bench, coverage, mutants | sign-off bars | lines 98.8%, branches 97.8%, mutants 86.7% (engine draw); top draw 93.3% | met | engine-signoff-7, top-signoff-11 |
 | Engine sign-off, head's flow (commit `bcf884b`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `lock` judged; setup +0.392 ns, hold +0.027 ns (1.0: +0.381, +0.057); 61.6 mW (1.0: 61.5); IR drop 0.105% (1.0: 0.097%); engine draw 28 of 30 mutants and 100% of lines and branches with the engine's own bench (1.0: 26 of 30, 98.8%, 97.8%) | met | clean-release-2 |
 | Engine sign-off, head's flow (commit `0082c3a`, development build) | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `lock` judged; setup +0.392 ns, hold +0.027 ns, 61.6 mW | met | engine-signoff-8 |
-| Hand-off transition, slow corner | at most 2.0 ns at every pin | release 1.0: top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns; head's flow: engine 1.738 ns, top not routed | top missed in 1.0 | margins-1, engine-signoff-8 (runs/margins_3.txt) |
-| Hand-off load, slow corner | at most 80% of each driver's own capacitance limit | release 1.0: top 95.4%, engine 96.9% (tile SRAM A's read data, 62.0 of 64 fF); `bcf884b`: engine 80.4% (a read capture at 241.1 of 300 fF, whose wire grew when the change stage routed its neighbours again; worst SRAM read output 41.9 of 64 fF); head's flow, with a second change pass: engine 74.6% (a read capture at 223.9 of 300 fF), top not routed | engine met on the head; top missed in 1.0 | margins-1, clean-release-2, engine-signoff-8 (runs/margins_3.txt) |
+| Hand-off transition, slow corner | at most 2.0 ns at every pin | release 1.0: top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns; head's flow: engine 1.738 ns; top 1.725 ns and flat 1.738 ns in a development trial (top-eco-7 with engine-signoff-8's engine) | top missed in 1.0; met in a trial of the head | margins-1, engine-signoff-8 (runs/margins_3.txt), margins-4 (runs/margins_4.txt) |
+| Hand-off load, slow corner | at most 80% of each driver's own capacitance limit | release 1.0: top 95.4%, engine 96.9% (tile SRAM A's read data, 62.0 of 64 fF); `bcf884b`: engine 80.4% (a read capture at 241.1 of 300 fF, whose wire grew when the change stage routed its neighbours again; worst SRAM read output 41.9 of 64 fF); head's flow, with a second change pass: engine 74.6% (a read capture at 223.9 of 300 fF); top 74.3% (a fanout buffer at 222.8 of 300 fF) and flat 74.6% in a development trial (top-eco-7) | met on the head's engine and in a trial of the top; top missed in 1.0 | margins-1, clean-release-2, engine-signoff-8 (runs/margins_3.txt), margins-4 (runs/margins_4.txt) |
 | Hand-off setup and hold, flat | setup at least +0.10 ns in both modes (slow), hold at least +0.05 ns (fast) | release 1.0: setup +0.009 ns (functional), +0.504 ns (shift); hold +0.054 ns. Head's flow, development trials only (no build): `3c0d649` -0.248 ns, +0.782 ns, +0.015 ns (top-eco-4); `2f88405` +0.193 ns, +0.774 ns, +0.063 ns (top-eco-7 with engine-eco-3's netlist) | functional setup missed in 1.0; met in a trial of the head | margins-2, runs/release_2.rst |
-| Each level's sign-off setup | at least +0.10 ns | release 1.0: engine +0.381 ns, top +0.111 ns; head's flow: engine +0.392 ns (engine-signoff-8); top -0.142 ns on `3c0d649` (top-eco-4, a sign-off run stopped before its end) | top missed on `3c0d649` | engine-signoff-7, top-signoff-11, engine-signoff-8 |
+| Each level's sign-off setup | at least +0.10 ns | release 1.0: engine +0.381 ns, top +0.111 ns; head's flow: engine +0.392 ns (engine-signoff-8); top -0.142 ns on `3c0d649` (top-eco-4, a sign-off run stopped before its end), +0.303 ns with hold +0.101 ns on `2f88405`'s change stage (top-signoff-12, a development trial) | met in a trial of the head | engine-signoff-7, top-signoff-11, engine-signoff-8, top-signoff-12 |
 | Starting utilization | 52% | engine 53.0%, top 50.9% | top missed (pending) | floorplan check, top-grt-11 to 14 |
 | Outline | at most 10,440,000 um2 (goal) | 6,444 x 1,620 um, 10,439,280 um2 | met | top-signoff-11 |
 | Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | met | floorplan check |
@@ -169,7 +169,18 @@ Open, or listed as a weakness:
   step (runs/release_2.rst).
 - The flat hold figure of +0.063 ns joins a top built on engine-signoff-8's
   views with engine-eco-3's netlist; a build whose top is placed on the hold
-  repaired engine's own views has not run.
+  repaired engine's own views has not run. With engine-signoff-8's engine,
+  `make margins`' script failed flat hold (+0.015 ns) and passed the rest
+  (margins-4).
+- The engine's change stage on the head's flow has no finished run. Its first
+  pass (hold repair) ran in engine-eco-3, whose second pass moved two clock
+  leaf buffers by one site and failed sign-off's frozen clock tree (fixed in
+  commit `cb5c0ac`). With that fix the second pass (engine-eco-4) upsized four
+  read captures, legalized them only with neighbours freed, found tile SRAM
+  A's read data net `tile_word[0][46]` over the antenna ratio, and the
+  detailed route of its reroute above Metal2 stopped with a C++ exception in
+  the router (`vector::_M_fill_insert`), twice, once with the net's SRAM pin
+  boxed by the pin and once by the SRAM. Not fixed.
 - Release 1.0 misses the hand-off margins that the project now checks
   (`make margins`): at the top a dispatcher select gate at 2.49 ns and 267 fF,
   95.4% of a limit at worst, and flat functional setup +0.009 ns; in the engine
