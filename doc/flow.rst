@@ -301,19 +301,21 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
   this. It then routes only the nets of changed cells again, each inside the guides
   it was routed in, with Metal1 and Metal2 guides around the changed cells (a
   new net takes the guides of the net its pins were on);
-- routes each net that is over the antenna ratio on Metal1 to Metal3 alone
-  again with Metal1 and Metal2 only at its pins and Metal3 to Metal5 over the
-  span of its pins (a pin on an SRAM or an engine by the pin's own box, not the
-  macro's), then runs up to two diode rounds as the route stage does for what
-  is left, nets over the ratio on Metal4 or above included, since those
-  already climb. Routed again above Metal2 over their whole spans, the top's
-  write data nets ``u_blend.column_pair[27]`` (over the ratio on Metal3 and
-  Metal4) and ``net8737`` (Metal4) kept one tile of the router's guide-tile
-  pass running for over half an hour (trials top-eco-3 and top-eco-6). A form
-  that took only Metal1 and Metal2 (commit ``6bf9260``) left the engine's
-  ``net5451``, over the ratio on Metal3 at tile SRAM A's ``A_BM[42]``, to the
-  diode rounds, which left it at 231 against 200 in clean-release-3; this
-  reroute had cured it in engine-signoff-8. The two
+- routes each net that is over the antenna ratio, and whose pins span at
+  most 50,000 um2 (``eco_reroute_span``), again with Metal1 and Metal2 only at
+  its pins and Metal3 to Metal5 over the span of its pins (a pin on an SRAM or
+  an engine by the pin's own box, not the macro's), then runs up to two diode
+  rounds as the route stage does for what is left, the longer nets included.
+  Routed again above Metal2 over their whole spans, the top's write data nets
+  ``u_blend.column_pair[27]`` (pins over 289 x 299 um) and ``net8737``
+  (509 x 261 um) kept one tile of the router's guide-tile pass running for
+  over half an hour (trials top-eco-3 and top-eco-6), and the engine's capture
+  output ``tile_word[0][46]`` (558 x 703 um) stopped it with a C++ exception,
+  ``vector::_M_fill_insert`` (trial engine-eco-4); one diode round cured it
+  (trial engine-eco-5). ``net5451`` (216 x 62 um), ``net6020`` (242 x 51 um)
+  and ``tile_word[0][32]`` (52 x 624 um) were routed so and cured in
+  engine-signoff-8; a form that left ``net5451`` to the diode rounds (commit
+  ``6bf9260``) ended at 231 against 200 in clean-release-3. The two
   nets that the route stage left over the ratio ran 208 um along the die edge
   on Metal2 and 166 um on Metal1; two diode rounds had put five diodes on each
   without changing their ratios, since the router joined the diodes above

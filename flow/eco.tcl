@@ -748,30 +748,51 @@ proc route_above_metal2 {names} {
   global_connect
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
-# Only nets that break the rule on Metal1 to Metal3 alone are routed again so; a net that breaks it on
-# Metal4 or above already climbs, and goes to the diode rounds. The top's write data nets
-# u_blend.column_pair[27] (Metal3 and Metal4) and net8737 (Metal4), routed again above Metal2 over
-# their whole spans, kept one tile of the router's guide-tile pass running for over half an hour
-# (trials top-eco-3 and top-eco-6); a form that took only Metal1 and Metal2 left the engine's
-# net5451, over the ratio on Metal3 at tile SRAM A's A_BM[42], to the diode rounds, which left it at
-# 231 against 200 (clean-release-3), while this reroute had cured it (engine-signoff-8).
-if {[check_antennas -report_file $out/eco_antenna.rpt] > 0} {
-  set low_nets {}
-  dict for {name layers} [antenna_violations $out/eco_antenna.rpt] {
-    set high 0
-    foreach layer $layers {
-      if {$layer ni {Metal1 Metal2 Metal3 Via1 Via2}} {
-        set high 1
-      }
-    }
-    if {$high} {
-      puts "change stage: antenna net $name over the ratio on [join $layers {, }], left to the diode rounds"
+# Only nets whose pins span at most eco_reroute_span um2 are routed again so; a longer net goes to the
+# diode rounds. Routed again above Metal2 over their whole spans, the top's write data nets
+# u_blend.column_pair[27] (pins over 289 x 299 um) and net8737 (509 x 261 um) kept one tile of the
+# router's guide-tile pass running for over half an hour (trials top-eco-3 and top-eco-6), and the
+# engine's capture output tile_word[0][46] (558 x 703 um) stopped it with a C++ exception
+# (vector::_M_fill_insert, trial engine-eco-4), while net5451 (216 x 62 um), net6020 (242 x 51 um)
+# and tile_word[0][32] (52 x 624 um) were routed so and cured (engine-signoff-8). Left to the diode
+# rounds, net5451 stayed at 231 against 200 (clean-release-3).
+proc pin_span_area {net} {
+  set x0 ""
+  foreach iterm [$net getITerms] {
+    # a pin on a macro counts by itself
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set b [$iterm getBBox]
     } else {
-      lappend low_nets $name
+      set b [[$iterm getInst] getBBox]
+    }
+    if {$x0 eq ""} {
+      lassign [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] x0 y0 x1 y1
+    } else {
+      set x0 [expr {min($x0, [$b xMin])}]
+      set y0 [expr {min($y0, [$b yMin])}]
+      set x1 [expr {max($x1, [$b xMax])}]
+      set y1 [expr {max($y1, [$b yMax])}]
     }
   }
-  if {[llength $low_nets]} {
-    route_above_metal2 $low_nets
+  if {$x0 eq ""} {
+    return 0.0
+  }
+  return [expr {[ord::dbu_to_microns [expr {$x1 - $x0}]] * [ord::dbu_to_microns [expr {$y1 - $y0}]]}]
+}
+if {[check_antennas -report_file $out/eco_antenna.rpt] > 0} {
+  set short_nets {}
+  foreach name [antenna_nets $out/eco_antenna.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set area [pin_span_area $net]
+    if {[info exists eco_reroute_span] && $area > $eco_reroute_span} {
+      puts [format "change stage: antenna net %s spans %.0f um2, left to the diode rounds" $name $area]
+    } else {
+      lappend short_nets $name
+    }
+  }
+  if {[llength $short_nets]} {
+    route_above_metal2 $short_nets
   }
 }
 source flow/antenna_round.tcl

@@ -397,12 +397,18 @@ exception in the router::
     Error: eco.tcl, 774 vector::_M_fill_insert
 
 It stopped the same way with the net's SRAM pin boxed by the whole SRAM as
-before commit ``d6db563``, so that box is not the cause. This is open: the
-engine's change stage of the head's flow has not finished, and the engine
-figures above come from engine-signoff-8's engine and engine-eco-3's first
-pass.
+before commit ``d6db563``, so that box is not the cause. The net is the
+capture register's output, and its pins span 558 x 703 um; the top's two
+write data nets whose reroute stalled span 289 x 299 and 509 x 261 um, while
+the nets that the reroute had cured in engine-signoff-8 spanned at most
+52 x 624 um (32,600 um2). Since the commit after ``e592425`` a net whose pins
+span more than 50,000 um2 goes to the diode rounds instead (doc/flow.rst).
+Run again so on engine-eco-3's first pass (trial engine-eco-5), the second
+pass left ``tile_word[0][46]`` to the diode rounds, one diode cured it, and
+the stage ended with no antenna net. Sign-off's antenna, frozen, electrical,
+slack and placement checks, run alone on that database, passed. The engine's
+full sign-off on the head's flow has not run.
 
-Not done for release 1.1 on the head's flow (commit ``cb5c0ac`` and after): a
-finished engine change stage, a build from a clean checkout, and on it both levels' sign-off, the own checks,
+Not done for release 1.1 on the head's flow: a build from a clean checkout, and on it both levels' sign-off, the own checks,
 the margins and ``--release``; the bus plan's layer figures on a 1.1 build;
 the integration manual for 1.1.

@@ -107,5 +107,8 @@ set eco_cap_margin 25
 # the hand-off keeps 0.05 ns in flat timing, which read an engine path 12 ps below the engine's own
 # sign-off (+0.015 against +0.027 ns, pass_wdata[18] into tile SRAM A)
 set eco_hold_margin 0.08
+# an antenna net whose pins span more than this (um2) goes to the diode rounds rather than being
+# routed again above Metal2 over its whole span (flow/eco.tcl)
+set eco_reroute_span 50000
 # an sram output inside the margin takes a buffer only where a row lies this near its pin
 set eco_macro_reach 40.0

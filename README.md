@@ -172,15 +172,16 @@ Open, or listed as a weakness:
   repaired engine's own views has not run. With engine-signoff-8's engine,
   `make margins`' script failed flat hold (+0.015 ns) and passed the rest
   (margins-4).
-- The engine's change stage on the head's flow has no finished run. Its first
-  pass (hold repair) ran in engine-eco-3, whose second pass moved two clock
-  leaf buffers by one site and failed sign-off's frozen clock tree (fixed in
-  commit `cb5c0ac`). With that fix the second pass (engine-eco-4) upsized four
-  read captures, legalized them only with neighbours freed, found tile SRAM
-  A's read data net `tile_word[0][46]` over the antenna ratio, and the
-  detailed route of its reroute above Metal2 stopped with a C++ exception in
-  the router (`vector::_M_fill_insert`), twice, once with the net's SRAM pin
-  boxed by the pin and once by the SRAM. Not fixed.
+- The engine's change stage of the head's flow has finished only in a
+  development trial. Its first pass (hold repair) ran in engine-eco-3, whose
+  second pass moved two clock leaf buffers by one site and failed sign-off's
+  frozen clock tree (fixed in commit `cb5c0ac`). With that fix the second pass
+  stopped with a C++ exception in the router when routing tile SRAM A's
+  capture output `tile_word[0][46]` (pins over 558 x 703 um) again above Metal2
+  (engine-eco-4). Long antenna nets now go to the diode rounds. With that, the
+  second pass ended with no antenna net (engine-eco-5). Sign-off's antenna,
+  frozen, electrical, slack and placement checks then passed on it, run alone;
+  its full sign-off has not run.
 - Release 1.0 misses the hand-off margins that the project now checks
   (`make margins`): at the top a dispatcher select gate at 2.49 ns and 267 fF,
   95.4% of a limit at worst, and flat functional setup +0.009 ns; in the engine
