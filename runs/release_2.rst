@@ -300,7 +300,9 @@ engine-signoff-8's engine views, and on engine-signoff-8's routes:
   hold cells, 541 cells new, resized or moved and 952 nets routed again; the
   two write data nets went to the diode rounds (4 diodes, then 1) and no
   antenna net was left; the second pass upsized one driver and routed 9 nets
-  again.
+  again. Commit ``9762a8b``'s span rule sends the same two nets to the diode
+  rounds (their pins span 86,300 and 133,000 um2), and commit ``cb5c0ac``'s
+  clock tree lock came after this trial; neither has been run on the top.
 
 Flat timing (``scripts/flat_timing.py``) on those databases:
 
@@ -401,7 +403,7 @@ before commit ``d6db563``, so that box is not the cause. The net is the
 capture register's output, and its pins span 558 x 703 um; the top's two
 write data nets whose reroute stalled span 289 x 299 and 509 x 261 um, while
 the nets that the reroute had cured in engine-signoff-8 spanned at most
-52 x 624 um (32,600 um2). Since the commit after ``e592425`` a net whose pins
+52 x 624 um (32,600 um2). Since commit ``9762a8b`` a net whose pins
 span more than 50,000 um2 goes to the diode rounds instead (doc/flow.rst).
 Run again so on engine-eco-3's first pass (trial engine-eco-5), the second
 pass left ``tile_word[0][46]`` to the diode rounds, one diode cured it, and

@@ -146,9 +146,9 @@ that flow (clean-release-2), the top's SRAM input drivers fixed beside their
 pins for global placement and a second pass of the change stage (commit
 `0082c3a`), and the change stage's fixes for the routed top: a wider
 legalization where the locked one fails, a diode on each scan input delay
-cell's wire, a tie moved beside the SRAM pin it ties, the antenna rule of
-commit `2f88405`, and setup sizing and hold repair on the extracted wires
-(commits `30aaf4d` to `2f88405`). Each level's thread count is
+cell's wire, a tie moved beside the SRAM pin it ties, long antenna nets left
+to the diode rounds, and setup sizing and hold repair on the extracted wires
+(commits `30aaf4d` to `9762a8b`). Each level's thread count is
 pinned in flow/Makefile, and two builds of the same flow gave identical
 databases.
 
@@ -162,7 +162,7 @@ Open, or listed as a weakness:
   clean-release-3 (commit `3c0d649`) was stopped after the engine's sign-off
   failed its antenna check on `net5451`, a rule since reverted (commit
   `2f88405`). The head's change stage (setup sizing, hold repair, the antenna
-  rules of commit `2f88405`) has run only in development trials on
+  rules of commit `9762a8b`) has run only in development trials on
   top-route-18's routes and engine-signoff-8's routes (top-eco-7,
   engine-eco-3), each stage run by hand; the dispatcher change has routed
   timing only there. The clean build and `--release` on each level are the next
