@@ -275,11 +275,12 @@ engine-eco-4           cb5c0ac   wcc_engine  change stage                       
                                                                                                       pass stopped in the antenna
                                                                                                       reroute of tile_word[0][46]
                                                                                                       (router exception), twice
-engine-eco-5           9762a8b   wcc_engine  change stage                                             engine-eco-3's first pass; second
+engine-eco-5           9762a8b   wcc_engine  change stage  +0.392               +0.093                engine-eco-3's first pass; second
                                                                                                       pass with long antenna nets left
                                                                                                       to diodes: no antenna net; sign-
                                                                                                       off antenna, frozen, electrical,
-                                                                                                      slack, placement pass (run alone)
+                                                                                                      slack, placement, routing pass
+                                                                                                      (run alone; slack from sign-off)
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:

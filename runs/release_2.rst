@@ -408,8 +408,10 @@ span more than 50,000 um2 goes to the diode rounds instead (doc/flow.rst).
 Run again so on engine-eco-3's first pass (trial engine-eco-5), the second
 pass left ``tile_word[0][46]`` to the diode rounds, one diode cured it, and
 the stage ended with no antenna net. Sign-off's antenna, frozen, electrical,
-slack and placement checks, run alone on that database, passed. The engine's
-full sign-off on the head's flow has not run.
+slack, placement and routing checks, run alone on that database, passed:
+setup +0.392 ns at the slow corner and hold +0.093 ns at the fast corner
+(engine-signoff-8: +0.392 and +0.027 ns). The engine's full sign-off on the
+head's flow has not run.
 
 Not done for release 1.1 on the head's flow: a build from a clean checkout, and on it both levels' sign-off, the own checks,
 the margins and ``--release``; the bus plan's layer figures on a 1.1 build;

@@ -180,8 +180,9 @@ Open, or listed as a weakness:
   capture output `tile_word[0][46]` (pins over 558 x 703 um) again above Metal2
   (engine-eco-4). Long antenna nets now go to the diode rounds. With that, the
   second pass ended with no antenna net (engine-eco-5). Sign-off's antenna,
-  frozen, electrical, slack and placement checks then passed on it, run alone;
-  its full sign-off has not run.
+  frozen, electrical, slack, placement and routing checks then passed on it,
+  run alone (setup +0.392 ns, hold +0.093 ns against engine-signoff-8's
+  +0.027 ns); its full sign-off has not run.
 - Release 1.0 misses the hand-off margins that the project now checks
   (`make margins`): at the top a dispatcher select gate at 2.49 ns and 267 fF,
   95.4% of a limit at worst, and flat functional setup +0.009 ns; in the engine
