@@ -57,9 +57,14 @@ build was finished (trial top-eco-4): flat setup read -0.248 ns and flat hold
 stage now also sizes for setup and repairs hold to margins of its own (commits
 `7f1ad2d` and `2f88405`); in development trials on the same routes, flat timing
 then met every hand-off slack margin (top-eco-7 with engine-eco-3's netlist:
-setup +0.193 ns and +0.774 ns, hold +0.063 ns). A clean build of commit
-`3c0d649` (clean-release-3) was stopped by hand after the engine's sign-off failed its antenna check on one net, which an
-antenna rule of that commit had left to the diode rounds. So no build of the
+setup +0.193 ns and +0.774 ns, hold +0.063 ns), and the sign-off command
+judged that top in a scratch folder with every check passing but `record`
+(`lock` not applicable there; size, equivalence and gate-level simulation in a
+second run) (top-signoff-12: setup
++0.303 ns, hold +0.101 ns; margins-4: 1.725 ns and 74.3% at the top). A clean
+build of commit `3c0d649` (clean-release-3) was stopped by hand after the
+engine's sign-off failed its antenna check on one net, which an antenna rule of
+that commit had left to the diode rounds. So no build of the
 head's flow has a signed-off top yet, and the margins that release 1.1 is to
 reach are met only where a row below says so.
 
