@@ -190,4 +190,8 @@ foreach engine $engines {
 # worst paths
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
+# the 300 worst endpoints with one path each, to read the path families behind the worst one;
+# a record for the run notes, not judged here
+report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format summary -digits 3 > $out/setup_endpoints.rpt
+report_checks -path_delay min -group_path_count 300 -endpoint_path_count 1 -format summary -digits 3 > $out/hold_endpoints.rpt
 puts "flat done"
