@@ -194,4 +194,47 @@ report_checks -path_delay min -format full_clock_expanded -fields {slew cap fano
 # a record for the run notes, not judged here
 report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format summary -digits 3 > $out/setup_endpoints.rpt
 report_checks -path_delay min -group_path_count 300 -endpoint_path_count 1 -format summary -digits 3 > $out/hold_endpoints.rpt
+# worst slack through each group of the block's ports, for the integration manual; a record, not judged
+proc port_slack {direction patterns delay} {
+  set ports {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      if {[get_property $port direction] eq $direction} {
+        lappend ports $port
+      }
+    }
+  }
+  if {$ports eq {}} {
+    return none
+  }
+  set key [expr {$direction eq "input" ? "-from" : "-to"}]
+  set worst ""
+  foreach end [find_timing_paths $key $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return untimed
+  }
+  return [format %.3f $worst]
+}
+set stream [open $out/ports.rpt w]
+puts $stream "ports direction setup_slack hold_slack"
+foreach {name direction patterns} {
+  s_axis_inputs input {s_axis_*}
+  s_axis_tready output {s_axis_tready}
+  m_axis_outputs output {m_axis_*}
+  m_axis_tready input {m_axis_tready}
+  ahb_inputs input {ahb_*}
+  ahb_outputs output {ahb_*}
+  scan_in input {scan_in*}
+  scan_out output {scan_out*}
+  rst_n input {rst_n}
+  hresetn input {hresetn}
+} {
+  puts $stream "$name $direction [port_slack $direction $patterns max] [port_slack $direction $patterns min]"
+}
+close $stream
 puts "flat done"
