@@ -281,6 +281,12 @@ engine-eco-5           9762a8b   wcc_engine  change stage  +0.392               
                                                                                                       off antenna, frozen, electrical,
                                                                                                       slack, placement, routing pass
                                                                                                       (run alone; slack from sign-off)
+top-eco-8              5d09b03   wcc         change stage  +0.193               +0.015                flat, engine-signoff-8's engine;
+                                                                                                      top-route-18's routes: both
+                                                                                                      passes ended (32 min, 6 threads),
+                                                                                                      same figures as top-eco-7; clock
+                                                                                                      slew 148 ps at a register on a
+                                                                                                      trunk net of the collector's clock
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
