@@ -237,4 +237,23 @@ foreach {name direction patterns} {
   puts $stream "$name $direction [port_slack $direction $patterns max] [port_slack $direction $patterns min]"
 }
 close $stream
+# the worst setup paths into the forward port registers (fwd), which the dispatcher's select drives;
+# a record for runs/dispatch_select_1.rst, not judged
+set forward_data {}
+foreach cell [get_cells *] {
+  if {[regexp {^fwd\[\d+\]\$_[A-Z]*DFF} [get_full_name $cell]]} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend forward_data $pin
+      }
+    }
+  }
+}
+set stream [open $out/forward_ports.rpt w]
+puts $stream "forward port register data pins: [llength $forward_data]"
+close $stream
+if {[llength $forward_data]} {
+  report_checks -path_delay max -to $forward_data -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $out/forward_ports.rpt
+  report_checks -path_delay max -to $forward_data -group_path_count 20 -endpoint_path_count 1 -format summary -digits 3 >> $out/forward_ports.rpt
+}
 puts "flat done"
