@@ -79,3 +79,39 @@ from ``row_product[14]`` to ``row_product[28]``; a multiply split over two
 cycles or a faster final adder would be the next step there. The next family
 is ``ack_rdata[6]`` in the register file's read path (-0.026 ns placed). The flat netlist of the
 changed RTL has not been built, so its second family is not known.
+
+At the routed top
+-----------------
+
+Trial top-eco-8 (the head's flow of commit ``5d09b03``, change stage run by
+hand on top-route-18's routes, with engine-signoff-8's engine) routed the
+changed RTL to a finished top. Flat timing of that trial, functional mode at
+the slow corner, with the report of the worst paths into the 152 forward port
+registers that commit ``a2304cb`` added to ``scripts/flat_timing.tcl``
+(``forward_ports.rpt``):
+
+=============================================  ==================  ==================
+Forward port registers, flat, slow corner      Release 1.0         top-eco-8 (trial)
+                                               (clean-release-1)
+=============================================  ==================  ==================
+worst setup slack into a forward port register  +0.009 ns           +1.957 ns
+worst transition on that path                  2.477 ns            0.550 ns
+=============================================  ==================  ==================
+
+The worst path now starts at the collector's shared ``tab_req`` register
+(``sg13g2_sdfrbpq_2``, 205 fF at 0.55 ns), runs through engine 1's
+``table_ready[1]``, ``table_entry[1]`` and ``table_word_copy[1]`` terms and
+three ``sg13g2_buf_1`` fanout buffers, and ends at ``fwd[44]`` with a 0.11 ns
+ramp::
+
+     5    0.205    0.550    0.760    4.033 v tab_req$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+     ...
+     2    0.028    0.380    0.348    6.308 ^ u_dispatch.table_word_copy[1]_sg13g2_nor2_1_B/Y (sg13g2_nor2_1)
+     7    0.048    0.312    0.436    6.744 ^ fanout5867/X (sg13g2_buf_1)
+     ...
+                   0.112    0.000    8.941 v fwd[44]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+                                     1.957   slack (MET)
+
+The ten worst forward port registers lie between +1.957 and +2.201 ns, all
+from ``tab_req``. This is a development trial; the release build's figure
+belongs in the release record once its top is finished.

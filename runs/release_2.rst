@@ -416,3 +416,78 @@ head's flow has not run.
 Not done for release 1.1 on the head's flow: a build from a clean checkout, and on it both levels' sign-off, the own checks,
 the margins and ``--release``; the bus plan's layer figures on a 1.1 build;
 the integration manual for 1.1.
+
+clean-release-4: the release build
+----------------------------------
+
+``make -j2 signoff JOBS=8 SIGNOFF_FLAGS=--release`` on a clean clone of commit
+``5d09b03`` with the lock beside it, in a shell with an empty environment
+apart from ``PATH``, ``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE`` and a new
+``HOME``, started at 02:31 with an empty build folder. ``signoff lock``
+passed on the clone before the build.
+
+Engine
+~~~~~~
+
+The engine was routed at 03:28 and its change stage ran both passes, as in
+trial engine-eco-5: the first pass upsized 16 drivers above 75% of their
+capacitance limit (twelve of tile SRAM A's read captures and four fanout
+buffers), added 12 hold cells (hold in the stage from -0.003 to +0.080 ns)
+and routed 125 nets again; two nets over the antenna ratio went to the diode
+rounds. The second pass upsized four more read captures, legalized them with
+115 neighbours freed (clock tree cells locked), routed 77 nets again and left
+``tile_word[0][46]`` (pins over 396,367 um2) to the diode rounds, which ended
+with no antenna net. GDS and the three timing views were written at 04:11.
+
+The engine's sign-off under the release bars: ``SIGNOFF PASS wcc_engine: 31
+passed; not applicable: rebuilt, levels, faults``, with ``lock`` judged and
+passing (0 of 16 locked files changed) and ``record`` passing against
+runs/signoff.csv. The scan flush of its six chains passed (990 or 991
+flip-flops each).
+
+============================================  ===================  ===================
+Figure, slow corner unless stated             Release 1.0          clean-release-4
+============================================  ===================  ===================
+setup (sign-off, both modes)                  +0.381 ns            +0.392 ns
+hold (sign-off, fast)                         +0.057 ns            +0.093 ns
+clock slew (typical), port register skew      76 ps, 47 ps         79.6 ps, 62 ps
+workload power (typical)                      61.5 mW              61.6 mW
+static IR drop, VDD and VSS                   0.074%, 0.097%       0.081%, 0.105%
+cells resized, added; nets routed again       1, 0                 20, 12; 318
+(change stage, as sign-off counts them)
+mutants (engine draw, top's bench), lines,    26 of 30, 98.8%,     26 of 30, 98.8%,
+branches                                      97.8%                97.8%
+============================================  ===================  ===================
+
+Path families behind the worst, trial top-eco-8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of trial top-eco-8 (functional mode, slow corner), read from the
+300 worst endpoints of each path group that ``scripts/flat_timing.tcl`` now
+writes (``setup_endpoints.rpt``), with the top's own families from
+top-signoff-12's setup report on the same change stage (top-eco-7):
+
+====  ===================================================  ==========  ==========
+Rank  Path family                                          Flat        Top alone
+====  ===================================================  ==========  ==========
+1     ``u_regs.cmd_addr`` to ``ack_rdata``, the register   +0.193 ns   +0.303 ns
+      file's read
+2     ``u_stream_in.out_data[33]`` to                      +0.293 ns   +0.440 ns
+      ``u_dispatch.pixel_data``, the dispatcher's pixel
+      word
+3     each engine's ``u_phase.delta`` to ``u_phase.phi``   +0.302 ns   (inside the
+      (all four engines alike)                                         engine view)
+====  ===================================================  ==========  ==========
+
+The second family is limited by a shared decode and its fanout repair, the
+same pattern as release 1.0's dispatcher select: the stream word's bit 33
+feeds the dispatcher's ``width`` decode, whose ``sg13g2_nor3_2`` drives 157 fF
+at a 1.53 ns ramp (1.24 ns of delay), and the beat and mode terms after it
+reach the pixel data multiplexers through four ``sg13g2_buf_1`` fanout
+buffers in series (1.6 ns), the last multiplexer gate driving 148 fF at
+0.99 ns. Registering the decode once per pixel lane, or a stronger first
+stage, would be the next step there. The third family is the phase
+accumulator's 32-bit add (``phi_next``), about 25 cells of ripple carry and
+7 ns of logic in each engine; its transitions stay below 0.32 ns. These are
+development figures; the release build's families belong here once its top
+is finished.
