@@ -35,85 +35,78 @@ both levels: the engine with 30 checks passing and the top with 31, each within
 `signoff run --release` on each level of the same build gave SIGNOFF PASS too
 (engine 18 min, top 16 min). Its databases are bit for bit those of
 engine-signoff-7 and top-signoff-11, the recorded sign-off runs of the flow of
-commit `abddc13`, and of clean-signoff-4. The figures below come from those
-runs unless a row names another.
+commit `abddc13`, and of clean-signoff-4.
 
-Release 1.1 is not made yet. Since release 1.0 the dispatcher keeps one copy of
-its select registers per engine (RTL freeze, below), both levels repair and
-change their routed databases to hand-off margins, and the engine routes tile
-SRAM A's read data at wider spacing (doc/flow.rst). The clean build of commit
-`bcf884b` (clean-release-2) signed the engine off and stopped in the top's
-global route; its cause, write data multiplexers of an inner blend SRAM placed
-in the pin channel behind it, is fixed (commit `0082c3a`), and the top's global
-and detailed routes now converge (top-grt-17, top-route-18). The top's change
-stage then stopped, first in legalization and then in a detailed route that
-did not end. The causes were a packed left column and the stage's reroute of
-antenna nets above Metal2 over their whole spans, which stalled on two blend
-SRAM write data nets; the stage's own scan input delay cells had left their
-1,600 um wires without a diode, and a tie cell stood behind the SRAM whose pin
-it ties (runs/release_2.rst). With those fixed, the top of a development
-build was finished (trial top-eco-4): flat setup read -0.248 ns and flat hold
-+0.015 ns, and the top's own sign-off run -0.142 ns of setup, so the change
-stage now also sizes for setup and repairs hold to margins of its own (commits
-`7f1ad2d` and `2f88405`); in development trials on the same routes, flat timing
-then met every hand-off slack margin (top-eco-7 with engine-eco-3's netlist:
-setup +0.193 ns and +0.774 ns, hold +0.063 ns), and the sign-off command
-judged that top in a scratch folder with every check passing but `record`
-(`lock` not applicable there; size, equivalence and gate-level simulation in a
-second run) (top-signoff-12: setup
-+0.303 ns, hold +0.101 ns; margins-4: 1.725 ns and 74.3% at the top). A clean
-build of commit `3c0d649` (clean-release-3) was stopped by hand after the
-engine's sign-off failed its antenna check on one net, which an antenna rule of
-that commit had left to the diode rounds. So no build of the
-head's flow has a signed-off top yet, and the margins that release 1.1 is to
-reach are met only where a row below says so.
+Release 1.1 is not made yet. It carries the dispatcher's select copies (RTL
+freeze, below) and the hand-off margins that both levels' repair and change
+stages now work to (doc/flow.rst). Its build, clean-release-4, is
+`make -j2 signoff JOBS=8 SIGNOFF_FLAGS=--release` on a clean checkout of
+commit `5d09b03` with the lock beside it, started at 02:31 on 2026-12-26:
+
+- The engine is signed off under the release bars: SIGNOFF PASS with 31
+  checks passing, `lock` judged and passing and `record` within 2% of
+  runs/signoff.csv; setup +0.392 ns, hold +0.093 ns. Its scan flush passed.
+- The top of the same build was still in its route stage when this was
+  written (first antenna round). Its sign-off, the own checks and the
+  margins come after it; the README's 1.1 figures of the top stay open until
+  then.
+
+The targets table gives release 1.0's figure beside clean-release-4's; where
+the top of clean-release-4 had not finished, the row says so. Development
+trials of the same flow on earlier routes (top-eco-7, top-eco-8 and
+top-signoff-12, runs/release_2.rst) met every hand-off margin at the top and
+in the flat netlist except flat hold, which needed the hold-repaired engine
+that clean-release-4 builds.
 
 ## Targets and measured results
 
 Every figure names the run that made it; runs/README.rst gives each run's
-commit and runs/signoff.csv the recorded sign-off figures.
+commit and runs/signoff.csv the recorded sign-off figures. Release 1.0 is
+commit `384dc72`, and its figures come from engine-signoff-7, top-signoff-11
+and clean-release-1, which gave the same databases. The 1.1 column is the
+clean build clean-release-4 of commit `5d09b03`; later commits change records
+and the reports that flat timing writes, not the flow. The margins of the
+hand-off (transition, load, flat setup and hold, each level's setup) are
+checked by `make margins`; release 1.0 did not meet them at the top.
 
-| Target | Limit | Measured | Status | Run |
+| Target | Limit | Release 1.0 | clean-release-4 (1.1 build) | Status |
 |---|---|---|---|---|
-| Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | met | engine-signoff-7, workload |
-| Engine tile period | at most 4,300 cycles | 4,194 cycles | met | `python3 model/check_model.py` |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met | engine-signoff-7 |
-| Engine setup, routed, slow corner | not negative | +0.381 ns (both modes) | met | engine-signoff-7 |
-| Engine hold, routed, fast corner | not negative | +0.057 ns | met | engine-signoff-7 |
-| Engine slew, capacitance, fanout, port buffers | kit limits | within limits; one buffer upsized by the change stage | met | engine-signoff-7 |
-| Engine clock slew, port skew | at most 150 ps, 0.5 ns | 76 ps, 47 ps | met | engine-signoff-7 |
-| Engine DRC, LVS, antennas | clean | clean | met | engine-signoff-7 |
-| Engine static IR drop | at most 1.5% | 0.097% | met | engine-signoff-7 |
-| Engine netlist against RTL, equivalence | equal | equal (427 of 18,862 compare points rest on random runs, as the check notes) | met | engine-signoff-7 |
-| Engine power, workload | none | 61.5 mW (typical) | | engine-signoff-7 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | met | top-signoff-11 |
-| Top setup and hold, routed | not negative | setup +0.111 ns (functional, slow), +3.842 ns (shift); hold +0.086 ns (fast, both modes) | met | top-signoff-11 |
-| Top slew, capacitance, fanout, port buffers | kit limits | within limits (worst capacitance 282.7 fF of 300) | met | top-signoff-11 |
-| Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | pass (frozen): 5 cells resized, 53 added, 185 nets routed again | met | top-signoff-11 |
-| Top clocks | port skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | met | top-signoff-11 |
-| Top antennas | ratio at most 200 | no net over the ratio, with the engines' gate areas in their abstract | met | top-signoff-11 |
-| Top DRC, LVS | clean | clean | met | top-signoff-11 |
-| Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs, as the check notes) | met | top-signoff-11 |
-| Top gate-level bench, power, IR drop | pass, none, at most 1.5% | gatesim passes; 282.1 mW on the workload (typical; each engine with its own run's 61.5 mW); IR drop 0.087% | met | top-signoff-11 |
-| Static IR drop, both levels | at most 3% per rail | VDD 0.160%, VSS 0.175% (each level's worst drop added) | met | engine-signoff-7, top-signoff-11 |
-| Bench, coverage, mutants | sign-off bars | lines 98.8%, branches 97.8%, mutants 86.7% (engine draw); top draw 93.3% | met | engine-signoff-7, top-signoff-11 |
-| Engine sign-off, head's flow (commit `bcf884b`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `lock` judged; setup +0.392 ns, hold +0.027 ns (1.0: +0.381, +0.057); 61.6 mW (1.0: 61.5); IR drop 0.105% (1.0: 0.097%); engine draw 28 of 30 mutants and 100% of lines and branches with the engine's own bench (1.0: 26 of 30, 98.8%, 97.8%) | met | clean-release-2 |
-| Engine sign-off, head's flow (commit `0082c3a`, development build) | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `lock` judged; setup +0.392 ns, hold +0.027 ns, 61.6 mW | met | engine-signoff-8 |
-| Hand-off transition, slow corner | at most 2.0 ns at every pin | release 1.0: top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns; head's flow: engine 1.738 ns; top 1.725 ns and flat 1.738 ns in a development trial (top-eco-7 with engine-signoff-8's engine) | top missed in 1.0; met in a trial of the head | margins-1, engine-signoff-8 (runs/margins_3.txt), margins-4 (runs/margins_4.txt) |
-| Hand-off load, slow corner | at most 80% of each driver's own capacitance limit | release 1.0: top 95.4%, engine 96.9% (tile SRAM A's read data, 62.0 of 64 fF); `bcf884b`: engine 80.4% (a read capture at 241.1 of 300 fF, whose wire grew when the change stage routed its neighbours again; worst SRAM read output 41.9 of 64 fF); head's flow, with a second change pass: engine 74.6% (a read capture at 223.9 of 300 fF); top 74.3% (a fanout buffer at 222.8 of 300 fF) and flat 74.6% in a development trial (top-eco-7) | met on the head's engine and in a trial of the top; top missed in 1.0 | margins-1, clean-release-2, engine-signoff-8 (runs/margins_3.txt), margins-4 (runs/margins_4.txt) |
-| Hand-off setup and hold, flat | setup at least +0.10 ns in both modes (slow), hold at least +0.05 ns (fast) | release 1.0: setup +0.009 ns (functional), +0.504 ns (shift); hold +0.054 ns. Head's flow, development trials only (no build): `3c0d649` -0.248 ns, +0.782 ns, +0.015 ns (top-eco-4); `2f88405` +0.193 ns, +0.774 ns, +0.063 ns (top-eco-7 with engine-eco-3's netlist) | functional setup missed in 1.0; met in a trial of the head | margins-2, runs/release_2.rst |
-| Each level's sign-off setup | at least +0.10 ns | release 1.0: engine +0.381 ns, top +0.111 ns; head's flow: engine +0.392 ns (engine-signoff-8); top -0.142 ns on `3c0d649` (top-eco-4, a sign-off run stopped before its end), +0.303 ns with hold +0.101 ns on `2f88405`'s change stage (top-signoff-12, a development trial) | met in a trial of the head | engine-signoff-7, top-signoff-11, engine-signoff-8, top-signoff-12 |
-| Starting utilization | 52% | engine 53.0%, top 50.9% | top missed (pending) | floorplan check, top-grt-11 to 14 |
-| Outline | at most 10,440,000 um2 (goal) | 6,444 x 1,620 um, 10,439,280 um2 | met | top-signoff-11 |
-| Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | met | floorplan check |
-| Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | met | `make check-levels` |
-| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | met | clean-release-1 |
-| Flat timing, both modes, slow and fast | met | setup +0.009 ns (functional), +0.504 ns (shift); hold +0.054 ns in both modes | met | clean-release-1 |
-| Idle power | at most 15% of workload | 2.85% (routed netlists with extracted wires); fails with the engines' root gates stuck open | met | clean-release-1 |
-| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines pass (990 or 991 flip-flops through each engine's chains); engine chains pass in CI, and a cut chain fails there | met | clean-release-1, `make scan-flush-engine` |
-| Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed | met | `make xcheck` |
-| Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas on all 602 signal pins, Liberty and budgets; flat setup and hold from the views equal flat timing's within 1 ps; fails with an engine SPEF missing | met | clean-release-1 |
-| `make signoff` from a clean checkout of the release | runs to its end | ran to its end in 172 min (`make -j2 signoff JOBS=4`): engine and top SIGNOFF PASS, record within 2% of runs/signoff.csv; scan flushes, bus registers, flat timing, idle power, floorplan check of both levels at three stages, views and their read check all pass; `--release` on each level: SIGNOFF PASS | met | clean-release-1 (commit `384dc72`) |
+| Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | 4,195 cycles (engine) | met |
+| Engine tile period | at most 4,300 cycles | 4,194 cycles (`python3 model/check_model.py`) | unchanged | met |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS under `--release`, 31 checks, `lock` judged and passing, `record` passing | met |
+| Engine setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.381 ns | +0.392 ns | met |
+| Engine hold, routed, fast corner | not negative | +0.057 ns | +0.093 ns | met |
+| Engine slew, capacitance, fanout | kit limits | within limits | within limits (worst SRAM read output 42.4 of 64 fF) | met |
+| Engine clock slew, port register skew | at most 150 ps, 0.5 ns | 76 ps, 47 ps | 79.6 ps, 62 ps | met |
+| Engine DRC, LVS, antennas | clean | clean | clean | met |
+| Engine static IR drop | at most 1.5% | 0.097% | 0.105% | met |
+| Engine netlist against RTL, equivalence | equal | equal (427 of 18,862 compare points rest on random runs, as the check notes) | the same | met |
+| Engine power, workload (typical) | none | 61.5 mW | 61.6 mW |  |
+| Engine bench, coverage, mutants (engine draw, top's bench) | sign-off bars | lines 98.8%, branches 97.8%, 26 of 30 mutants | the same | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | not finished in this session | not finished in this session |
+| Top setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.111 ns (functional), +3.842 ns (shift) | not finished in this session | not finished in this session |
+| Top hold, routed, fast corner | not negative | +0.086 ns | not finished in this session | not finished in this session |
+| Top slew, capacitance, fanout | kit limits | within limits (worst capacitance 282.7 fF of 300) | not finished in this session | not finished in this session |
+| Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | frozen passes: 5 cells resized, 53 added, 185 nets routed again | not finished in this session | not finished in this session |
+| Top clocks | port register skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | not finished in this session | not finished in this session |
+| Top DRC, LVS, antennas | clean | clean | not finished in this session | not finished in this session |
+| Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs) | not finished in this session | not finished in this session |
+| Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | not finished in this session | not finished in this session |
+| Top bench, coverage, mutants | sign-off bars | top draw 93.3% | not finished in this session | not finished in this session |
+| Hand-off transition, slow corner | at most 2.0 ns at every pin | top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns | not finished in this session | not finished in this session |
+| Hand-off load, slow corner | at most 80% of each driver's capacitance limit | top 95.4%, engine 96.9% (tile SRAM A's read data) | not finished in this session | not finished in this session |
+| Flat setup, slow corner, both modes | at least +0.10 ns | +0.009 ns (functional), +0.504 ns (shift) | not finished in this session | not finished in this session |
+| Flat hold, fast corner | at least +0.05 ns | +0.054 ns | not finished in this session | not finished in this session |
+| Starting utilization | 52% | engine 53.0%, top 50.9% | engine 53.0%, top not finished in this session | top missed (pending) |
+| Outline | at most 10,440,000 um2 (goal) | 6,444 x 1,620 um, 10,439,280 um2 | the same | met |
+| Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | engine 991 (scan flush of the engine); top not finished in this session | met |
+| Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | not finished in this session | not finished in this session |
+| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | not finished in this session | not finished in this session |
+| Idle power | at most 15% of workload | 2.85%; fails with the engines' root gates stuck open | not finished in this session | not finished in this session |
+| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | engine's six chains pass; top: not finished in this session | not finished in this session |
+| Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed (`make xcheck`) | unchanged RTL of the checked units; passes in CI | met |
+| Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas; views equal flat timing within 1 ps; fails with an engine SPEF missing | not finished in this session | not finished in this session |
+| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | not finished in this session | not finished in this session |
 
 ## RTL freeze
 
@@ -122,7 +115,7 @@ a report, a review finding or a failing test, and is listed here.
 
 | Change | Reason | Checks on the changed RTL |
 |---|---|---|
-| The dispatcher keeps one copy of its table and pixel select registers per engine (`table_ready`, `table_entry`, `pixel_select`), each loaded with the next value of the shared decision, so that each engine's forward port registers take their selects from logic of their own. Bus latency, tile period and throughput are unchanged. | The worst functional setup path of release 1.0 (runs/worst_paths_1.rst) ran from `u_dispatch.pixel_valid` through the shared table decision and four `sg13g2_buf_1` fanout buffers to one `sg13g2_nand2_1` that drove 267 fF across the port registers of all four engines, at 2.48 ns of transition. | `make dispatch-equiv` proves the dispatcher equivalent to the frozen one by induction (666 of 666 compare points) and fails on a wrong copy; bench, coverage and mutants of the top pass (same five survivors); the bus register count passes on the placed netlists of clean-release-2 (736 of 736 bus registers serve one engine, 8 of 8 table rows); sign-off's equivalence needs a routed top and has not run on the changed RTL |
+| The dispatcher keeps one copy of its table and pixel select registers per engine (`table_ready`, `table_entry`, `pixel_select`), each loaded with the next value of the shared decision, so that each engine's forward port registers take their selects from logic of their own. Bus latency, tile period and throughput are unchanged. | The worst functional setup path of release 1.0 (runs/worst_paths_1.rst) ran from `u_dispatch.pixel_valid` through the shared table decision and four `sg13g2_buf_1` fanout buffers to one `sg13g2_nand2_1` that drove 267 fF across the port registers of all four engines, at 2.48 ns of transition. | `make dispatch-equiv` proves the dispatcher equivalent to the frozen one by induction (666 of 666 compare points) and fails on a wrong copy; bench, coverage and mutants of the top pass (same five survivors); the bus register count passes on the placed netlists of clean-release-2 (736 of 736 bus registers serve one engine, 8 of 8 table rows); sign-off's equivalence of the routed top against the changed RTL passed in development trial top-signoff-12 (run again with synth.v) and has not run on a release build yet |
 
 | Level | Standard cells at synthesis | Cell area after scan | Row area | Starting utilization | Outline |
 |---|---|---|---|---|---|
@@ -147,7 +140,8 @@ read check (`make views`, `make views-check`), all in release 1.0. Since then,
 on the head: the engine's own testbench at its ports, the dispatcher's select
 copies with their equivalence proof, the margin check (`make margins`), the
 margins in the flow's repair and change stages, and the engine signed off on
-that flow (clean-release-2), the top's SRAM input drivers fixed beside their
+that flow (clean-release-2) and, with the change stage's hold repair, under
+the release bars in clean-release-4, the top's SRAM input drivers fixed beside their
 pins for global placement and a second pass of the change stage (commit
 `0082c3a`), and the change stage's fixes for the routed top: a wider
 legalization where the locked one fails, a diode on each scan input delay
@@ -162,40 +156,37 @@ Open, or listed as a weakness:
 - The top region starts at 50.9%, not 52% (signoff/pending). The SRAM columns
   fill the region that the outline goal allows, and three floorplans at 52%
   failed in global routing or placement (runs/top_floorplan_3.rst).
-- Release 1.1 is not made. No build of the head's flow has a routed top from a
-  clean checkout: clean-release-2 stopped in the top's global route, and
-  clean-release-3 (commit `3c0d649`) was stopped after the engine's sign-off
-  failed its antenna check on `net5451`, a rule since reverted (commit
-  `2f88405`). The head's change stage (setup sizing, hold repair, the antenna
-  rules of commit `9762a8b`) has run only in development trials on
-  top-route-18's routes and engine-signoff-8's routes (top-eco-7,
-  engine-eco-3), each stage run by hand; the dispatcher change has routed
-  timing only there. The clean build and `--release` on each level are the next
-  step (runs/release_2.rst).
-- The flat hold figure of +0.063 ns joins a top built on engine-signoff-8's
-  views with engine-eco-3's netlist; a build whose top is placed on the hold
-  repaired engine's own views has not run. With engine-signoff-8's engine,
-  `make margins`' script failed flat hold (+0.015 ns) and passed the rest
-  (margins-4).
-- The engine's change stage of the head's flow has finished only in a
-  development trial. Its first pass (hold repair) ran in engine-eco-3, whose
-  second pass moved two clock leaf buffers by one site and failed sign-off's
-  frozen clock tree (fixed in commit `cb5c0ac`). With that fix the second pass
-  stopped with a C++ exception in the router when routing tile SRAM A's
-  capture output `tile_word[0][46]` (pins over 558 x 703 um) again above Metal2
-  (engine-eco-4). Long antenna nets now go to the diode rounds. With that, the
-  second pass ended with no antenna net (engine-eco-5). Sign-off's antenna,
-  frozen, electrical, slack, placement and routing checks then passed on it,
-  run alone (setup +0.392 ns, hold +0.093 ns against engine-signoff-8's
-  +0.027 ns); its full sign-off has not run.
+- Release 1.1 is not made. Its clean build clean-release-4 (commit
+  `5d09b03`, lock beside it) signed the engine off under the release bars;
+  when this was written its top was still in the route stage: the first
+  detailed route ended after 64 iterations with one Metal5 short between
+  `VSS` and `u_blend.capture[2][21]` and 73 nets over the antenna ratio, and
+  the first antenna round's detailed route was clearing its violations. The
+  top's change stage, sign-off, the own checks (flat timing, bus registers,
+  idle power, scan flush, views, margins) and `--release` on the top are
+  open for that build (runs/release_2.rst). The top's `record` will fail
+  against release 1.0's row of runs/signoff.csv, whose setup, wire length and
+  excepted endpoint figures this release moves; it is to be renewed with
+  `--record` from the release build's top and judged again.
+- The top's clock slew at the registers is close to its limit: 148 ps of
+  150 ps (typical corner) in trial top-signoff-12, at
+  `u_collect.credits_left[0]`, the one register that the clock tree put on a
+  trunk net of the collector's gated clock (`clknet_4_0_0_collect_clk`, whose
+  leaf buffers see 213 ps there). clean-release-4's clock tree connects that
+  net the same way. Release 1.0 had 87 ps.
+- Flat hold joins each top with the engine it was built on. Trial margins-4
+  (engine-signoff-8's engine, no hold repair) failed flat hold at
+  +0.015 ns; with engine-eco-3's hold-repaired netlist it read +0.063 ns.
+  clean-release-4 places its top on the hold-repaired engine's own views.
 - Release 1.0 misses the hand-off margins that the project now checks
   (`make margins`): at the top a dispatcher select gate at 2.49 ns and 267 fF,
   95.4% of a limit at worst, and flat functional setup +0.009 ns; in the engine
   tile SRAM A's read data at 96.9% (runs/margins_1.rst, runs/margins_2.rst).
   The head's engine meets both (1.738 ns and 74.6% on engine-signoff-8, a
   development build whose change stage ran its second pass by hand on the
-  first pass of the same code; runs/margins_3.txt); its hold slack is
-  +0.027 ns against +0.057 ns in release 1.0.
+  first pass of the same code; runs/margins_3.txt). With the change stage's
+  hold repair the engine's hold slack is +0.093 ns in clean-release-4
+  (release 1.0: +0.057 ns); that build's margins run comes after its top.
 - Surviving mutants. The engine's own testbench at its ports kills engine
   survivors 10 and 31 (runs/mutants_2.rst). Engine 2, 12, 90 and 101 and the
   top's 2, 21, 91, 106 and 108 survive, each with a written reason why no test
