@@ -287,6 +287,12 @@ top-eco-8              5d09b03   wcc         change stage  +0.193               
                                                                                                       same figures as top-eco-7; clock
                                                                                                       slew 148 ps at a register on a
                                                                                                       trunk net of the collector's clock
+clean-release-4        5d09b03   both        clean build   +0.392               +0.093     0          lock beside, --release: engine
+                                                                                                      SIGNOFF PASS (31 checks, lock and
+                                                                                                      record pass, 61.6 mW, IR 0.105%);
+                                                                                                      engine figures from its sign-off;
+                                                                                                      top still in its route stage's
+                                                                                                      antenna rounds at this record
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:

@@ -4,8 +4,9 @@ Release 1.1: clean builds of the margin work
 Release 1.1 is to carry the dispatcher's select copies (runs/dispatch_select_1.rst)
 and the hand-off margins of doc/flow.rst (sections Global routing, Change
 stage on the routed database, Slew and capacitance margins and Slack margins)
-to a signed-off build. It is not made yet: the last clean build signed the
-engine off and stopped in the top's global route.
+to a signed-off build. It is not made yet: the release build clean-release-4
+(last section) signed the engine off under the release bars, and its top was
+still being routed when this record was written.
 
 Each build cloned the commit into an empty folder with the lock copied beside
 it, so that ``lock`` is judged, and ran ``make -j2 signoff`` with an empty
