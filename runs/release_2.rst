@@ -492,3 +492,11 @@ accumulator's 32-bit add (``phi_next``), about 25 cells of ripple carry and
 7 ns of logic in each engine; its transitions stay below 0.32 ns. These are
 development figures; the release build's families belong here once its top
 is finished.
+
+runs/wcc_engine_clean_release_4.png is the routed engine of clean-release-4,
+drawn by the engine part of ``make images IMAGE_STAGE=final``
+(``flow/engine_units.py`` and ``flow/engine_image.py`` on the engine's final
+database), with its standard cells coloured by unit: the FFT takes the west
+part of the logic area between the tile SRAMs, the phase unit lies east of it
+under the table SRAM, the interpolation along the east edge and the spectrum
+multiply in the south-east corner, as in release 1.0.
