@@ -418,6 +418,39 @@ Not done for release 1.1 on the head's flow: a build from a clean checkout, and 
 the margins and ``--release``; the bus plan's layer figures on a 1.1 build;
 the integration manual for 1.1.
 
+Path families behind the worst, trial top-eco-8
+-----------------------------------------------
+
+Flat timing of trial top-eco-8 (functional mode, slow corner), read from the
+300 worst endpoints of each path group that ``scripts/flat_timing.tcl`` now
+writes (``setup_endpoints.rpt``), with the top's own families from
+top-signoff-12's setup report on the same change stage (top-eco-7):
+
+====  ===================================================  ==========  ==========
+Rank  Path family                                          Flat        Top alone
+====  ===================================================  ==========  ==========
+1     ``u_regs.cmd_addr`` to ``ack_rdata``, the register   +0.193 ns   +0.303 ns
+      file's read
+2     ``u_stream_in.out_data[33]`` to                      +0.293 ns   +0.440 ns
+      ``u_dispatch.pixel_data``, the dispatcher's pixel
+      word
+3     each engine's ``u_phase.delta`` to ``u_phase.phi``   +0.302 ns   (inside the
+      (all four engines alike)                                         engine view)
+====  ===================================================  ==========  ==========
+
+The second family is limited by a shared decode and its fanout repair, the
+same pattern as release 1.0's dispatcher select: the stream word's bit 33
+feeds the dispatcher's ``width`` decode, whose ``sg13g2_nor3_2`` drives 157 fF
+at a 1.53 ns ramp (1.24 ns of delay), and the beat and mode terms after it
+reach the pixel data multiplexers through four ``sg13g2_buf_1`` fanout
+buffers in series (1.6 ns), the last multiplexer gate driving 148 fF at
+0.99 ns. Registering the decode once per pixel lane, or a stronger first
+stage, would be the next step there. The third family is the phase
+accumulator's 32-bit add (``phi_next``), about 25 cells of ripple carry and
+7 ns of logic in each engine; its transitions stay below 0.32 ns. These are
+development figures; the release build's families belong here once its top
+is finished.
+
 clean-release-4: the release build
 ----------------------------------
 
@@ -459,39 +492,6 @@ cells resized, added; nets routed again       1, 0                 20, 12; 318
 mutants (engine draw, top's bench), lines,    26 of 30, 98.8%,     26 of 30, 98.8%,
 branches                                      97.8%                97.8%
 ============================================  ===================  ===================
-
-Path families behind the worst, trial top-eco-8
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Flat timing of trial top-eco-8 (functional mode, slow corner), read from the
-300 worst endpoints of each path group that ``scripts/flat_timing.tcl`` now
-writes (``setup_endpoints.rpt``), with the top's own families from
-top-signoff-12's setup report on the same change stage (top-eco-7):
-
-====  ===================================================  ==========  ==========
-Rank  Path family                                          Flat        Top alone
-====  ===================================================  ==========  ==========
-1     ``u_regs.cmd_addr`` to ``ack_rdata``, the register   +0.193 ns   +0.303 ns
-      file's read
-2     ``u_stream_in.out_data[33]`` to                      +0.293 ns   +0.440 ns
-      ``u_dispatch.pixel_data``, the dispatcher's pixel
-      word
-3     each engine's ``u_phase.delta`` to ``u_phase.phi``   +0.302 ns   (inside the
-      (all four engines alike)                                         engine view)
-====  ===================================================  ==========  ==========
-
-The second family is limited by a shared decode and its fanout repair, the
-same pattern as release 1.0's dispatcher select: the stream word's bit 33
-feeds the dispatcher's ``width`` decode, whose ``sg13g2_nor3_2`` drives 157 fF
-at a 1.53 ns ramp (1.24 ns of delay), and the beat and mode terms after it
-reach the pixel data multiplexers through four ``sg13g2_buf_1`` fanout
-buffers in series (1.6 ns), the last multiplexer gate driving 148 fF at
-0.99 ns. Registering the decode once per pixel lane, or a stronger first
-stage, would be the next step there. The third family is the phase
-accumulator's 32-bit add (``phi_next``), about 25 cells of ripple carry and
-7 ns of logic in each engine; its transitions stay below 0.32 ns. These are
-development figures; the release build's families belong here once its top
-is finished.
 
 runs/wcc_engine_clean_release_4.png is the routed engine of clean-release-4,
 drawn by the engine part of ``make images IMAGE_STAGE=final``
