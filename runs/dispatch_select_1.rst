@@ -90,13 +90,13 @@ the slow corner, with the report of the worst paths into the 152 forward port
 registers that commit ``a2304cb`` added to ``scripts/flat_timing.tcl``
 (``forward_ports.rpt``):
 
-=============================================  ==================  ==================
-Forward port registers, flat, slow corner      Release 1.0         top-eco-8 (trial)
-                                               (clean-release-1)
-=============================================  ==================  ==================
-worst setup slack into a forward port register  +0.009 ns           +1.957 ns
-worst transition on that path                  2.477 ns            0.550 ns
-=============================================  ==================  ==================
+===============================================  ==================  ==================
+Forward port registers, flat, slow corner        Release 1.0         top-eco-8 (trial)
+                                                 (clean-release-1)
+===============================================  ==================  ==================
+worst setup slack into a forward port register   +0.009 ns           +1.957 ns
+worst transition on that path                    2.477 ns            0.550 ns
+===============================================  ==================  ==================
 
 The worst path now starts at the collector's shared ``tab_req`` register
 (``sg13g2_sdfrbpq_2``, 205 fF at 0.55 ns), runs through engine 1's

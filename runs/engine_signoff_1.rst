@@ -8,30 +8,30 @@ scan enable tree, global route with 30 repair passes, detailed route with two
 antenna rounds, fill, GDS). It ran in 62 minutes on four threads. The route
 took 51 minutes on eight.
 
-==============  ======  ==================================================================
-Check           Result  Figure and cause
-==============  ======  ==================================================================
-structure,      pass    the routed netlist equals the synthesis netlist; no antenna, DRC or
-equiv, antenna,         LVS error; static IR drop within 1.5%
+===============  ======  ==================================================================
+Check            Result  Figure and cause
+===============  ======  ==================================================================
+structure,       pass    the routed netlist equals the synthesis netlist; no antenna, DRC or
+equiv, antenna,          LVS error; static IR drop within 1.5%
 drc, lvs, ir
-slack           fail    setup -2.780 ns at the slow corner in functional mode, 53 of
-                        12,052 endpoints (TNS -45.67 ns), all in the interpolation's
-                        product from ``entry_cos``/``entry_sin`` to ``cos_low``/``sin_low``;
-                        hold +0.054 ns
-electrical      fail    slew up to 3.74 ns (limit 2.507) on 47 pins of the same paths;
-                        SRAM read data loads up to 162.7 fF (limit 64) on 23 pins of the
-                        table and tile A; 40 ``ret_w0`` ports driven with no buffer
-clocks          fail    clock slew 277 ps (limit 150) at two ``entry_cos`` registers, typical
-                        corner
-gatesim         fail    from one of three random starts (seed 2), QUAD register 0x100 reads
-                        ``077d4aa9`` after reset, on the synthesis and the routed netlist
-rtl             fail    743 of 5,020 registers differ from the RTL and 969 RTL registers
-                        have no partner; the routed netlist equals the synthesis netlist
-record          error   runs/signoff.csv had no engine row
-others          pass    lock, design, size, crossings, placement, grid, parasitics,
-                        corners, routing, bench, exceptions, constrained, sdc, coverage,
-                        macros, power (61.1 mW), mutants
-==============  ======  ==================================================================
+slack            fail    setup -2.780 ns at the slow corner in functional mode, 53 of
+                         12,052 endpoints (TNS -45.67 ns), all in the interpolation's
+                         product from ``entry_cos``/``entry_sin`` to ``cos_low``/``sin_low``;
+                         hold +0.054 ns
+electrical       fail    slew up to 3.74 ns (limit 2.507) on 47 pins of the same paths;
+                         SRAM read data loads up to 162.7 fF (limit 64) on 23 pins of the
+                         table and tile A; 40 ``ret_w0`` ports driven with no buffer
+clocks           fail    clock slew 277 ps (limit 150) at two ``entry_cos`` registers, typical
+                         corner
+gatesim          fail    from one of three random starts (seed 2), QUAD register 0x100 reads
+                         ``077d4aa9`` after reset, on the synthesis and the routed netlist
+rtl              fail    743 of 5,020 registers differ from the RTL and 969 RTL registers
+                         have no partner; the routed netlist equals the synthesis netlist
+record           error   runs/signoff.csv had no engine row
+others           pass    lock, design, size, crossings, placement, grid, parasitics,
+                         corners, routing, bench, exceptions, constrained, sdc, coverage,
+                         macros, power (61.1 mW), mutants
+===============  ======  ==================================================================
 
 Cause of the setup and slew misses
 ----------------------------------
@@ -55,14 +55,14 @@ and was stopped. The script is not part of the flow yet.
 Before and after
 ----------------
 
-=================================  ===============  ==================
+=================================  ================  ==================
 Figure                             engine-signoff-0  engine-signoff-1
-=================================  ===============  ==================
-Setup, slow corner                 -2.40 ns         -2.78 ns
-Failing setup endpoints            21               53
-SRAM read data load, worst         136 fF           162.7 fF
-Clock slew, worst (typical)        249 ps           277 ps
-Equivalence to synthesis           fail             pass
-LVS                                fail             pass
-Antenna                            fail             pass
-=================================  ===============  ==================
+=================================  ================  ==================
+Setup, slow corner                 -2.40 ns          -2.78 ns
+Failing setup endpoints            21                53
+SRAM read data load, worst         136 fF            162.7 fF
+Clock slew, worst (typical)        249 ps            277 ps
+Equivalence to synthesis           fail              pass
+LVS                                fail              pass
+Antenna                            fail              pass
+=================================  ================  ==================

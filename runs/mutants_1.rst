@@ -9,37 +9,37 @@ be seen at the top's ports. Each was traced through the RTL. No test at the
 top's ports was found that tells any of them apart from the design, so none was
 killed, and the RTL is unchanged.
 
-==========  ===========================================  =====================================================
-Survivor    Mutation                                     Why no test at the block's ports sees it
-==========  ===========================================  =====================================================
-engine 2    ``wcc_xfer_seq`` line 240,                   TABLE words are sent only while every engine holds
-            ``pass_owns == 2'b00`` stuck at 1            both buffer credits, so no pass runs when one arrives
-engine 10   ``wcc_sync`` line 12, ``u_release.q``        the engine's reset asserts one edge late; the only
-            never reset                                  lasting effect is a TABLE write whose data word is in
-                                                         the engine's port register, which the design drops
-                                                         and the mutant writes (see below)
-engine 12   ``wcc_sram_256x32`` line 15, ``~we``         the table SRAM also drives the written word on its
-            stuck at 0                                   output, but table writes happen only with every
-                                                         engine idle, and the capture is used only after its
-                                                         own read
-engine 31   ``wcc_engine`` line 136, ``ret_free``        it loads ``unload_end`` on every edge, which is 0
-            never reset                                  after reset; the old value reaches only station S1,
-                                                         whose control bits stay reset two more edges
-engine 90,  ``wcc_phase`` line 69, ``if (start)``        the coefficients of the processing buffer don't change
-top 91      stuck at 1 and inverted                      from the end of its load to its last pass, so loading
-                                                         them every cycle gives the same terms
-engine 101, ``wcc_sync`` line 12, ``first_stage``        the engine leaves reset one edge early, but the first
-top 21      stuck at 1                                   forward word after reset can't reach its port register
-                                                         before the third edge, when the design's engine is out
-                                                         of reset too
-top 2       ``wcc_coeff`` line 131, the value of         ``busy`` stays high and keeps the coefficient unit's
-            ``busy`` at TERM_FINAL inverted              clock gate open; the idle unit does nothing, so only
-                                                         power changes
-top 106     ``wcc_dispatch`` line 474,                   it only keeps an idle engine's clock gate open for a
-            ``engine_hold`` never reset                  few cycles after reset
-top 108     ``wcc_xfer_seq`` line 89, ``load_open``      the dispatcher sends whole tiles that start with a
-            term stuck at 1                              first word, and only to an engine with a free buffer
-==========  ===========================================  =====================================================
+=================================================  ===========================================  =====================================================
+Survivor                                           Mutation                                     Why no test at the block's ports sees it
+=================================================  ===========================================  =====================================================
+engine 2                                           ``wcc_xfer_seq`` line 240,                   TABLE words are sent only while every engine holds
+                                                   ``pass_owns == 2'b00`` stuck at 1            both buffer credits, so no pass runs when one arrives
+engine 10                                          ``wcc_sync`` line 12, ``u_release.q``        the engine's reset asserts one edge late; the only
+                                                   never reset                                  lasting effect is a TABLE write whose data word is in
+                                                                                                the engine's port register, which the design drops
+                                                                                                and the mutant writes (see below)
+engine 12                                          ``wcc_sram_256x32`` line 15, ``~we``         the table SRAM also drives the written word on its
+                                                   stuck at 0                                   output, but table writes happen only with every
+                                                                                                engine idle, and the capture is used only after its
+                                                                                                own read
+engine 31                                          ``wcc_engine`` line 136, ``ret_free``        it loads ``unload_end`` on every edge, which is 0
+                                                   never reset                                  after reset; the old value reaches only station S1,
+                                                                                                whose control bits stay reset two more edges
+engine 90,                                         ``wcc_phase`` line 69, ``if (start)``        the coefficients of the processing buffer don't change
+top 91                                             stuck at 1 and inverted                      from the end of its load to its last pass, so loading
+                                                                                                them every cycle gives the same terms
+engine 101, ``wcc_sync`` line 12, ``first_stage``                                               the engine leaves reset one edge early, but the first
+top 21                                             stuck at 1                                   forward word after reset can't reach its port register
+                                                                                                before the third edge, when the design's engine is out
+                                                                                                of reset too
+top 2                                              ``wcc_coeff`` line 131, the value of         ``busy`` stays high and keeps the coefficient unit's
+                                                   ``busy`` at TERM_FINAL inverted              clock gate open; the idle unit does nothing, so only
+                                                                                                power changes
+top 106                                            ``wcc_dispatch`` line 474,                   it only keeps an idle engine's clock gate open for a
+                                                   ``engine_hold`` never reset                  few cycles after reset
+top 108                                            ``wcc_xfer_seq`` line 89, ``load_open``      the dispatcher sends whole tiles that start with a
+                                                   term stuck at 1                              first word, and only to an engine with a free buffer
+=================================================  ===========================================  =====================================================
 
 Engine 2, 12, 31, 90 and 101 differ at the engine's own ports. A testbench of
 the engine alone could see them, and the project has none, so they stay in

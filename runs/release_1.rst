@@ -13,13 +13,12 @@ Verdicts
 --------
 
 =============================================  ==================================================  ========
-Step                                           Outcome                                              Time
+Step                                           Outcome                                             Time
 =============================================  ==================================================  ========
-``make signoff``: ``wcc_engine`` sign-off       SIGNOFF PASS, 30 checks passed; record 20 of 20
-``make signoff``: ``wcc`` sign-off              SIGNOFF PASS, 31 checks passed; record 20 of 20
-``signoff run signoff/wcc_engine.toml           SIGNOFF PASS, 30 checks passed                       18 min
---release``
-``signoff run signoff/wcc.toml --release``      SIGNOFF PASS, 31 checks passed                       16 min
+``make signoff``: ``wcc_engine`` sign-off      SIGNOFF PASS, 30 checks passed; record 20 of 20
+``make signoff``: ``wcc`` sign-off             SIGNOFF PASS, 31 checks passed; record 20 of 20
+``signoff run --release``, ``wcc_engine``      SIGNOFF PASS, 30 checks passed                      18 min
+``signoff run signoff/wcc.toml --release``     SIGNOFF PASS, 31 checks passed                      16 min
 =============================================  ==================================================  ========
 
 Both levels report ``lock`` as not applicable, since a clean clone has no

@@ -307,15 +307,15 @@ engine-signoff-8's engine views, and on engine-signoff-8's routes:
 
 Flat timing (``scripts/flat_timing.py``) on those databases:
 
-===========================================  =========  ===========  ===========  ==================
-Figure                                       top-eco-4  top-eco-7    top-eco-7    hand-off margin
-                                             (engine    (engine      and engine-
-                                             -signoff-8)  -signoff-8)  eco-3
-===========================================  =========  ===========  ===========  ==================
-setup, functional, slow                      -0.248 ns  +0.193 ns    +0.193 ns    at least +0.10 ns
-setup, shift, slow                           +0.782 ns  +0.781 ns    +0.774 ns    at least +0.10 ns
-hold, both modes, fast                       +0.015 ns  +0.015 ns    +0.063 ns    at least +0.05 ns
-===========================================  =========  ===========  ===========  ==================
+===========================================  ============  ============  ============  ==================
+Figure                                       top-eco-4     top-eco-7     top-eco-7     hand-off margin
+                                             (engine-      (engine-      and engine-
+                                             signoff-8)    signoff-8)    eco-3
+===========================================  ============  ============  ============  ==================
+setup, functional, slow                      -0.248 ns     +0.193 ns     +0.193 ns     at least +0.10 ns
+setup, shift, slow                           +0.782 ns     +0.781 ns     +0.774 ns     at least +0.10 ns
+hold, both modes, fast                       +0.015 ns     +0.015 ns     +0.063 ns     at least +0.05 ns
+===========================================  ============  ============  ============  ==================
 
 The last column joins a top built on engine-signoff-8's views with
 engine-eco-3's netlist, whose hold cells lie inside the engine; it is a
@@ -362,23 +362,23 @@ margins; setup margins met (flat +0.193 and +0.781 ns, sign-off +0.392 and
 +0.303 ns); flat hold +0.015 ns, below +0.05 ns, since this engine has no hold
 repair: ``MARGINS FAIL``.
 
-==========================================  ================  ================
-Hand-off margin, slow corner unless stated   Release 1.0       head's flow,
-                                                               trials (margins-4;
-                                                               hold with
-                                                               engine-eco-3)
-==========================================  ================  ================
-transition at any pin, top (at most 2.0 ns)  2.493 ns          1.725 ns
-transition at any pin, flat                  2.493 ns          1.738 ns
-load against the driver's limit, top         95.4%             74.3%
+=============================================  ================  ================
+Hand-off margin, slow corner unless stated     Release 1.0       head's flow,
+                                                                 trials (margins-4;
+                                                                 hold with
+                                                                 engine-eco-3)
+=============================================  ================  ================
+transition at any pin, top (at most 2.0 ns)    2.493 ns          1.725 ns
+transition at any pin, flat                    2.493 ns          1.738 ns
+load against the driver's limit, top           95.4%             74.3%
 (at most 80%)
-load, flat                                   96.9%             74.6%
-flat setup, functional (at least +0.10 ns)   +0.009 ns         +0.193 ns
-flat setup, shift                            +0.504 ns         +0.781 ns
-flat hold, fast (at least +0.05 ns)          +0.054 ns         +0.063 ns
-top sign-off setup (at least +0.10 ns)       +0.111 ns         +0.303 ns
-engine sign-off setup                        +0.381 ns         +0.392 ns
-==========================================  ================  ================
+load, flat                                     96.9%             74.6%
+flat setup, functional (at least +0.10 ns)     +0.009 ns         +0.193 ns
+flat setup, shift                              +0.504 ns         +0.781 ns
+flat hold, fast (at least +0.05 ns)            +0.054 ns         +0.063 ns
+top sign-off setup (at least +0.10 ns)         +0.111 ns         +0.303 ns
+engine sign-off setup                          +0.381 ns         +0.392 ns
+=============================================  ================  ================
 
 The engine's change stage on the head's flow
 --------------------------------------------
@@ -414,9 +414,6 @@ setup +0.392 ns at the slow corner and hold +0.093 ns at the fast corner
 (engine-signoff-8: +0.392 and +0.027 ns). The engine's full sign-off on the
 head's flow has not run.
 
-Not done for release 1.1 on the head's flow: a build from a clean checkout, and on it both levels' sign-off, the own checks,
-the margins and ``--release``; the bus plan's layer figures on a 1.1 build;
-the integration manual for 1.1.
 
 Path families behind the worst, trial top-eco-8
 -----------------------------------------------

@@ -13,13 +13,13 @@ Engine
 ======  ======  ========================================================  ======  ===================================================
 Mode    Corner  Worst setup path                                          Slack   Worst hold path, slack
 ======  ======  ========================================================  ======  ===================================================
-func    slow    feedthrough ``fwd_w2[17]`` to ``fwd_e1[17]``               +0.381  ``scan_in[0]`` to ``g_stage[2]`` ``line_re[11][1]``,
+func    slow    feedthrough ``fwd_w2[17]`` to ``fwd_e1[17]``              +0.381  ``scan_in[0]`` to ``g_stage[2]`` ``line_re[11][1]``,
                                                                                   +0.250
-func    typ     feedthrough ``ret_e1[13]`` to ``ret_w2[13]``               +0.682  same, +0.128
-func    fast    feedthrough ``ret_e1[13]`` to ``ret_w2[13]``               +0.852  same, +0.057
-shift   slow    feedthrough ``fwd_w2[17]`` to ``fwd_e1[17]``               +0.381  same, +0.250
-shift   typ     feedthrough ``ret_e1[13]`` to ``ret_w2[13]``               +0.682  same, +0.128
-shift   fast    feedthrough ``ret_e1[13]`` to ``ret_w2[13]``               +0.852  same, +0.057
+func    typ     feedthrough ``ret_e1[13]`` to ``ret_w2[13]``              +0.682  same, +0.128
+func    fast    feedthrough ``ret_e1[13]`` to ``ret_w2[13]``              +0.852  same, +0.057
+shift   slow    feedthrough ``fwd_w2[17]`` to ``fwd_e1[17]``              +0.381  same, +0.250
+shift   typ     feedthrough ``ret_e1[13]`` to ``ret_w2[13]``              +0.682  same, +0.128
+shift   fast    feedthrough ``ret_e1[13]`` to ``ret_w2[13]``              +0.852  same, +0.057
 ======  ======  ========================================================  ======  ===================================================
 
 The slowest feedthrough is three buffers and about 1,200 um of Metal5 (0.304
@@ -38,14 +38,14 @@ Top
 ======  ======  =================================================  ======  ================================================  ======
 Mode    Corner  Worst setup path                                   Slack   Worst hold path                                   Slack
 ======  ======  =================================================  ======  ================================================  ======
-func    slow    ``u_dispatch.pixel_valid`` to ``fwd[46]``           +0.111  ``u_collect.tile_queue[0][13]`` to                +0.224
+func    slow    ``u_dispatch.pixel_valid`` to ``fwd[46]``          +0.111  ``u_collect.tile_queue[0][13]`` to                +0.224
                                                                            ``u_blend.user_write``
-func    typ     ``m_axis_tready`` to ``u_blend.fifo_count[3]``      +2.117  same                                              +0.139
-func    fast    ``m_axis_tready`` to ``u_blend.fifo_count[3]``      +2.959  same                                              +0.086
-shift   slow    ``rst_n`` to ``u_regs.g_quad[7].live[20]``          +3.842  same                                              +0.224
+func    typ     ``m_axis_tready`` to ``u_blend.fifo_count[3]``     +2.117  same                                              +0.139
+func    fast    ``m_axis_tready`` to ``u_blend.fifo_count[3]``     +2.959  same                                              +0.086
+shift   slow    ``rst_n`` to ``u_regs.g_quad[7].live[20]``         +3.842  same                                              +0.224
                 (reset bound)
-shift   typ     same                                                +5.756  same                                              +0.139
-shift   fast    same                                                +6.839  same                                              +0.086
+shift   typ     same                                               +5.756  same                                              +0.139
+shift   fast    same                                               +6.839  same                                              +0.086
 ======  ======  =================================================  ======  ================================================  ======
 
 The functional setup path at the slow corner::
@@ -72,9 +72,9 @@ Flat
 =======  ======  ========================================================  ======  ==========================================  ======
 Mode     Corner  Worst setup path                                          Slack   Worst hold path                             Slack
 =======  ======  ========================================================  ======  ==========================================  ======
-func     slow    ``u_dispatch.pixel_valid`` to ``fwd[46]``                  +0.009  ``tile_queue[0][13]`` to ``user_write``     +0.172
-func     fast    ``m_axis_tready`` to ``u_blend.fifo_count[3]``             +2.607  same                                        +0.054
-shift    slow    ``rst_n`` to engine 3's ``g_eighth.valid_b`` (reset)       +0.504  same                                        +0.173
+func     slow    ``u_dispatch.pixel_valid`` to ``fwd[46]``                 +0.009  ``tile_queue[0][13]`` to ``user_write``     +0.172
+func     fast    ``m_axis_tready`` to ``u_blend.fifo_count[3]``            +2.607  same                                        +0.054
+shift    slow    ``rst_n`` to engine 3's ``g_eighth.valid_b`` (reset)      +0.504  same                                        +0.173
 shift    fast    same                                                      +5.357  same                                        +0.054
 =======  ======  ========================================================  ======  ==========================================  ======
 
