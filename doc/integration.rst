@@ -15,6 +15,16 @@ that engine, in top-signoff-11 (Runs). This manual describes release 1.0 (commit
 with the release sign-off of each level. The open item is the top's starting
 utilization, 50.9% against the 52% goal.
 
+Release 1.1 is not made, and this manual is not yet rewritten for it. Its
+changes leave the ports, pin positions, outline, supply straps, clocks,
+resets, scan chains and budgets of this manual as they are: the dispatcher
+keeps a copy of its select registers per engine (inside the top region), and
+both levels' repair and change stages work to hand-off margins of slew, load
+and slack. The figures of the routed databases (slacks, clock arrivals, IR
+drop, power, view timing) will move with the release build, clean-release-4,
+whose engine is signed off and whose top was still being routed when this
+was written.
+
 Figures and their runs
 ----------------------
 
