@@ -17,8 +17,10 @@ utilization, 50.9% against the 52% goal.
 
 Release 1.1 is not made, and this manual is not yet rewritten for it. Its
 changes leave the ports, pin positions, outline, supply straps, clocks,
-resets, scan chains and budgets of this manual as they are: the dispatcher
-keeps a copy of its select registers per engine (inside the top region), and
+resets and budgets of this manual as they are (the pin, floorplan, grid,
+clock and constraint scripts are those of release 1.0). The dispatcher keeps
+a copy of its select registers per engine inside the top region, so the top's
+core-domain scan chains hold twelve more flip-flops between them, and
 both levels' repair and change stages work to hand-off margins of slew, load
 and slack. The figures of the routed databases (slacks, clock arrivals, IR
 drop, power, view timing) will move with the release build, clean-release-4,
