@@ -256,6 +256,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make cases` | regenerates tests/cases/ and tests/engine/ from the model |
 | `make dispatch-equiv` | the dispatcher proved equivalent to the frozen RTL's by induction, and once with a wrong select copy, which must fail |
 
-`make ci` took 22 minutes on a clean clone of commit `73e15d4` (run as `.ci/run`
+`make ci` took 21 minutes on a clean clone of commit `a902676` (run as `.ci/run`
 with an empty HOME, beside other jobs on the machine). `build/` is the build
 folder; on a work machine it can be a link to a folder outside the checkout.
