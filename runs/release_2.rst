@@ -497,3 +497,34 @@ database), with its standard cells coloured by unit: the FFT takes the west
 part of the logic area between the tile SRAMs, the phase unit lies east of it
 under the table SRAM, the interpolation along the east edge and the spectrum
 multiply in the south-east corner, as in release 1.0.
+
+Top
+~~~
+
+The top was placed on the signed-off engine's views from 04:12; its clock
+tree connects the collector's gated clock as in top-route-18 (one register,
+``u_collect.credits_left[0]``, on the trunk net ``clknet_4_0_0_collect_clk``).
+Global route converged (the repair rounds ended at -0.124 ns and hold
++0.015 ns estimated). The detailed route started at 04:39 and converged far
+more slowly than top-route-18's had on the same flow (0 violations after 10
+iterations there, 44 min):
+
+- the first detailed route ran all 64 iterations and ended at 06:32 with one
+  Metal5 short between ``VSS`` and ``u_blend.capture[2][21]`` at
+  (1,074.1, 1,170.7) um, beside blend SRAM 2's pins, and 73 nets over the
+  antenna ratio;
+- the first antenna round's detailed route started from 2,422 violations,
+  reached 7 to 16 after 20 iterations and stood at 10 (shorts and spacing on
+  Metal5 and TopMetal1, the layers that cross the SRAMs) after 53 iterations,
+  at 07:47, when this record was written. The stubborn-tile iterations took
+  up to ten minutes each.
+
+Nothing after the route stage has run on this top: change stage, GDS,
+sign-off, flat timing, bus registers, idle power, scan flush, views, margins
+and bus layers are open. If the route ends clean, the remaining steps are
+the top's change stage and sign-off in the same build, then ``--record`` on
+the top (release 1.0's row of runs/signoff.csv differs in setup, wire length
+and excepted endpoints) and ``signoff run --release`` on both levels at the
+commit that holds the new record. If it ends with violations, their cause
+over the SRAM columns is to be found on this build's database before any new
+build.
