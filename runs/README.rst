@@ -291,8 +291,10 @@ clean-release-4        5d09b03   both        clean build   +0.392               
                                                                                                       SIGNOFF PASS (31 checks, lock and
                                                                                                       record pass, 61.6 mW, IR 0.105%);
                                                                                                       engine figures from its sign-off;
-                                                                                                      top still in its route stage's
-                                                                                                      antenna rounds at this record
+                                                                                                      top: first route 64 iterations,
+                                                                                                      1 short, 73 antenna nets; first
+                                                                                                      antenna round at 10 violations
+                                                                                                      after 53 iterations (07:47)
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:

@@ -47,9 +47,12 @@ commit `5d09b03` with the lock beside it, started at 02:31 on 2026-12-26:
   checks passing, `lock` judged and passing and `record` within 2% of
   runs/signoff.csv; setup +0.392 ns, hold +0.093 ns. Its scan flush passed.
 - The top of the same build was still in its route stage when this was
-  written (first antenna round). Its sign-off, the own checks and the
-  margins come after it; the README's 1.1 figures of the top stay open until
-  then.
+  written (07:47): the first detailed route ran all 64 iterations and left
+  one Metal5 short against `VSS` beside blend SRAM 2 and 73 antenna nets, and
+  the first antenna round's route stood at 10 violations on Metal5 and
+  TopMetal1 after 53 iterations (runs/release_2.rst). Its change stage,
+  sign-off, the own checks and the margins come after it, so the top's 1.1
+  figures below are open.
 
 The targets table gives release 1.0's figure beside clean-release-4's; where
 the top of clean-release-4 had not finished, the row says so. Development
@@ -83,30 +86,30 @@ checked by `make margins`; release 1.0 did not meet them at the top.
 | Engine netlist against RTL, equivalence | equal | equal (427 of 18,862 compare points rest on random runs, as the check notes) | the same | met |
 | Engine power, workload (typical) | none | 61.5 mW | 61.6 mW |  |
 | Engine bench, coverage, mutants (engine draw, top's bench) | sign-off bars | lines 98.8%, branches 97.8%, 26 of 30 mutants | the same | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | not finished in this session | not finished in this session |
-| Top setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.111 ns (functional), +3.842 ns (shift) | not finished in this session | not finished in this session |
-| Top hold, routed, fast corner | not negative | +0.086 ns | not finished in this session | not finished in this session |
-| Top slew, capacitance, fanout | kit limits | within limits (worst capacitance 282.7 fF of 300) | not finished in this session | not finished in this session |
-| Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | frozen passes: 5 cells resized, 53 added, 185 nets routed again | not finished in this session | not finished in this session |
-| Top clocks | port register skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | not finished in this session | not finished in this session |
-| Top DRC, LVS, antennas | clean | clean | not finished in this session | not finished in this session |
-| Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs) | not finished in this session | not finished in this session |
-| Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | not finished in this session | not finished in this session |
-| Top bench, coverage, mutants | sign-off bars | top draw 93.3% | not finished in this session | not finished in this session |
-| Hand-off transition, slow corner | at most 2.0 ns at every pin | top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns | not finished in this session | not finished in this session |
-| Hand-off load, slow corner | at most 80% of each driver's capacitance limit | top 95.4%, engine 96.9% (tile SRAM A's read data) | not finished in this session | not finished in this session |
-| Flat setup, slow corner, both modes | at least +0.10 ns | +0.009 ns (functional), +0.504 ns (shift) | not finished in this session | not finished in this session |
-| Flat hold, fast corner | at least +0.05 ns | +0.054 ns | not finished in this session | not finished in this session |
-| Starting utilization | 52% | engine 53.0%, top 50.9% | engine 53.0%, top not finished in this session | top missed (pending) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | not run: the top was still routing | open |
+| Top setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.111 ns (functional), +3.842 ns (shift) | not run: the top was still routing | open |
+| Top hold, routed, fast corner | not negative | +0.086 ns | not run: the top was still routing | open |
+| Top slew, capacitance, fanout | kit limits | within limits (worst capacitance 282.7 fF of 300) | not run: the top was still routing | open |
+| Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | frozen passes: 5 cells resized, 53 added, 185 nets routed again | not run: the top was still routing | open |
+| Top clocks | port register skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | not run: the top was still routing | open |
+| Top DRC, LVS, antennas | clean | clean | not run: the top was still routing | open |
+| Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs) | not run: the top was still routing | open |
+| Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | not run: the top was still routing | open |
+| Top bench, coverage, mutants | sign-off bars | top draw 93.3% | not run: the top was still routing | open |
+| Hand-off transition, slow corner | at most 2.0 ns at every pin | top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns | not run: the top was still routing | open |
+| Hand-off load, slow corner | at most 80% of each driver's capacitance limit | top 95.4%, engine 96.9% (tile SRAM A's read data) | not run: the top was still routing | open |
+| Flat setup, slow corner, both modes | at least +0.10 ns | +0.009 ns (functional), +0.504 ns (shift) | not run: the top was still routing | open |
+| Flat hold, fast corner | at least +0.05 ns | +0.054 ns | not run: the top was still routing | open |
+| Starting utilization | 52% | engine 53.0%, top 50.9% | engine 53.0%, top not run: the top was still routing | top missed (pending) |
 | Outline | at most 10,440,000 um2 (goal) | 6,444 x 1,620 um, 10,439,280 um2 | the same | met |
-| Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | engine 991 (scan flush of the engine); top not finished in this session | met |
-| Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | not finished in this session | not finished in this session |
-| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | not finished in this session | not finished in this session |
-| Idle power | at most 15% of workload | 2.85%; fails with the engines' root gates stuck open | not finished in this session | not finished in this session |
-| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | engine's six chains pass; top: not finished in this session | not finished in this session |
-| Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed (`make xcheck`) | unchanged RTL of the checked units; passes in CI | met |
-| Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas; views equal flat timing within 1 ps; fails with an engine SPEF missing | not finished in this session | not finished in this session |
-| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | not finished in this session | not finished in this session |
+| Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | engine 991 (scan flush of the engine); top not run: the top was still routing | met |
+| Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | not run: the top was still routing | open |
+| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | not run: the top was still routing | open |
+| Idle power | at most 15% of workload | 2.85%; fails with the engines' root gates stuck open | not run: the top was still routing | open |
+| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | engine's six chains pass; top: not run: the top was still routing | open |
+| Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed (`make xcheck`) | passes on the head's RTL in CI (`make xcheck`) | met |
+| Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas; views equal flat timing within 1 ps; fails with an engine SPEF missing | not run: the top was still routing | open |
+| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | not run: the top was still routing | open |
 
 ## RTL freeze
 
@@ -161,7 +164,8 @@ Open, or listed as a weakness:
   when this was written its top was still in the route stage: the first
   detailed route ended after 64 iterations with one Metal5 short between
   `VSS` and `u_blend.capture[2][21]` and 73 nets over the antenna ratio, and
-  the first antenna round's detailed route was clearing its violations. The
+  the first antenna round's detailed route stood at 10 violations after 53
+  iterations, far slower than top-route-18 on the same flow. The
   top's change stage, sign-off, the own checks (flat timing, bus registers,
   idle power, scan flush, views, margins) and `--release` on the top are
   open for that build (runs/release_2.rst). The top's `record` will fail
