@@ -27,6 +27,9 @@ if {[llength $keep_modules]} {
 read_slang {*}$rtl_files --top $top {*}$slang_args
 hierarchy -check -top $top
 
+# simulation assertions and the registers that only they read
+chformal -remove
+
 # coarse
 # arrays become flip-flops before the coarse passes, which would otherwise widen the delay lines and
 # move registers behind their read logic, so that flip-flops lose their RTL names

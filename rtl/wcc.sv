@@ -36,6 +36,9 @@ module wcc (
 );
 
   logic             core_rst_n;
+  logic             port_open;
+  logic             in_ready;
+  logic             out_valid;
   logic [31:0]      stream_tdata;
   logic [15:0]      stream_tuser;
   logic             stream_tlast;
@@ -120,18 +123,27 @@ module wcc (
   logic [40:0]      engine_ret_w3 [4];
 
   // reset synchronizers
-  wcc_reset_sync u_core_reset (
+  wcc_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+    .rst_sync_n (core_rst_n),
+    .port_open  (port_open)
   );
+
+  // The core enters reset two clk edges after rst_n falls. The stream ports close at once, and
+  // what the core still moves in those two cycles is cleared with it.
+  assign s_axis_tready = in_ready && port_open;
+  assign m_axis_tvalid = out_valid && port_open;
 
   wcc_reset_sync u_fabric_reset (
     .clk        (hclk),
     .rst_n      (hresetn),
     .test_mode  (test_mode),
-    .rst_sync_n (fabric_rst_n)
+    .rst_sync_n (fabric_rst_n),
+    .port_open  ()
   );
 
   // root clock gates at the clock entry
@@ -265,7 +277,7 @@ module wcc (
     .rst_n     (core_rst_n),
     .in_data   ({s_axis_tlast, s_axis_tuser, s_axis_tdata}),
     .in_valid  (s_axis_tvalid),
-    .in_ready  (s_axis_tready),
+    .in_ready  (in_ready),
     .out_data  ({stream_tlast, stream_tuser, stream_tdata}),
     .out_valid (stream_tvalid),
     .out_ready (stream_tready)
@@ -344,7 +356,7 @@ module wcc (
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tvalid (out_valid),
     .m_axis_tready (m_axis_tready),
     .cnt_tile_out  (cnt_tile_out),
     .busy          (blend_busy)

@@ -30,10 +30,12 @@ module wcc_ahb_bridge (
 
   state_t state;
   logic   ack_seen;
+  logic   running_sync;
+  logic   [1:0] running_delay;
   logic   running_seen;
   logic   accept;
   logic   refuse;
-  logic   [1:0] request_age;
+  logic   [2:0] request_age;
   logic   core_lost;
   logic   raise;
   logic   access_write;
@@ -52,26 +54,38 @@ module wcc_ahb_bridge (
     .clk   (hclk),
     .rst_n (hresetn),
     .d     (core_running),
-    .q     (running_seen)
+    .q     (running_sync)
   );
+
+  // The running flag is seen two cycles after the acknowledge. An acknowledge that rose just
+  // before a core reset then always arrives first, and its answer stands.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      running_delay <= 2'b11;
+    end else begin
+      running_delay <= {running_delay[0], running_sync};
+    end
+  end
+
+  assign running_seen = running_delay[1];
 
   // address phase of a NONSEQ or SEQ transfer
   assign accept = hsel && hready && ((htrans == 2'b10) || (htrans == 2'b11));
   assign refuse = (hsize != 3'd2) || (haddr[1:0] != 2'd0) || !running_seen;
 
-  // a low running flag is stale for the first two cycles of a request, because a core reset
+  // a low running flag is stale for the first four cycles of a request, because a core reset
   // that ends before the request arrives still lets the core take it
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       request_age <= '0;
     end else if (!req) begin
       request_age <= '0;
-    end else if (request_age != 2'd2) begin
-      request_age <= request_age + 2'd1;
+    end else if (request_age != 3'd4) begin
+      request_age <= request_age + 3'd1;
     end
   end
 
-  assign core_lost = !running_seen && (!req || (request_age == 2'd2));
+  assign core_lost = !running_seen && (!req || (request_age == 3'd4));
   assign raise = (state == WAIT) && !core_lost && !req && !ack_seen;
 
   // The request words have no reset and change only when a request rises, because the core may
@@ -115,13 +129,7 @@ module wcc_ahb_bridge (
 
         // data phase, held until the core answers or stops running
         WAIT: begin
-          if (core_lost) begin
-            req <= 1'b0;
-            hresp <= 1'b1;
-            state <= ERROR_FIRST;
-          end else if (raise) begin
-            req <= 1'b1;
-          end else if (req && ack_seen) begin
+          if (req && ack_seen) begin
             req <= 1'b0;
             if (ack_error) begin
               hresp <= 1'b1;
@@ -131,6 +139,12 @@ module wcc_ahb_bridge (
               hreadyout <= 1'b1;
               state <= IDLE;
             end
+          end else if (core_lost) begin
+            req <= 1'b0;
+            hresp <= 1'b1;
+            state <= ERROR_FIRST;
+          end else if (raise) begin
+            req <= 1'b1;
           end
         end
 

@@ -104,11 +104,14 @@ module wcc_engine #(
   // chains are stitched by the flow
   assign scan_out = 6'd0;
 
-  wcc_reset_sync u_reset_sync (
+  wcc_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (rst_sync_n)
+    .rst_sync_n (rst_sync_n),
+    .port_open  ()
   );
 
   // forward port register

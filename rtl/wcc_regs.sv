@@ -31,10 +31,11 @@ module wcc_regs (
 
   localparam int QUADS = 30;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     READY,
     EXECUTE,
     TABLE,
+    SETTLE,
     ANSWER
   } state_t;
 
@@ -42,6 +43,8 @@ module wcc_regs (
   logic        req_seen;
   logic        armed;
   logic        abandoned;
+  logic        settle_count;
+  logic        answer;
   logic        cmd_write;
   logic [9:0]  cmd_addr;
   logic [31:0] cmd_wdata;
@@ -135,7 +138,7 @@ module wcc_regs (
       state <= READY;
       armed <= 1'b0;
       abandoned <= 1'b0;
-      ack <= 1'b0;
+      settle_count <= 1'b0;
       tab_req <= 1'b0;
     end else begin
       case (state)
@@ -155,7 +158,6 @@ module wcc_regs (
             abandoned <= !req_seen;
             state <= TABLE;
           end else if (req_seen) begin
-            ack <= 1'b1;
             state <= ANSWER;
           end else begin
             state <= READY;
@@ -169,8 +171,27 @@ module wcc_regs (
           end
           if (tab_ack) begin
             tab_req <= 1'b0;
+            settle_count <= 1'b1;
+            if (tab_ok) begin
+              state <= SETTLE;
+            end else if (req_seen && !abandoned) begin
+              state <= ANSWER;
+            end else begin
+              state <= READY;
+            end
+          end
+        end
+
+        // The entry is answered once it has left the top's stations for the engines' port
+        // registers. A core reset after that edge reaches the engines too late to stop the write,
+        // and one before it clears both the entry and this state.
+        SETTLE: begin
+          if (!req_seen) begin
+            abandoned <= 1'b1;
+          end
+          settle_count <= 1'b0;
+          if (!settle_count) begin
             if (req_seen && !abandoned) begin
-              ack <= 1'b1;
               state <= ANSWER;
             end else begin
               state <= READY;
@@ -180,11 +201,24 @@ module wcc_regs (
 
         default: begin
           if (!req_seen) begin
-            ack <= 1'b0;
             state <= READY;
           end
         end
       endcase
+    end
+  end
+
+  // The acknowledge has no core reset, so that an answer given before a core reset reaches the
+  // bridge whatever the reset does next. It falls once the request is seen low.
+  assign answer = ((state == EXECUTE) && !(hit_table && cmd_write) && req_seen)
+                  || ((state == TABLE) && tab_ack && !tab_ok && req_seen && !abandoned)
+                  || ((state == SETTLE) && !settle_count && req_seen && !abandoned);
+
+  always_ff @(posedge clk) begin
+    if (answer) begin
+      ack <= 1'b1;
+    end else if (!req_seen) begin
+      ack <= 1'b0;
     end
   end
 

@@ -8,6 +8,21 @@ module wcc_sram_256x32 (
   output logic [31:0] rdata
 );
 
+  // The macro samples its controls at the clock edge and corrupts a write when they move inside
+  // its setup window. They must therefore stay still from the middle of a cycle to its end.
+  logic [9:0] control;
+  logic [9:0] control_mid;
+  logic       primed;
+
+  assign control = {en, we, addr};
+
+  always_ff @(negedge clk) begin
+    control_mid <= control;
+    primed <= 1'b1;
+  end
+
+  a_control_still: assert property (@(posedge clk) !primed || (control == control_mid));
+
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (en),

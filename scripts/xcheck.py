@@ -136,7 +136,7 @@ def main():
     image = os.path.join(out, "xcheck.vvp")
     if os.path.exists(image):
         os.remove(image)
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "xcheck_tb", "-o", image, BENCH] + sources + models
+    command = ["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", "-s", "xcheck_tb", "-o", image, BENCH] + sources + models
     started = time.time()
     code, text = run(command, os.path.join(out, "compile.log"), args.timeout)
     if code != 0 or not os.path.isfile(image):

@@ -125,6 +125,9 @@ module wcc_tb;
   int max_abs_diff;
   int last_mismatch_tile;
   int mismatch_tiles;
+  logic probe_on;
+  longint probe_energy;
+  int probe_beats;
 
   // player state
   logic abort_play;
@@ -287,7 +290,14 @@ module wcc_tb;
     int difference;
     if (checks_on && rst_n && m_axis_tvalid && m_axis_tready) begin
       last_progress = cycle;
-      if (out_index >= expect_count + unchecked_beats) begin
+      if (probe_on) begin
+        difference = $signed(m_axis_tdata[15:0]);
+        probe_energy += longint'(difference < 0 ? -difference : difference);
+        difference = $signed(m_axis_tdata[31:16]);
+        probe_energy += longint'(difference < 0 ? -difference : difference);
+        probe_beats++;
+      end
+      else if (out_index >= expect_count + unchecked_beats) begin
         mismatches++;
         if (out_index - expect_count - unchecked_beats < 8)
           $display("error: %s: extra output beat %0d (expected %0d beats): data %s tuser %04h tlast %0b",
@@ -1421,6 +1431,96 @@ module wcc_tb;
     $display("core reset: %0d TABLE writes cut by a core reset, %0d answered ERROR, %0d OKAY and written back", count, refused, performed);
   endtask
 
+  // TABLE_0 written with the intended entry or with zero while a core reset falls at a step of
+  // 0.17 hclk cycles over the write and its answer. After the reset every phase coefficient is
+  // zero, so a tile reads entry 0 alone and comes out near its input or all zero. OKAY must leave
+  // the new entry in every engine and ERROR the old one.
+  task automatic table_entry_reset_sweep(input int count);
+    logic [31:0] intended;
+    logic [31:0] current;
+    logic [31:0] written;
+    logic [31:0] read_data;
+    logic [31:0] pixel;
+    logic error;
+    logic aborted;
+    logic zero_out;
+    real delay_ns;
+    int hold;
+    int answered_ok;
+    int answered_error;
+    longint threshold;
+    intended = 32'h0;
+    for (int i = 0; i < script_count; i++) begin
+      if (script_mem[i][63:60] == 4'h1 && script_mem[i][43:32] == TABLE_BASE) intended = script_mem[i][31:0];
+    end
+    if (intended == 32'h0) fail("no TABLE_0 write in the loaded case");
+    current = intended;
+    answered_ok = 0;
+    answered_error = 0;
+    threshold = longint'(OUT_BEATS) * 200;
+    ahb_acquire();
+    for (int k = 0; k < count; k++) begin
+      written = (current == intended) ? 32'h0 : intended;
+      delay_ns = HCLK_PERIOD * (1.0 + 0.17 * k);
+      hold = 3 + k % 5;
+      fork
+        ahb_access(1'b1, TABLE_BASE, written, 3'd2, 2'b10, read_data, error, aborted);
+        begin
+          while (!ahb_in_data) @(posedge hclk);
+          #(delay_ns);
+          rst_n = 1'b0;
+          repeat (hold) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      repeat (12) @(posedge hclk);
+      if (aborted) begin
+        fail($sformatf("TABLE_0 write cut by a core reset %0.1f ns into its data phase was abandoned", delay_ns));
+        break;
+      end
+      if (error) answered_error++;
+      else answered_ok++;
+
+      // one tile of constant pixels at (0, 0), where no band tag matches after the reset
+      restart_accounting();
+      probe_energy = 0;
+      probe_beats = 0;
+      probe_on = 1'b1;
+      pixel = {16'(-2000), 16'(3000)};
+      for (int beat = 0; beat < TILE_BEATS; beat++) begin
+        send_beat({15'h0, beat == TILE_BEATS - 1, 16'h0000, pixel});
+      end
+      while (probe_beats < OUT_BEATS && cycle - last_progress < 20000) @(posedge clk);
+      repeat (4) @(posedge clk);
+      probe_on = 1'b0;
+      if (probe_beats != OUT_BEATS) begin
+        fail($sformatf("tile after the TABLE_0 write cut %0.1f ns into its data phase gave %0d of %0d beats", delay_ns, probe_beats, OUT_BEATS));
+        break;
+      end
+      zero_out = probe_energy < threshold;
+
+      // the engine stays busy for a while after its last beat, and TABLE is written only while idle
+      read_data = 32'h0;
+      for (int poll = 0; poll < 400 && !read_data[0]; poll++) begin
+        reg_read(STATUS, read_data, "idle poll after the tile");
+        if (!read_data[0]) repeat (16) @(posedge clk);
+      end
+      if (!read_data[0]) fail("STATUS never reads idle after the tile");
+      if (error && zero_out == (written == 32'h0))
+        fail($sformatf("TABLE_0 write of %08h cut by a core reset %0.1f ns into its data phase answered ERROR, but the tables hold the new entry",
+                       written, delay_ns));
+      if (!error && zero_out != (written == 32'h0))
+        fail($sformatf("TABLE_0 write of %08h cut by a core reset %0.1f ns into its data phase answered OKAY, but the tables hold the old entry",
+                       written, delay_ns));
+      current = zero_out ? 32'h0 : intended;
+    end
+    if (current != intended) reg_write(TABLE_BASE, intended, 1'b0, "TABLE_0 restored after the sweep");
+    ahb_release();
+    $display("core reset: %0d TABLE_0 writes cut by a core reset, %0d answered OKAY, %0d ERROR, each read back through a tile",
+             count, answered_ok, answered_error);
+  endtask
+
   task automatic run_core_reset();
     string second;
     second = case_name == "" ? "short" : case_name;
@@ -1462,6 +1562,7 @@ module wcc_tb;
     finish_case(1'b1);
 
     // the tables keep their content over a core reset, so the case plays again without its TABLE writes
+    table_entry_reset_sweep(84);
     table_write_reset_sweep(64);
     restart_accounting();
     skip_table_writes = 1'b1;
@@ -1559,6 +1660,9 @@ module wcc_tb;
     max_abs_diff = 0;
     last_mismatch_tile = -1;
     mismatch_tiles = 0;
+    probe_on = 1'b0;
+    probe_energy = 0;
+    probe_beats = 0;
     abort_play = 1'b0;
     cut_source = 1'b0;
     in_gap_mode = 0;
@@ -1648,7 +1752,10 @@ module wcc_tb;
       "stripes": run_plain("stripes");
       "malformed": run_plain("malformed");
       "table": run_table();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        cycle_limit = 1200000;
+        run_core_reset();
+      end
       "fabric_reset": run_fabric_reset();
       "first_tile": run_first_tile();
       "random": run_random();
