@@ -37,8 +37,10 @@ module wcc (
 
   logic             core_rst_n;
   logic             port_open;
+  logic             in_valid;
   logic             in_ready;
   logic             out_valid;
+  logic             out_ready;
   logic [31:0]      stream_tdata;
   logic [15:0]      stream_tuser;
   logic             stream_tlast;
@@ -133,10 +135,12 @@ module wcc (
     .port_open  (port_open)
   );
 
-  // The core enters reset two clk edges after rst_n falls. The stream ports close at once, and
-  // what the core still moves in those two cycles is cleared with it.
+  // The core enters reset two clk edges after rst_n falls, but the stream handshakes close at
+  // once. They open again by a synchronizer of their own, so the core sees them closed too.
+  assign in_valid = s_axis_tvalid && port_open;
   assign s_axis_tready = in_ready && port_open;
   assign m_axis_tvalid = out_valid && port_open;
+  assign out_ready = m_axis_tready && port_open;
 
   wcc_reset_sync u_fabric_reset (
     .clk        (hclk),
@@ -276,7 +280,7 @@ module wcc (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .in_data   ({s_axis_tlast, s_axis_tuser, s_axis_tdata}),
-    .in_valid  (s_axis_tvalid),
+    .in_valid  (in_valid),
     .in_ready  (in_ready),
     .out_data  ({stream_tlast, stream_tuser, stream_tdata}),
     .out_valid (stream_tvalid),
@@ -357,7 +361,7 @@ module wcc (
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tvalid (out_valid),
-    .m_axis_tready (m_axis_tready),
+    .m_axis_tready (out_ready),
     .cnt_tile_out  (cnt_tile_out),
     .busy          (blend_busy)
   );

@@ -21,14 +21,15 @@ module wcc_reset_sync #(
       released <= first_stage;
     end
 
-    // ports close as soon as rst_n falls and open at the edge that releases the flops
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        open_flag <= 1'b0;
-      end else begin
-        open_flag <= first_stage;
-      end
-    end
+    // ports close as soon as rst_n falls
+    wcc_sync #(
+      .RESET_VALUE (1'b0)
+    ) u_port (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (1'b1),
+      .q     (open_flag)
+    );
   end else begin : g_async_assert
     wcc_sync #(
       .RESET_VALUE (1'b0)
