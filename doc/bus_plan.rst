@@ -25,9 +25,9 @@ Bits     Field        Meaning
 
 A tile is 1024 pixel words followed by five coefficient words (A, B, C, D, E,
 the last with ``last``). The coefficient words may follow the last pixel at any
-later cycle, before the next tile to the same engine. A table write is two
-words of kind 2: an address word (``first``, entry number in data bits 7:0) and
-the entry.
+later cycles, apart from each other, before the next tile to the same engine. A
+table write is two words of kind 2: an address word (``first``, entry number in
+data bits 7:0) and the entry at any later cycle.
 
 Return bus, 41 wires:
 
@@ -52,7 +52,8 @@ load never overwrites a word that has not been read.
 The collector grants exactly 1,024 pixel credits per tile, only to the engine
 whose tile it is collecting, and never more than its return FIFO can hold in
 the round trip. The engine keeps credits that arrive before its unload starts,
-and sends one pixel per credit.
+and sends its pixels two at a time, one word for every two credits that it holds,
+so a collector must be able to have two credits outstanding.
 
 Slots
 -----
@@ -87,6 +88,17 @@ top's east edge, and at the engine's port register. A word takes two cycles from
 the top's port register to the engine's port register, and two cycles back, for
 all four engines. The scan field bypasses the stations.
 
+The engine's port register takes the word at ``fwd_w0`` from the third ``clk``
+edge after ``rst_n`` rises at the engine. The dispatcher sends no word in the
+first eight cycles after its own reset ends.
+
+A core reset clears the top's port registers and stations at the edge at which
+the top takes it, and each engine two edges later. A word that the engine's port
+register has taken from ``fwd_w0`` at or before the top's edge is still acted on,
+so a table entry among those words is written at the next edge. The words still
+in the top's registers are lost. A ``TABLE`` write is answered at the edge at
+which its entry enters the engines' port registers, so an entry that is lost
+was never answered OKAY.
 Buses
 -----
 

@@ -237,13 +237,16 @@ clock slew at the registers, typical, limit 150 ps       87.1 ps                
 The model writer gives the rising edge of ``clk`` a minimum clock tree path
 above its maximum, and the view is handed off as written.
 
-``rst_n`` (core) and ``hresetn`` (fabric) are active low. Each asserts
-asynchronously and is released inside the block by a reset synchronizer on
-its own clock, and each engine synchronizes ``rst_n`` again. The chip may
-assert either reset alone at any time, and what the block then does at its
-ports is given in the Interface document, section Resets. The constraints
-bound each reset to 8.51 ns from its pin to every register, with no hold
-check.
+``rst_n`` (core) and ``hresetn`` (fabric) are active low, and the chip may
+assert either alone at any time. ``hresetn`` clears the bridge at once and is
+released by a reset synchronizer on ``hclk``. ``rst_n`` is taken by a reset
+synchronizer on ``clk`` at both edges, so the core domain enters reset at the
+second ``clk`` edge after ``rst_n`` falls, and each engine synchronizes it again
+two edges later. ``clk`` must therefore run while ``rst_n`` is low, for at least
+three cycles. The stream ports close as soon as ``rst_n`` falls. What the block
+does at its ports is given in the Interface document, section Resets. The
+constraints bound each reset to 8.51 ns from its pin to every register, with no
+hold check.
 
 Test
 ----

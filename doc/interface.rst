@@ -76,13 +76,13 @@ Address              Name               Access  Content
                                                 shadow copy, which reads 1 until it is
                                                 taken. A write of 0 changes nothing.
 0x004                ``WIDTH``          RW      bits 5:0, stripe width in tiles, reset
-                                                40. A value outside 1 to 40 gets ERROR
-                                                and is not taken.
+                                                40. A written word outside 1 to 40 (all
+                                                32 bits) gets ERROR and is not taken.
 0x008                ``STATUS``         RO      bit 0 idle (all eight buffer credits
                                                 held, no input packet open, collector
                                                 empty), bit 1 commit pending, bit 2
-                                                input packet open, bits 7:4 engine
-                                                holds a tile
+                                                input packet open (below), bits 7:4
+                                                engine holds a tile
 0x010                ``RANGE_DROPS``    RO      packets discarded for tc >= WIDTH
 0x014                ``SHORT_TILES``    RO      packets padded after an early TLAST
 0x018                ``LONG_TILES``     RO      packets cut at beat 1023
@@ -95,10 +95,18 @@ Address              Name               Access  Content
                                                 tables
 ===================  =================  ======  ==========================================
 
+Bits that the table does not list read 0. STATUS bit 2, input packet open, is
+high from the dispatcher's first beat of a packet until the dispatcher has
+finished it, padding of a short tile and the dropped tail of a long packet
+included. Beats waiting in the input register open none.
+
 A read of ``TABLE_n`` gets ERROR. A write of ``TABLE_n`` is taken only while
 the block is idle (STATUS bit 0) and is then written into all four engines'
-tables before the next access is served. Otherwise it gets ERROR, changes no
-table and increments ``TABLE_REFUSED``.
+tables before the next access is served. It is answered at the edge at which the
+entry enters the engines' port registers, so an OKAY answer means that the entry
+is in all four tables and an ERROR answer that no table changed, at any time of a
+core reset. A write that is not taken gets ERROR, changes no table and
+increments ``TABLE_REFUSED``.
 
 Access timing
 ~~~~~~~~~~~~~
@@ -137,36 +145,44 @@ Output backpressure                               credits stop the engines, no
 Resets
 ------
 
-Both resets assert asynchronously and are released synchronously to their own
-clock by a reset synchronizer.
+Either reset may fall at any time. ``hresetn`` clears the bridge at once and is
+released by a reset synchronizer at the second ``hclk`` edge after it rises.
+``rst_n`` is taken by the core's reset synchronizer at clock edges only: the
+top's core domain is cleared at the second ``clk`` edge after ``rst_n`` falls
+and released at the second edge after it rises, and each engine follows two
+edges later. ``rst_n`` must stay low for at least three ``clk`` cycles while
+``clk`` runs.
 
 Core reset alone (``rst_n`` low)
   The core domain and the four engines are cleared: tiles in flight are lost,
   registers and counters take their reset values, the band tags become
   invalid. The tables keep their content. The input packet in flight is
   forgotten, so the next beat taken starts a packet (specification, Input
-  framing). ``s_axis_tready`` and ``m_axis_tvalid`` are low from the cycle
-  after ``rst_n`` falls until the core is running again. The bridge learns
-  of the reset through a synchronizer, two to three ``hclk`` cycles late. An access that starts
-  while the bridge sees the core in reset, or that still waits for the core
-  when the bridge sees the reset, gets ERROR and has no effect. An access
-  that the core answered before the bridge saw the reset ends with that
-  answer, and a register write it performed is cleared by the reset. An
-  access whose request the core had not yet taken when a short reset ended
-  is performed after the reset and gets OKAY. An ERROR answer never leaves a
-  write in place.
+  framing). ``s_axis_tready`` and ``m_axis_tvalid`` fall as soon as
+  ``rst_n`` falls and stay low until the core is running again. The bridge
+  learns of the reset four to five ``hclk`` cycles after the core has taken
+  it. An access that starts while the bridge sees the core in reset, or that
+  still waits for the core when the bridge sees the reset, gets ERROR and has
+  no effect. An access that the core answered before it took the reset ends
+  with that answer, and a register write it performed is cleared by the
+  reset. An access whose request the core had not yet taken when a short
+  reset ended is performed after the reset and gets OKAY. An ERROR answer
+  never leaves a write in place, and a ``TABLE`` write answered OKAY is in
+  all four engines' tables.
 
 First access after a core reset
-  The bridge sees the core running again about three ``clk`` and three
-  ``hclk`` cycles after ``rst_n`` rises. An access that starts in that
-  window gets either ERROR (no effect) or OKAY (performed); the order is
-  free. Every later access is performed.
+  The core arms at the fifth ``clk`` edge after ``rst_n`` rises, and the
+  bridge sees it running again at most five ``clk`` and five ``hclk`` cycles
+  after ``rst_n`` rises. An access that starts in that window gets either
+  ERROR (no effect) or OKAY (performed); the order is free. Every access
+  whose address phase ends later is performed.
 
 Fabric reset alone (``hresetn`` low)
   The bridge is cleared and ``ahb_hreadyout`` is high. The fabric reset ends
   at the second rising edge of ``hclk`` after ``hresetn`` rises, when the
   reset synchronizer releases the bridge. A transfer whose address phase
-  comes before that edge is not taken. An access in flight is abandoned: if
+  ends at or before that edge is not taken and gets OKAY without wait state
+  or effect (a read returns 0). An access in flight is abandoned: if
   the core has taken it, the core performs it and its answer is discarded.
   The bridge's direction, address and write data have no reset and change
   only when the bridge raises its next request, so the core performs exactly
@@ -176,8 +192,8 @@ Fabric reset alone (``hresetn`` low)
   acknowledge is high never completes a later access with a stale answer.
 
 First access after a fabric reset
-  An access whose address phase is at or after the second ``hclk`` edge
-  after ``hresetn`` rises is performed, with wait states until the
+  An access whose address phase ends at the third ``hclk`` edge after
+  ``hresetn`` rises, or later, is performed, with wait states until the
   acknowledge synchronizer has seen the acknowledge low.
 
 Scan
