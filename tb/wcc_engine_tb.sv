@@ -110,6 +110,8 @@ module wcc_engine_tb;
   int cycle;
   int last_progress;
   logic checks_on;
+  int low_edges = 0;
+  int free_cycle;
   logic finished;
 
   // engine contents as the dispatcher and collector see them
@@ -205,10 +207,10 @@ module wcc_engine_tb;
     logic [32:0] expected;
     int tile;
     if (checks_on) begin
-      // the reset asserts asynchronously, so the port register is clear by the first edge
+      // the engine takes rst_n at its second edge, or at once when test_mode bypasses the synchronizer
       if (!rst_n) begin
-        if (ret_w0[34:32] !== 3'b000)
-          fail($sformatf("return valid %0b last %0b free %0b while rst_n is low", return_valid, return_last, return_free));
+        if (low_edges >= (test_mode ? 0 : 2) && ret_w0[34:32] !== 3'b000)
+          fail($sformatf("return valid %0b last %0b free %0b %0d edges after rst_n fell", return_valid, return_last, return_free, low_edges));
       end
       else begin
         if ($isunknown(ret_w0[34:32]))
@@ -248,6 +250,7 @@ module wcc_engine_tb;
           fail("return last without valid");
         if (return_free) begin
           last_progress = cycle;
+          free_cycle = cycle;
           if (frees >= tiles_sent)
             fail($sformatf("free pulse %0d with %0d tiles sent", frees + 1, tiles_sent));
           frees++;
@@ -257,6 +260,8 @@ module wcc_engine_tb;
         end
       end
     end
+    if (!rst_n) low_edges++;
+    else low_edges = 0;
   end
 
   // pixel credits and slot contents, a quarter period after the edge
@@ -392,8 +397,29 @@ module wcc_engine_tb;
     reset_now(cycles);
   endtask
 
+  // A free pulse that the return port register takes at the edge at which the engine takes the
+  // reset, which only a cleared register hides one edge later. The tile runs once from idle to
+  // find the pulse's cycle, then again with rst_n falling three edges ahead of it.
+  task automatic reset_before_free(input int tile);
+    int start;
+    int offset;
+    int seen;
+    wait_idle();
+    start = cycle;
+    seen = frees;
+    send_tile(tile);
+    while (frees == seen) idle_cycle();
+    offset = free_cycle - start;
+    wait_idle();
+    start = cycle;
+    send_tile(tile);
+    while (cycle < start + offset - 3) idle_cycle();
+    reset_now(2);
+  endtask
+
   task automatic reset_now(input int cycles);
     rst_n = 1'b0;
+    low_edges = 0;
     checks_on = 1'b1;
     resets++;
     buffer_credits = 2;
@@ -407,7 +433,11 @@ module wcc_engine_tb;
     credits_for_tile = 0;
     credit_phase = 0;
 
-    // words offered during the reset must change nothing, table writes included
+    // The top's stations are cleared at the edge that lowers rst_n here, so the bus is quiet until
+    // the engine has taken the reset. Words offered after that must change nothing, table writes
+    // included.
+    word_valid = 1'b0;
+    if (!test_mode) repeat (2) @(negedge clk);
     for (int held = 0; held < cycles; held++) begin
       word_valid = 1'b1;
       word_first = 1'($urandom);
@@ -588,10 +618,13 @@ module wcc_engine_tb;
     send_tile(6);
     wait_idle();
 
-    // in the cycle of a free pulse
+    // in the cycle of a free pulse, and three edges ahead of one
     set_credits(CREDIT_EVERY);
     send_tile(7);
     reset_at_free(2);
+    send_tile(8);
+    wait_idle();
+    reset_before_free(8);
     send_tile(8);
     wait_idle();
     send_tile(9, PIXELS + 2, 2);
@@ -602,7 +635,7 @@ module wcc_engine_tb;
     write_table(0, 100);
     write_table(0);
     send_tile(11);
-    final_checks(6);
+    final_checks(8);
   endtask
 
   // reset synchronizer bypassed, as in scan capture
