@@ -132,7 +132,7 @@ def check_cases():
         if errors != expected_errors:
             good = False
             details.append(f"{name} AHB error flags differ on replay")
-        if wcc_model.encode_expect(replay.outputs) != expect:
+        if gen_cases.HEADER + wcc_model.encode_expect(replay.outputs) != expect:
             good = False
             details.append(f"{name} replay with direct transforms differs")
         details.append(f"{name} {len(model.tiles)} tiles {len(model.outputs)} beats")

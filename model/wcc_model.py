@@ -569,7 +569,10 @@ def encode_expect(beats):
 
 def decode_words(text):
     words = []
-    for line in text.split():
+    for line in text.split("\n"):
+        line = line.strip()
+        if not line or line.startswith("//"):
+            continue
         if len(line) != 16:
             raise ModelError(f"bad hex line {line!r}")
         words.append(int(line, 16))
