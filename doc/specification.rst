@@ -27,6 +27,11 @@ in bits 63:32.
 right (floor division by a power of two). ``G`` is ``FFT_WIDTH - 16``, the
 number of guard bits below the 16-bit scale inside the FFT.
 
+``round_even(v, n)`` is v / 2^n rounded to the nearest integer, with a value
+exactly halfway between two integers going to the even one, and
+round_even(v, 0) = v. It equals (v + 2^(n-1)) >> n with bit 0 cleared when the
+n bits that the shift drops are exactly 2^(n-1).
+
 ``FFT_WIDTH`` is a parameter of ``wcc_engine`` (16 to 20). The value in the
 RTL is the one that the reference model and the test cases use.
 
@@ -147,7 +152,7 @@ FFT
 Every pass computes 32-point transforms by radix-2 decimation in frequency, in
 five stages. A sample inside the FFT has ``FFT_WIDTH`` bits. A 16-bit sample
 enters as x * 2^G (except in the filtered pass) and leaves as
-sat16((v + 2^(G-1)) >> G), or v when G is 0.
+sat16(round_even(v, G)).
 
 Twiddle factors are 16-bit with 1.0 = 16384. C[k] = round(16384*cos(2*pi*k/32))
 and S[k] = round(16384*sin(2*pi*k/32)), with these values for k = 0 to 8 and the
@@ -169,9 +174,18 @@ n = 0 to h-1 it pairs a = x[n] and b = x[n+h] of each block and gives
   x'[n+h] = round_s((a - b) * W^(n * 2^(s-1)))
 
 where the complex product (dr, di) * (tr, ti) is (dr*tr - di*ti, dr*ti + di*tr)
-and round_s(p) = satW((p + 2^(13+q)) >> (14+q)) on each component. q is 1 in the
+and round_s(p) = satW(round_even(p, 14+q)) on each component. q is 1 in the
 forward passes, so each stage halves, and 0 in the inverse passes. After stage 5,
 the value at position j is bin bitrev5(j) of the transform.
+
+Ties go to even in every stage and at the exit, because the forward stages
+halve a + b, which is odd half of the time, and the inverse passes add all
+1,024 bins into pixel (0, 0) and 32 bins into each pixel of column 0. A tie
+rule that favours one side would raise pixel (0, 0) by about 512 LSB at
+``FFT_WIDTH`` 16. The spectrum multiply, the interpolation and the blend round
+half up, since their ties are rare (about one product in 2^(15-G) in the
+multiply, none with the intended table in the interpolation) and move the mean
+of no pixel by more than 0.05 LSB.
 
 Passes
 ~~~~~~
@@ -198,7 +212,10 @@ Before pass 1 the tile is stored as pixels (y, 2m) and (y, 2m+1) at word
   out = IDFT2(F * DFT2(in)) * (1024 / 1024)
 
 up to the rounding above (the forward passes scale by 1/32 each and the inverse
-passes by 1).
+passes by 1). With the identity filter (all phase coefficients zero and the
+intended table) the error of each pixel is noise of about 16 LSB rms at
+``FFT_WIDTH`` 16, on I and on Q, and its mean over random tiles is well below
+that rms at every pixel, pixel (0, 0) and column 0 included.
 
 Address map
 ~~~~~~~~~~~

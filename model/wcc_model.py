@@ -39,6 +39,16 @@ def sat16(value):
     return sat(value, 16)
 
 
+def round_even(value, shift):
+    # the half-up sum, with its LSB cleared on a tie, as the RTL forms it
+    if shift == 0:
+        return value
+    result = (value + (1 << (shift - 1))) >> shift
+    if value & ((1 << shift) - 1) == 1 << (shift - 1):
+        result &= ~1
+    return result
+
+
 def signed16(value):
     value &= 0xFFFF
     return value - 0x10000 if value & 0x8000 else value
@@ -134,26 +144,21 @@ def fft_entry(sample, width):
 
 def fft_exit(sample, width):
     guard = width - 16
-    if guard == 0:
-        return sample
-    half = 1 << (guard - 1)
-    return sat16((sample[0] + half) >> guard), sat16((sample[1] + half) >> guard)
+    return sat16(round_even(sample[0], guard)), sat16(round_even(sample[1], guard))
 
 
 def butterfly(a, b, k, inverse, width):
-    q = 0 if inverse else 1
-    half = 1 << (13 + q)
-    shift = 14 + q
+    shift = 14 if inverse else 15
     ar, ai = a
     br, bi = b
     tr = TWIDDLE_COS[k]
     ti = TWIDDLE_SIN[k] if inverse else -TWIDDLE_SIN[k]
-    sum_re = sat(((ar + br) * 16384 + half) >> shift, width)
-    sum_im = sat(((ai + bi) * 16384 + half) >> shift, width)
+    sum_re = sat(round_even((ar + br) * 16384, shift), width)
+    sum_im = sat(round_even((ai + bi) * 16384, shift), width)
     dr = ar - br
     di = ai - bi
-    diff_re = sat(((dr * tr - di * ti) + half) >> shift, width)
-    diff_im = sat(((dr * ti + di * tr) + half) >> shift, width)
+    diff_re = sat(round_even(dr * tr - di * ti, shift), width)
+    diff_im = sat(round_even(dr * ti + di * tr, shift), width)
     return (sum_re, sum_im), (diff_re, diff_im)
 
 
@@ -277,14 +282,20 @@ def _sat_array(values, bits):
     return np.clip(values, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
 
 
+def _round_even_array(values, shift):
+    if shift == 0:
+        return values
+    result = (values + (1 << (shift - 1))) >> shift
+    tie = (values & ((1 << shift) - 1)) == 1 << (shift - 1)
+    return np.where(tie, result & ~1, result)
+
+
 def transform_rows(re_part, im_part, inverse, width, enter=True):
     guard = width - 16
     if enter:
         re_part = re_part << guard
         im_part = im_part << guard
-    q = 0 if inverse else 1
-    half = 1 << (13 + q)
-    shift = 14 + q
+    shift = 14 if inverse else 15
     lead = re_part.shape[:-1]
     for stage in range(1, 6):
         span = 16 >> (stage - 1)
@@ -295,19 +306,18 @@ def transform_rows(re_part, im_part, inverse, width, enter=True):
         blocks_im = im_part.reshape(lead + (32 // (2 * span), 2, span))
         ar, br = blocks_re[..., 0, :], blocks_re[..., 1, :]
         ai, bi = blocks_im[..., 0, :], blocks_im[..., 1, :]
-        sum_re = _sat_array(((ar + br) * 16384 + half) >> shift, width)
-        sum_im = _sat_array(((ai + bi) * 16384 + half) >> shift, width)
+        sum_re = _sat_array(_round_even_array((ar + br) * 16384, shift), width)
+        sum_im = _sat_array(_round_even_array((ai + bi) * 16384, shift), width)
         dr = ar - br
         di = ai - bi
-        diff_re = _sat_array((dr * tr - di * ti + half) >> shift, width)
-        diff_im = _sat_array((dr * ti + di * tr + half) >> shift, width)
+        diff_re = _sat_array(_round_even_array(dr * tr - di * ti, shift), width)
+        diff_im = _sat_array(_round_even_array(dr * ti + di * tr, shift), width)
         re_part = np.stack([sum_re, diff_re], axis=-2).reshape(lead + (32,))
         im_part = np.stack([sum_im, diff_im], axis=-2).reshape(lead + (32,))
     re_part = re_part[..., BITREV5]
     im_part = im_part[..., BITREV5]
-    if guard > 0:
-        re_part = _sat_array((re_part + (1 << (guard - 1))) >> guard, 16)
-        im_part = _sat_array((im_part + (1 << (guard - 1))) >> guard, 16)
+    re_part = _sat_array(_round_even_array(re_part, guard), 16)
+    im_part = _sat_array(_round_even_array(im_part, guard), 16)
     return re_part, im_part
 
 

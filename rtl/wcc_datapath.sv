@@ -196,7 +196,7 @@ module wcc_datapath #(
     .out_im    (fft_out_im)
   );
 
-  // output rounding to 16 bits
+  // output rounding to 16 bits, ties to even
   logic [31:0] result;
 
   if (GUARD == 0) begin : g_no_guard
@@ -205,11 +205,15 @@ module wcc_datapath #(
     localparam logic signed [W:0] ROUND = (W+1)'(1) <<< (GUARD - 1);
     logic signed [W:0] rounded_re;
     logic signed [W:0] rounded_im;
+    logic               tie_re;
+    logic               tie_im;
     logic signed [15:0] narrow_re;
     logic signed [15:0] narrow_im;
 
     assign rounded_re = ((W+1)'(fft_out_re) + ROUND) >>> GUARD;
     assign rounded_im = ((W+1)'(fft_out_im) + ROUND) >>> GUARD;
+    assign tie_re = fft_out_re[GUARD-1:0] == ROUND[GUARD-1:0];
+    assign tie_im = fft_out_im[GUARD-1:0] == ROUND[GUARD-1:0];
 
     always_comb begin
       if (rounded_re > (W+1)'(32767)) begin
@@ -217,14 +221,14 @@ module wcc_datapath #(
       end else if (rounded_re < -(W+1)'(32768)) begin
         narrow_re = -16'sd32768;
       end else begin
-        narrow_re = rounded_re[15:0];
+        narrow_re = {rounded_re[15:1], rounded_re[0] && !tie_re};
       end
       if (rounded_im > (W+1)'(32767)) begin
         narrow_im = 16'sd32767;
       end else if (rounded_im < -(W+1)'(32768)) begin
         narrow_im = -16'sd32768;
       end else begin
-        narrow_im = rounded_im[15:0];
+        narrow_im = {rounded_im[15:1], rounded_im[0] && !tie_im};
       end
     end
 

@@ -49,16 +49,21 @@ module wcc_fft_rotate #(
     return forward ? SUM'(64'sd1 <<< 14) : SUM'(64'sd1 <<< 13);
   endfunction
 
+  // The sum carries the half-up constant, so dropped bits that are all zero
+  // mark a tie, and clearing the LSB then rounds it to even. MAX_VALUE is odd
+  // and MIN_VALUE even, so the clear never changes a saturation.
   function automatic logic signed [W-1:0] shift_sat(input logic signed [SUM-1:0] value, input logic forward);
     logic signed [SUM-1:0] shifted;
+    logic                  tie;
     shifted = forward ? value >>> 15 : value >>> 14;
+    tie = forward ? value[14:0] == 15'd0 : value[13:0] == 14'd0;
     if (shifted > MAX_VALUE) begin
       return MAX_VALUE[W-1:0];
     end
     if (shifted < MIN_VALUE) begin
       return MIN_VALUE[W-1:0];
     end
-    return shifted[W-1:0];
+    return {shifted[W-1:1], shifted[0] && !tie};
   endfunction
 
   // rounded sum register, then shift and saturation
