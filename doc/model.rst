@@ -60,6 +60,12 @@ engine, SRAM against direct    both forms agree bit for bit on random tiles of
                                tiles, at ``FFT_WIDTH`` 16, 20 and the RTL value
 engine, floating point         the output differs from IDFT2(exp(j*phi) *
                                DFT2(in)) in double precision by less than 1% rms
+engine, identity filter        with all phase coefficients zero and the intended
+                               table, on random tiles of three amplitudes, the
+                               mean error of pixel (0, 0) and that of column 0
+                               against the input stay below the rms error of
+                               the other pixels, on I and on Q, at every
+                               ``FFT_WIDTH`` from 16 to 20
 framing and counters           the ``malformed`` case gives the expected counters,
                                zero padding and coefficients
 packet cut by a core reset     a packet whose first 500 beats are lost to a core

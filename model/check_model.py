@@ -107,6 +107,43 @@ def check_engine_float():
     return worst < 0.01, f"error against exp(j*phi) in floating point at most {100 * worst:.3f}% rms (limit 1%)"
 
 
+# engine: identity filter against the exact transform
+
+IDENTITY_TILES = 64
+IDENTITY_AMPLITUDES = (100, 3000, 20000)
+
+
+def identity_errors(width, amplitude, seed):
+    table = realistic_table()
+    errors = []
+    for pixels, _ in random_tiles(IDENTITY_TILES, seed, amplitude):
+        fixed = np.array([complex(*unpack_pixel(word)) for word in engine_direct(pixels, [0] * 5, table, width)])
+        errors.append(fixed.reshape(32, 32) - engine_float(pixels, [0] * 5))
+    return np.array(errors)
+
+
+# A rounding that leans one way adds up in the inverse passes, over all 1,024 bins in pixel (0, 0)
+# and over 32 in the rest of column 0, so their mean errors are held to the other pixels' rms.
+def check_identity_offset():
+    good = True
+    lines = []
+    for width in range(16, 21):
+        worst = (0.0, 0.0, 1.0, 0)
+        for seed, amplitude in enumerate(IDENTITY_AMPLITUDES, 4):
+            errors = identity_errors(width, amplitude, seed)
+            for part in (errors.real, errors.imag):
+                corner = np.mean(part[:, 0, 0])
+                column = np.mean(part[:, 1:, 0])
+                others = np.sqrt(np.mean(part[:, :, 1:] ** 2))
+                offset = max(abs(corner), abs(column))
+                good &= offset <= others
+                if offset / others > max(abs(worst[0]), abs(worst[1])) / worst[2]:
+                    worst = (corner, column, others, amplitude)
+        lines.append(f"FFT_WIDTH {width}: mean error {worst[0]:+.2f} at (0, 0) and {worst[1]:+.2f} in column 0, "
+                     f"other pixels {worst[2]:.2f} rms (amplitude {worst[3]})")
+    detail = f"{IDENTITY_TILES} tiles at each amplitude {list(IDENTITY_AMPLITUDES)}, I or Q, whichever is worse"
+    return good, detail + "".join(f"\n      {line}" for line in lines)
+
 # cases
 
 def check_cases():
@@ -254,6 +291,7 @@ def main():
     run("address map", check_address_map)
     run("engine, sram against direct", check_engine_random)
     run("engine, floating point", check_engine_float)
+    run("engine, identity filter", check_identity_offset)
     run("framing and counters", check_framing)
     run("packet cut by a core reset", check_cut_packet)
     run("cases", check_cases)
