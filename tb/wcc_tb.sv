@@ -598,7 +598,7 @@ module wcc_tb;
       if (script_mem[i] == UNREAD) break;
       if (script_mem[i][63:60] == 4'h1) last_write_index = i;
       if (script_mem[i][63:60] > 4'h3) begin
-        fail($sformatf("case %s: script line %0d has unknown command %016h", name, i + 1, script_mem[i]));
+        fail($sformatf("case %s: script entry %0d has unknown command %016h", name, i + 1, script_mem[i]));
         finish_bench();
       end
     end
@@ -610,7 +610,7 @@ module wcc_tb;
       end
       if (expect_mem[i] == UNREAD) break;
       if (expect_mem[i][63:60] != 4'h0) begin
-        fail($sformatf("case %s: expect line %0d is not a beat: %016h", name, i + 1, expect_mem[i]));
+        fail($sformatf("case %s: expect entry %0d is not a beat: %016h", name, i + 1, expect_mem[i]));
         finish_bench();
       end
     end
@@ -812,9 +812,9 @@ module wcc_tb;
     end
     ahb_access(1'b1, address, data, 3'd2, 2'b10, read_data, error, aborted);
     ahb_release();
-    if (aborted) fail($sformatf("script line %0d: write of %08h to %03h abandoned", index + 1, data, address));
+    if (aborted) fail($sformatf("script entry %0d: write of %08h to %03h abandoned", index + 1, data, address));
     else if (error != expect_error)
-      fail($sformatf("script line %0d: write of %08h to %03h answered %s, expected %s", index + 1, data, address,
+      fail($sformatf("script entry %0d: write of %08h to %03h answered %s, expected %s", index + 1, data, address,
                      choose(error, "ERROR", "OKAY"), choose(expect_error, "ERROR", "OKAY")));
     if (!aborted && !error) begin
       if (address == WIDTH) width_mirror = data[5:0];
@@ -853,7 +853,7 @@ module wcc_tb;
           repeat (command[31:0]) @(posedge clk);
           new_segment();
         end
-        default: fail($sformatf("script line %0d: unknown command %016h", i + 1, command));
+        default: fail($sformatf("script entry %0d: unknown command %016h", i + 1, command));
       endcase
     end
     stream_drain();
