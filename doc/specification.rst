@@ -32,8 +32,8 @@ exactly halfway between two integers going to the even one, and
 round_even(v, 0) = v. It equals (v + 2^(n-1)) >> n with bit 0 cleared when the
 n bits that the shift drops are exactly 2^(n-1).
 
-``FFT_WIDTH`` is a parameter of ``wcc_engine`` (16 to 20). The value in the
-RTL is the one that the reference model and the test cases use.
+``FFT_WIDTH`` is a parameter of ``wcc_engine`` (16 to 20). wcc builds its
+engines with ``FFT_WIDTH`` 16.
 
 Tiles and the stripe
 --------------------
@@ -66,9 +66,11 @@ no TLAST on beat 1023 (long)          tile ends at beat 1023, the beats up to
                                       counts it
 ====================================  ==========================================
 
-While a short tile is padded, the input register takes at most two beats and
-``s_axis_tready`` is then low. The range check uses
-the value of ``WIDTH`` at the packet's first beat.
+A packet's first beat counts in the cycle in which the dispatcher takes it from
+the input register, which is later than its handshake at the port while the
+dispatcher waits for a buffer credit. While a short tile is padded, the input
+register takes at most two beats and ``s_axis_tready`` is then low. The range
+check uses the value of ``WIDTH`` at the packet's first beat.
 
 The first beat taken after a core reset starts a packet, whatever the source
 meant it to be. The rest of a packet that a core reset cuts is therefore a
