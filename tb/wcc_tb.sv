@@ -1596,8 +1596,27 @@ module wcc_tb;
     ahb_release();
   endtask
 
+  // test_mode bypasses the reset synchronizers, the stream port's included, so the input opens at
+  // the first clk edge after rst_n rises; then a functional reset
+  task automatic bypass_release();
+    test_mode = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    @(negedge clk);
+    if (s_axis_tready !== 1'b1)
+      fail($sformatf("with test_mode high s_axis_tready is %0b one edge after rst_n rose, expected 1", s_axis_tready));
+    test_mode = 1'b0;
+    checks_on = 1'b0;
+    reset_both();
+  endtask
+
   task automatic run_first_tile();
     int differing;
+    bypass_release();
     load_case(case_name == "" ? "first_tile" : case_name);
 
     // both tiles carry the same pixels, so a quadratic that leaked into the first tile gives the second
