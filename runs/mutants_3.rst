@@ -9,8 +9,8 @@ merged) for each level.
 ================================  ==============  ==============
 Figure                            Engine          Top
 ================================  ==============  ==============
-Lines                             100% (667)      1,487 of 1,502
-Branches                          100% (229)      584 of 593
+Lines                             100% (667)      1,509 of 1,528
+Branches                          100% (229)      596 of 608
 All modules, caught of 30         28              28
 Control logic, caught of 20       19              17
 ================================  ==============  ==============
