@@ -41,10 +41,36 @@ if {$part eq "constraints"} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   set setup_messages [sta::redirect_string_end]
+  # check_setup lists an endpoint that only a max delay from an unclocked input bounds (the data pin
+  # of a reset synchronizer's first stage), though the path is timed against that bound; such an
+  # endpoint passes when a timed path reaches it
+  set listed {}
+  set others {}
   foreach line [split [string trim $setup_messages] "\n"] {
-    if {[string trim $line] ne ""} {
-      fail "check_setup: $line"
+    if {[string trim $line] eq ""} {
+      continue
     }
+    if {[string match "  *" $line] && [llength [get_pins -quiet [string trim $line]]] == 1} {
+      lappend listed [string trim $line]
+    } else {
+      lappend others $line
+    }
+  }
+  set bounded 0
+  foreach name $listed {
+    set paths [find_timing_paths -path_delay max -to [get_pins $name]]
+    if {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e10} {
+      puts "note: $name is bounded by a path exception ([format %.3f [get_property [lindex $paths 0] slack]] ns of slack)"
+      incr bounded
+    } else {
+      fail "check_setup: unconstrained endpoint $name"
+    }
+  }
+  foreach line $others {
+    if {$bounded == [llength $listed] && [regexp {unconstrained endpoint} $line]} {
+      continue
+    }
+    fail "check_setup: $line"
   }
 }
 
