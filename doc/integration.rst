@@ -15,17 +15,25 @@ that engine, in top-signoff-11 (Runs). This manual describes release 1.0 (commit
 with the release sign-off of each level. The open item is the top's starting
 utilization, 50.9% against the 52% goal.
 
-Release 1.1 is not made, and this manual is not yet rewritten for it. Its
-changes leave the ports, pin positions, outline, supply straps, clocks,
-resets and budgets of this manual as they are (the pin, floorplan, grid,
-clock and constraint scripts are those of release 1.0). The dispatcher keeps
-a copy of its select registers per engine inside the top region, so the top's
-core-domain scan chains hold twelve more flip-flops between them, and
-both levels' repair and change stages work to hand-off margins of slew, load
-and slack. The figures of the routed databases (slacks, clock arrivals, IR
-drop, power, view timing) will move with the release build, clean-release-4,
-whose engine is signed off and whose top was still being routed when this
-was written.
+The head of the repository is not a release, and this manual's figures stay
+those of release 1.0. The head leaves the ports, pin positions, outline,
+supply straps, clocks and budgets of this manual as they are, and changes the
+following for the chip:
+
+- ``rst_n`` is taken at ``clk`` edges (section Clocks and resets), so ``clk``
+  must run while ``rst_n`` is low, for at least three cycles. The stream ports
+  still close as soon as ``rst_n`` falls.
+- A ``TABLE`` write is answered two ``clk`` cycles later than before, once its
+  entry has reached the engines, and its answer then holds at any time of a
+  core reset (Interface, Registers).
+- Every FFT stage rounds ties to even, so output pixels differ from release
+  1.0's in their low bits, and pixel (0, 0) of a tile no longer sits about 512
+  above its input under the identity filter (specification, Passes).
+- The dispatcher keeps a copy of its select registers per engine, so the top's
+  core-domain scan chains hold more flip-flops, and both levels' repair and
+  change stages work to hand-off margins of slew, load and slack.
+
+The README gives the routed figures of the head's build beside release 1.0's.
 
 Figures and their runs
 ----------------------
