@@ -51,12 +51,16 @@ module wcc_fft_rotate #(
 
   // The sum carries the half-up constant, so dropped bits that are all zero
   // mark a tie, and clearing the LSB then rounds it to even. MAX_VALUE is odd
-  // and MIN_VALUE even, so the clear never changes a saturation.
-  function automatic logic signed [W-1:0] shift_sat(input logic signed [SUM-1:0] value, input logic forward);
+  // and MIN_VALUE even, so the clear never changes a saturation. The tie is
+  // found ahead of the sum register, so that the dropped bits need no flops.
+  function automatic logic tie_of(input logic signed [SUM-1:0] value, input logic forward);
+    return forward ? value[14:0] == 15'd0 : value[13:0] == 14'd0;
+  endfunction
+
+  function automatic logic signed [W-1:0] shift_sat(input logic signed [SUM-1:0] value, input logic forward,
+                                                    input logic tie);
     logic signed [SUM-1:0] shifted;
-    logic                  tie;
     shifted = forward ? value >>> 15 : value >>> 14;
-    tie = forward ? value[14:0] == 15'd0 : value[13:0] == 14'd0;
     if (shifted > MAX_VALUE) begin
       return MAX_VALUE[W-1:0];
     end
@@ -72,6 +76,8 @@ module wcc_fft_rotate #(
   logic [1:0]            pass_c;
   logic signed [SUM-1:0] sum_re_c;
   logic signed [SUM-1:0] sum_im_c;
+  logic                  tie_re_c;
+  logic                  tie_im_c;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,8 +90,8 @@ module wcc_fft_rotate #(
   always_ff @(posedge clk) begin
     out_first <= first_c;
     out_pass <= pass_c;
-    out_re <= shift_sat(sum_re_c, !pass_c[1]);
-    out_im <= shift_sat(sum_im_c, !pass_c[1]);
+    out_re <= shift_sat(sum_re_c, !pass_c[1], tie_re_c);
+    out_im <= shift_sat(sum_im_c, !pass_c[1], tie_im_c);
   end
 
   generate
@@ -193,8 +199,12 @@ module wcc_fft_rotate #(
 
       // rounded sums
       logic signed [SUM-1:0] common;
+      logic signed [SUM-1:0] sum_re_b;
+      logic signed [SUM-1:0] sum_im_b;
 
       assign common = (SUM'(common_high) <<< 8) + SUM'(common_low);
+      assign sum_re_b = common - (SUM'(re_high) <<< 8) - SUM'(re_low) + rounding(!pass_b[1]);
+      assign sum_im_b = common + (SUM'(im_high) <<< 8) + SUM'(im_low) + rounding(!pass_b[1]);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -207,8 +217,10 @@ module wcc_fft_rotate #(
       always_ff @(posedge clk) begin
         first_c <= first_b;
         pass_c <= pass_b;
-        sum_re_c <= common - (SUM'(re_high) <<< 8) - SUM'(re_low) + rounding(!pass_b[1]);
-        sum_im_c <= common + (SUM'(im_high) <<< 8) + SUM'(im_low) + rounding(!pass_b[1]);
+        sum_re_c <= sum_re_b;
+        sum_im_c <= sum_im_b;
+        tie_re_c <= tie_of(sum_re_b, !pass_b[1]);
+        tie_im_c <= tie_of(sum_im_b, !pass_b[1]);
       end
 
     end else if (STAGE == 3) begin : g_eighth
@@ -328,11 +340,19 @@ module wcc_fft_rotate #(
         end
       end
 
+      logic signed [SUM-1:0] sum_re_b;
+      logic signed [SUM-1:0] sum_im_b;
+
+      assign sum_re_b = (first_re ^ {SUM{negate_re[0]}}) + (second_re ^ {SUM{negate_re[1]}}) + (rounding(!pass_b[1]) + SUM'(negate_re[0]) + SUM'(negate_re[1]));
+      assign sum_im_b = (first_im ^ {SUM{negate_im[0]}}) + (second_im ^ {SUM{negate_im[1]}}) + (rounding(!pass_b[1]) + SUM'(negate_im[0]) + SUM'(negate_im[1]));
+
       always_ff @(posedge clk) begin
         first_c <= first_b;
         pass_c <= pass_b;
-        sum_re_c <= (first_re ^ {SUM{negate_re[0]}}) + (second_re ^ {SUM{negate_re[1]}}) + (rounding(!pass_b[1]) + SUM'(negate_re[0]) + SUM'(negate_re[1]));
-        sum_im_c <= (first_im ^ {SUM{negate_im[0]}}) + (second_im ^ {SUM{negate_im[1]}}) + (rounding(!pass_b[1]) + SUM'(negate_im[0]) + SUM'(negate_im[1]));
+        sum_re_c <= sum_re_b;
+        sum_im_c <= sum_im_b;
+        tie_re_c <= tie_of(sum_re_b, !pass_b[1]);
+        tie_im_c <= tie_of(sum_im_b, !pass_b[1]);
       end
 
     end else begin : g_quarter
@@ -377,6 +397,8 @@ module wcc_fft_rotate #(
       assign pass_c = pass_a;
       assign sum_re_c = (first_re ^ {SUM{negate_re}}) + (rounding(!pass_a[1]) + SUM'(negate_re));
       assign sum_im_c = (first_im ^ {SUM{negate_im}}) + (rounding(!pass_a[1]) + SUM'(negate_im));
+      assign tie_re_c = tie_of(sum_re_c, !pass_a[1]);
+      assign tie_im_c = tie_of(sum_im_c, !pass_a[1]);
 
     end
   endgenerate
