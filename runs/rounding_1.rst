@@ -1,7 +1,7 @@
 Rounding offset at each tile's first pixel
 ==========================================
 
-Commits ``d967c3e`` and ``d154f9e``. With every phase coefficient zero the
+Commits ``d967c3e``, ``d154f9e`` and ``9dddfd6``. With every phase coefficient zero the
 block must give back its input within the rounding noise, but pixel (0, 0) of
 every tile came out about 512 above its input on I and on Q, and column 0 about
 40 above, whatever the amplitude.
@@ -19,9 +19,13 @@ Repair
 
 The specification defines ``round_even(v, n)`` and rounds ties to even in every
 FFT stage and at the FFT exit, where the guard bits are dropped above
-``FFT_WIDTH`` 16. The RTL keeps the half-up constant in its adder and, after the
-sum register, clears the result's LSB when the dropped bits are all zero, so
-the adder path is unchanged. The model, the generated cases of the top and the
+``FFT_WIDTH`` 16. The RTL keeps the half-up constant in its adder, registers a
+tie flag (the dropped bits all zero) beside the sum, and clears the result's LSB
+on a tie. A first version took the tie from the registered sum, which kept the
+register's 14 dropped bits alive in six stages: 84 more flip-flops, and engine
+scan chains of 1,005 against the limit of 1,000. With the flag found ahead of
+the register (commit ``9dddfd6``) the engine has 5,951 scan flip-flops and
+chains of 992. The model, the generated cases of the top and the
 engine's tiles changed with it.
 
 The other roundings were measured with the model and left half up: the
