@@ -132,9 +132,11 @@ foreach step $steps {
   if {[evict_from_blocks]} {
     legalize_after_repair
   }
-  # rebuffer chains stay: removing buffers once the router holds routes can crash it in grt's
-  # removeNet, and a chain still shows its whole delay in the report
-  repair_timing -setup -repair_tns 100 -max_passes 30 -setup_margin $route_setup_margin
+  # Buffers stay once the router holds routes. Removing one merges the routes of its two nets:
+  # it can crash grt's removeNet, and on the engine at commit 9dddfd6 the first round merged a
+  # fanout tree into one net whose estimate held the repair for 35 minutes at 36 GB without
+  # progress. A chain still shows its whole delay in the report.
+  repair_timing -setup -repair_tns 100 -max_passes 30 -skip_buffer_removal -setup_margin $route_setup_margin
   if {![info exists route_test_paths] || $route_test_paths} {
     repair_test_paths $route_setup_margin
   }
