@@ -90,7 +90,10 @@ repair with the level's margins, setup repair in functional mode, at the engine
 a second setup repair with ``test_mode`` and ``scan_en`` held high, so that the
 reset bypass and the chains are repaired too, then legalization, the end of
 the incremental route and a full global route. Buffers that land on a hardened
-block or an SRAM are moved to the block's nearest free edge first.
+block or an SRAM are moved to the block's nearest free edge first. The
+functional setup repair removes no buffer, because removing one merges the
+routes of its two nets: in the engine's build at commit ``9dddfd6`` such a merge
+held the first round for 35 minutes at 36 GB without progress.
 
 Antenna diodes load the nets they sit on. The engine therefore takes the steps
 ``repair repair antennas repair antennas``: two repair rounds, antenna repair,
