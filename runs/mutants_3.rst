@@ -2,16 +2,16 @@ Mutant draws after the reset and rounding repairs
 =================================================
 
 The RTL changes of runs/table_reset_1.rst and runs/rounding_1.rst moved the
-mutant draws of both levels. ``signoff run --only
-lock,design,bench,coverage,mutants`` ran on commit ``b67a480`` (both repairs
-merged) for each level.
+mutant draws of both levels. The figures are from ``.ci/run`` on a clean clone
+of commit ``9dddfd6`` (``make bench-top`` and ``make bench-engine``, which run
+``signoff run --only lock,design,bench,coverage,mutants`` on each level).
 
 ================================  ==============  ==============
 Figure                            Engine          Top
 ================================  ==============  ==============
-Lines                             100% (667)      1,509 of 1,528
-Branches                          100% (229)      596 of 608
-All modules, caught of 30         28              28
+Lines                             100% (671)      1,513 of 1,532
+Branches                          100% (229)      598 of 608
+All modules, caught of 30         28              29
 Control logic, caught of 20       19              17
 ================================  ==============  ==============
 
@@ -40,7 +40,5 @@ Engine 101 of the old draw (the engine's release one edge early) is gone: the
 synchronous reset chain has no such mutant, and the engine's own bench kills
 the new ``ret_free`` survivor (mutant 30) by a reset timed to a free pulse
 (runs/table_reset_1.rst). Top 21 of the old draw was engine 101 seen from the
-top; its new number belongs to the stream ports' bypass above. The top's draw
-was confirmed on the killing run alone, by rebuilding the sign-off command's
-mutant bench with the new testbench and running ``first_tile`` with mutant 21
-and with no mutant; the full draw was not run again after that change.
+top; its new number belongs to the stream ports' bypass above. Mutant 21
+survived the draw of commit ``b67a480``; the run at ``9dddfd6`` catches it.
