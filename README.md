@@ -193,12 +193,12 @@ Open, or listed as a weakness:
   first pass of the same code; runs/margins_3.txt). With the change stage's
   hold repair the engine's hold slack is +0.093 ns in clean-release-4
   (release 1.0: +0.057 ns); that build's margins run comes after its top.
-- Surviving mutants. The engine's own testbench at its ports kills engine
-  survivors 10 and 31 (runs/mutants_2.rst). Engine 2, 12, 90 and 101 and the
-  top's 2, 21, 91, 106 and 108 survive, each with a written reason why no test
-  at the engine's or the block's ports within the documents sees it
-  (runs/mutants_1.rst, runs/mutants_2.rst). At a release the sign-off command
-  judges the engine's draw by the top's bench alone (26 of 30).
+- Surviving mutants (runs/mutants_3.rst, commit `9dddfd6`). Engine 2, 11
+  and 90 and the top's 2, 92, 107 and 109 survive, each with a written reason
+  why no test at the engine's or the block's ports within the documents sees
+  it (runs/mutants_1.rst, runs/mutants_2.rst, where they carry their old
+  numbers). At a release the sign-off command judges the engine's draw by the
+  top's bench alone.
 - The fabric reset during a write (S3) can't be seen at the ports in
   zero-delay simulation.
 - The kit's antenna deck made blind to diodes, run by KLayout on the top GDS
