@@ -299,6 +299,11 @@ clean-release-4        5d09b03   both        clean build   +0.392               
 
 Records:
 
+- table_reset_1.rst: the TABLE write lost or half written against a core
+  reset, the repair and the reset sweep that reads each entry back.
+- rounding_1.rst: the rounding offset at each tile's first pixel, ties to even
+  in the FFT, and the model check against the exact transform.
+- mutants_3.rst: the mutant draws of both levels after those repairs.
 - bus_layers_2.txt: the layers, lengths and repeaters of every tile bus on
   clean-release-1's routed databases, as given in Bus plan, section Buses.
 - bus_layers_3.txt: the same on the databases of trial top-eco-7 and
