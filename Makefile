@@ -10,7 +10,7 @@ include flow/Makefile
 # the flat netlist's stage for the own scripts: place before routing, final once routed
 FLAT_STAGE ?= final
 
-.PHONY: ci dispatch-equiv xcheck check-levels bus-registers flat-timing margins idle-power views views-check model-check cases bench-top bench-engine early-engine early-top signoff signoff-engine signoff-top scan-flush-engine scan-flush-top
+.PHONY: ci clear-paths dispatch-equiv xcheck check-levels bus-registers flat-timing margins idle-power views views-check model-check cases bench-top bench-engine early-engine early-top signoff signoff-engine signoff-top scan-flush-engine scan-flush-top
 
 model-check:
 	python3 model/check_model.py
@@ -78,6 +78,23 @@ dispatch-equiv:
 	@grep -q '^DISPATCH EQUIVALENCE FAIL' build/dispatch_equiv/mutate.log && grep -q 'unproven \$$equiv cells in' build/dispatch_equiv/mutate.log || \
 	  { echo "dispatcher equivalence failed on the wrong copy for another reason"; tail -5 build/dispatch_equiv/mutate.log; exit 1; }
 	@echo "dispatcher equivalence fails with a wrong select copy, as it must"
+
+# setup and hold from the engine's reset synchronizer through the clear pins of the routed engine
+# to its table SRAM, at the slow and fast corners, and once with a margin of a whole period, which
+# must fail
+clear-paths: build/wcc_engine/final.v build/wcc_engine/final_slow.spef build/wcc_engine/final_fast.spef
+	@mkdir -p build/clear
+	@status=0; for corner in slow fast; do \
+	  CLEAR_CORNER=$$corner CLEAR_MARGIN=0 CLEAR_NETLIST=build/wcc_engine/final.v CLEAR_SPEF=build/wcc_engine/final_$$corner.spef \
+	    sta -threads $(JOBS) -no_init -no_splash -exit scripts/clear_paths.tcl > build/clear/$$corner.log 2>&1 || status=1; \
+	  grep '^clear paths' build/clear/$$corner.log; \
+	done; exit $$status
+	@if CLEAR_CORNER=fast CLEAR_MARGIN=8.51 CLEAR_NETLIST=build/wcc_engine/final.v CLEAR_SPEF=build/wcc_engine/final_fast.spef \
+	  sta -threads $(JOBS) -no_init -no_splash -exit scripts/clear_paths.tcl > build/clear/margin.log 2>&1; then \
+	  echo "clear paths passed a margin of a whole period"; exit 1; fi
+	@grep -q '^clear paths fast hold: .* FAIL$$' build/clear/margin.log || \
+	  { echo "clear paths failed the margin run for another reason"; tail -5 build/clear/margin.log; exit 1; }
+	@echo "clear paths fail with a margin of a whole period, as they must"
 
 # four-state run of the top RTL: no control output unknown after reset, and once with a reset
 # taken out of a copy of the RTL, which must fail

@@ -86,10 +86,21 @@ edges ahead of the tile's free pulse, so that the pulse reaches the return port
 register at the edge at which the engine takes the reset. The mutant now fails
 the run, and the design passes it.
 
-What sign-off does not time: the clear that follows the synchronizer's edge
-reaches the flip-flops through their asynchronous clear pins. Sign-off times
-its release (recovery and removal), but not the path from the clear through a
-flip-flop to the table SRAM's pins, since timing arcs through clear pins are
-off by default. That path starts at a clock edge and passes the reset tree, so
-it must arrive after the macro's hold window (address hold 0.17 to 0.85 ns in
-its slow Liberty).
+The clear that follows the synchronizer's edge reaches the flip-flops through
+their asynchronous clear pins. Sign-off times its release (recovery and
+removal), but not the path from a clear through a flip-flop to the table SRAM's
+pins, since timing arcs through clear pins are off by default. ``make
+clear-paths`` turns them on and times every path from the engine's reset
+synchronizer to the table SRAM on the routed engine of clean-signoff-5 (commit
+``e068a8f``), one corner a session:
+
+======  ===================================  ===================================
+Corner  Hold                                 Setup
+======  ===================================  ===================================
+slow    +3.450 ns at ``A_REN``               +0.719 ns at ``A_ADDR[6]``
+fast    +1.160 ns at ``A_REN``               +5.383 ns at ``A_ADDR[6]``
+======  ===================================  ===================================
+
+The hold path runs from ``u_reset_sync.released`` through the reset tree to the
+clear pin of ``fwd_valid`` and on to the macro's read enable. The check fails, as
+it must, with a required margin of one clock period (8.51 ns).
