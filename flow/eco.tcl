@@ -224,10 +224,14 @@ if {[info exists eco_input_hold_ports]} {
     }
   }
 }
-# the second pass ends here when the first left nothing to change
+# The second pass ends here when the first left nothing to change. The fillers were taken out
+# above, so they go back first: the engine of clean-signoff-5 was written without them and failed
+# the kit's NW.b and pSD.b rules in 4,280 gaps.
 if {$pass > 1 && ![dict size $drivers] && ![dict size $macro_nets] && ![llength $late_ports]
-    && ![llength $early_ports]} {
+    && ![llength $early_ports] && ![dict size $moved_ties]} {
   puts "change stage: pass $pass finds nothing to change"
+  filler_placement $fill_cells
+  global_connect
   write_db $out/$output.odb
   exit
 }
