@@ -37,79 +37,76 @@ both levels: the engine with 30 checks passing and the top with 31, each within
 engine-signoff-7 and top-signoff-11, the recorded sign-off runs of the flow of
 commit `abddc13`, and of clean-signoff-4.
 
-Release 1.1 is not made yet. It carries the dispatcher's select copies (RTL
-freeze, below) and the hand-off margins that both levels' repair and change
-stages now work to (doc/flow.rst). Its build, clean-release-4, is
-`make -j2 signoff JOBS=8 SIGNOFF_FLAGS=--release` on a clean checkout of
-commit `5d09b03` with the lock beside it, started at 02:31 on 2026-12-26:
+Release 1.1 is not made. The head repairs three faults of release 1.0's RTL
+found by tests at the block's ports (RTL freeze, below): a `TABLE` write lost
+in all four engines, or written into another entry, when a core reset met it,
+and an offset of about +512 at pixel (0, 0) of every tile. Its build,
+clean-signoff-5, is `make -j2 signoff JOBS=8 SIGNOFF_FLAGS=--record` on a clean
+checkout of commit `9dddfd6` with the lock beside it, started at 16:56 on
+2026-12-26. Two flow faults stopped it and were mended in the same checkout,
+each stage from the changed one on running again:
 
-- The engine is signed off under the release bars: SIGNOFF PASS with 31
-  checks passing, `lock` judged and passing and `record` within 2% of
-  runs/signoff.csv; setup +0.392 ns, hold +0.093 ns. Its scan flush passed.
-- The top of the same build was still in its route stage when this was
-  written (07:47): the first detailed route ran all 64 iterations and left
-  one Metal5 short against `VSS` beside blend SRAM 2 and 73 antenna nets, and
-  the first antenna round's route stood at 10 violations on Metal5 and
-  TopMetal1 after 53 iterations (runs/release_2.rst). Its change stage,
-  sign-off, the own checks and the margins come after it, so the top's 1.1
-  figures below are open.
+- The engine's global route stalled in its first setup repair (commit
+  `e068a8f`: no buffer removal once the router holds routes).
+- The engine's change stage wrote the engine without fillers when its second
+  pass found nothing to change, and sign-off's DRC failed (NW.b and pSD.b in
+  4,280 gaps); the engine's other 29 checks passed (commit `163c9f5`).
 
-The targets table gives release 1.0's figure beside clean-release-4's; where
-the top of clean-release-4 had not finished, the row says so. Development
-trials of the same flow on earlier routes (top-eco-7, top-eco-8 and
-top-signoff-12, runs/release_2.rst) met every hand-off margin at the top and
-in the flat netlist except flat hold, which needed the hold-repaired engine
-that clean-release-4 builds.
+When this was written the engine's change stage was running again with that
+fix and the top was in its route stage, so the engine's sign-off and
+everything of the top on this build are open. The targets table gives release
+1.0's figure beside the figures of clean-signoff-5's engine, which the filler
+fix does not move.
 
 ## Targets and measured results
 
 Every figure names the run that made it; runs/README.rst gives each run's
 commit and runs/signoff.csv the recorded sign-off figures. Release 1.0 is
 commit `384dc72`, and its figures come from engine-signoff-7, top-signoff-11
-and clean-release-1, which gave the same databases. The 1.1 column is the
-clean build clean-release-4 of commit `5d09b03`; later commits change records
-and the reports that flat timing writes, not the flow. The margins of the
+and clean-release-1, which gave the same databases. The second column is the
+build clean-signoff-5 of the head's RTL; its engine figures come from the
+engine's first sign-off run of that build (all checks but DRC passed). The margins of the
 hand-off (transition, load, flat setup and hold, each level's setup) are
 checked by `make margins`; release 1.0 did not meet them at the top.
 
-| Target | Limit | Release 1.0 | clean-release-4 (1.1 build) | Status |
+| Target | Limit | Release 1.0 | clean-signoff-5 (head) | Status |
 |---|---|---|---|---|
-| Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | 4,195 cycles (engine) | met |
-| Engine tile period | at most 4,300 cycles | 4,194 cycles (`python3 model/check_model.py`) | unchanged | met |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS under `--release`, 31 checks, `lock` judged and passing, `record` passing | met |
-| Engine setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.381 ns | +0.392 ns | met |
-| Engine hold, routed, fast corner | not negative | +0.057 ns | +0.093 ns | met |
-| Engine slew, capacitance, fanout | kit limits | within limits | within limits (worst SRAM read output 42.4 of 64 fF) | met |
-| Engine clock slew, port register skew | at most 150 ps, 0.5 ns | 76 ps, 47 ps | 79.6 ps, 62 ps | met |
-| Engine DRC, LVS, antennas | clean | clean | clean | met |
-| Engine static IR drop | at most 1.5% | 0.097% | 0.105% | met |
-| Engine netlist against RTL, equivalence | equal | equal (427 of 18,862 compare points rest on random runs, as the check notes) | the same | met |
-| Engine power, workload (typical) | none | 61.5 mW | 61.6 mW |  |
-| Engine bench, coverage, mutants (engine draw, top's bench) | sign-off bars | lines 98.8%, branches 97.8%, 26 of 30 mutants | the same | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | not run: the top was still routing | open |
-| Top setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.111 ns (functional), +3.842 ns (shift) | not run: the top was still routing | open |
-| Top hold, routed, fast corner | not negative | +0.086 ns | not run: the top was still routing | open |
-| Top slew, capacitance, fanout | kit limits | within limits (worst capacitance 282.7 fF of 300) | not run: the top was still routing | open |
-| Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | frozen passes: 5 cells resized, 53 added, 185 nets routed again | not run: the top was still routing | open |
-| Top clocks | port register skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | not run: the top was still routing | open |
-| Top DRC, LVS, antennas | clean | clean | not run: the top was still routing | open |
-| Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs) | not run: the top was still routing | open |
-| Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | not run: the top was still routing | open |
-| Top bench, coverage, mutants | sign-off bars | top draw 93.3% | not run: the top was still routing | open |
-| Hand-off transition, slow corner | at most 2.0 ns at every pin | top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns | not run: the top was still routing | open |
-| Hand-off load, slow corner | at most 80% of each driver's capacitance limit | top 95.4%, engine 96.9% (tile SRAM A's read data) | not run: the top was still routing | open |
-| Flat setup, slow corner, both modes | at least +0.10 ns | +0.009 ns (functional), +0.504 ns (shift) | not run: the top was still routing | open |
-| Flat hold, fast corner | at least +0.05 ns | +0.054 ns | not run: the top was still routing | open |
-| Starting utilization | 52% | engine 53.0%, top 50.9% | engine 53.0%, top not run: the top was still routing | top missed (pending) |
+| Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | 4,195 cycles (bench) | met |
+| Engine tile period | at most 4,300 cycles | 4,194 cycles (`python3 model/check_model.py`) | 4,194 cycles | met |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 29 checks pass, DRC failed on missing fillers (fixed in `163c9f5`, run again: open) | open |
+| Engine setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.381 ns | +0.083 ns (signoff passes; the hand-off margin is missed by 17 ps) | missed |
+| Engine hold, routed, fast corner | not negative | +0.057 ns | +0.092 ns | met |
+| Engine slew, capacitance, fanout | kit limits | within limits | within limits (worst SRAM read output 37.5 of 64 fF) | met |
+| Engine clock slew, port register skew | at most 150 ps, 0.5 ns | 76 ps, 47 ps | 71.0 ps, 69 ps | met |
+| Engine DRC, LVS, antennas | clean | clean | LVS and antennas clean; DRC failed (NW.b 3,971, pSD.b 309: no fillers), fixed in `163c9f5`, open | open |
+| Engine static IR drop | at most 1.5% | 0.097% | 0.087% | met |
+| Engine netlist against RTL, equivalence | equal | equal (427 of 18,862 compare points rest on random runs, as the check notes) | equal (435 of 18,880 compare points rest on random runs, as the check notes) | met |
+| Engine power, workload (typical) | none | 61.5 mW | 60.6 mW | |
+| Engine bench, coverage, mutants (engine draw, top's bench) | sign-off bars | lines 98.8%, branches 97.8%, 26 of 30 mutants | lines 98.8%, branches 97.4%, 28 of 30 mutants with both benches (runs/mutants_3.rst) | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | not run yet | open |
+| Top setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.111 ns (functional), +3.842 ns (shift) | not run yet | open |
+| Top hold, routed, fast corner | not negative | +0.086 ns | not run yet | open |
+| Top slew, capacitance, fanout | kit limits | within limits (worst capacitance 282.7 fF of 300) | not run yet | open |
+| Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | frozen passes: 5 cells resized, 53 added, 185 nets routed again | not run yet | open |
+| Top clocks | port register skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | not run yet | open |
+| Top DRC, LVS, antennas | clean | clean | not run yet | open |
+| Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs) | not run yet | open |
+| Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | not run yet | open |
+| Top bench, coverage, mutants | sign-off bars | top draw 93.3% | lines 98.8%, branches 98.4%, 29 of 30 mutants, 17 of 20 in control logic (`.ci/run` at `9dddfd6`) | met |
+| Hand-off transition, slow corner | at most 2.0 ns at every pin | top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns | not run yet | open |
+| Hand-off load, slow corner | at most 80% of each driver's capacitance limit | top 95.4%, engine 96.9% (tile SRAM A's read data) | not run yet | open |
+| Flat setup, slow corner, both modes | at least +0.10 ns | +0.009 ns (functional), +0.504 ns (shift) | not run yet | open |
+| Flat hold, fast corner | at least +0.05 ns | +0.054 ns | not run yet | open |
+| Starting utilization | 52% | engine 53.0%, top 50.9% | engine 53.2%, top not run yet | top missed (pending) |
 | Outline | at most 10,440,000 um2 (goal) | 6,444 x 1,620 um, 10,439,280 um2 | the same | met |
-| Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | engine 991 (scan flush of the engine); top not run: the top was still routing | met |
-| Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | not run: the top was still routing | open |
-| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | not run: the top was still routing | open |
-| Idle power | at most 15% of workload | 2.85%; fails with the engines' root gates stuck open | not run: the top was still routing | open |
-| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | engine's six chains pass; top: not run: the top was still routing | open |
+| Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | engine 992 (scan flush of the routed engine passes); top not run yet | met |
+| Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | not run yet | open |
+| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | not run yet | open |
+| Idle power | at most 15% of workload | 2.85%; fails with the engines' root gates stuck open | not run yet | open |
+| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | engine's six chains pass; top: not run yet | open |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed (`make xcheck`) | passes on the head's RTL in CI (`make xcheck`) | met |
-| Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas; views equal flat timing within 1 ps; fails with an engine SPEF missing | not run: the top was still routing | open |
-| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | not run: the top was still routing | open |
+| Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas; views equal flat timing within 1 ps; fails with an engine SPEF missing | not run yet | open |
+| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | not run yet | open |
 
 ## RTL freeze
 
@@ -152,38 +149,43 @@ pins for global placement and a second pass of the change stage (commit
 legalization where the locked one fails, a diode on each scan input delay
 cell's wire, a tie moved beside the SRAM pin it ties, long antenna nets left
 to the diode rounds, and setup sizing and hold repair on the extracted wires
-(commits `30aaf4d` to `9762a8b`). Each level's thread count is
-pinned in flow/Makefile, and two builds of the same flow gave identical
-databases.
+(commits `30aaf4d` to `9762a8b`). On the RTL of the head: a `TABLE`
+write answered OKAY is in all four tables and one answered ERROR changed none,
+at any time of a core reset, with the core reset taken at clock edges (the
+top's bench reads 84 writes back through tiles, an assertion guards the table
+SRAM's controls, and `make clear-paths` times the clear's path to the SRAM);
+the FFT rounds ties to even, and `make model-check` holds pixel (0, 0) and
+column 0 to the rounding noise. Each level's thread count is pinned in
+flow/Makefile, and two builds of the same flow gave identical databases.
 
 Open, or listed as a weakness:
 
 - The top region starts at 50.9%, not 52% (signoff/pending). The SRAM columns
   fill the region that the outline goal allows, and three floorplans at 52%
   failed in global routing or placement (runs/top_floorplan_3.rst).
-- Release 1.1 is not made. Its clean build clean-release-4 (commit
-  `5d09b03`, lock beside it) signed the engine off under the release bars;
-  when this was written its top was still in the route stage: the first
-  detailed route ended after 64 iterations with one Metal5 short between
-  `VSS` and `u_blend.capture[2][21]` and 73 nets over the antenna ratio, and
-  the first antenna round's detailed route stood at 10 violations after 53
-  iterations, far slower than top-route-18 on the same flow. The
-  top's change stage, sign-off, the own checks (flat timing, bus registers,
-  idle power, scan flush, views, margins) and `--release` on the top are
-  open for that build (runs/release_2.rst). The top's `record` will fail
-  against release 1.0's row of runs/signoff.csv, whose setup, wire length and
-  excepted endpoint figures this release moves; it is to be renewed with
-  `--record` from the release build's top and judged again.
+- clean-signoff-5, the head's build, is not finished: the engine's change
+  stage runs again with the filler fix and the top is in its route stage. The
+  engine's sign-off, the top's sign-off, every own check that needs the routed
+  top (flat timing, bus registers, idle power, scan flush of the top, views,
+  margins) and the renewal of runs/signoff.csv with `--record` are open. The
+  record of release 1.0 no longer fits the head: the engine's bench moved
+  `bench_steady_from_ns` by 3% (longer `TABLE` writes) and its setup moved.
+- The engine of clean-signoff-5 misses the hand-off setup margin: +0.083 ns
+  against +0.10 ns, on a spectrum multiply path (`u_spectrum_mul.common_high`)
+  that global routing left at -1.0 ns estimated once its setup repair removed
+  no buffer. The engine's change stage sizes no cell for setup (the engine sets
+  no `eco_setup_margin`, the top does); giving it one would change the engine's
+  timing views and start the top again, so it was not tried on this build.
 - The top's clock slew at the registers is close to its limit: 148 ps of
   150 ps (typical corner) in trial top-signoff-12, at
   `u_collect.credits_left[0]`, the one register that the clock tree put on a
   trunk net of the collector's gated clock (`clknet_4_0_0_collect_clk`, whose
-  leaf buffers see 213 ps there). clean-release-4's clock tree connects that
-  net the same way. Release 1.0 had 87 ps.
+  leaf buffers see 213 ps there). Release 1.0 had 87 ps. clean-signoff-5's
+  top clock tree has not been measured yet.
 - Flat hold joins each top with the engine it was built on. Trial margins-4
   (engine-signoff-8's engine, no hold repair) failed flat hold at
   +0.015 ns; with engine-eco-3's hold-repaired netlist it read +0.063 ns.
-  clean-release-4 places its top on the hold-repaired engine's own views.
+  clean-signoff-5 places its top on its own hold-repaired engine's views.
 - Release 1.0 misses the hand-off margins that the project now checks
   (`make margins`): at the top a dispatcher select gate at 2.49 ns and 267 fF,
   95.4% of a limit at worst, and flat functional setup +0.009 ns; in the engine
@@ -191,8 +193,9 @@ Open, or listed as a weakness:
   The head's engine meets both (1.738 ns and 74.6% on engine-signoff-8, a
   development build whose change stage ran its second pass by hand on the
   first pass of the same code; runs/margins_3.txt). With the change stage's
-  hold repair the engine's hold slack is +0.093 ns in clean-release-4
-  (release 1.0: +0.057 ns); that build's margins run comes after its top.
+  hold repair the engine's hold slack was +0.093 ns in clean-release-4 and
+  is +0.092 ns in clean-signoff-5 (release 1.0: +0.057 ns); the margins run
+  of clean-signoff-5 comes after its top.
 - Surviving mutants (runs/mutants_3.rst, commit `9dddfd6`). Engine 2, 11
   and 90 and the top's 2, 92, 107 and 109 survive, each with a written reason
   why no test at the engine's or the block's ports within the documents sees
