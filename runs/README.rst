@@ -299,6 +299,8 @@ clean-release-4        5d09b03   both        clean build   +0.392               
 
 Records:
 
+- clean_signoff_5.rst: the head's RTL laid out again, the engine's global
+  route that stalled and the change stage that left out the fillers.
 - table_reset_1.rst: the TABLE write lost or half written against a core
   reset, the repair and the reset sweep that reads each entry back.
 - rounding_1.rst: the rounding offset at each tile's first pixel, ties to even
