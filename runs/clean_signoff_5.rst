@@ -63,7 +63,7 @@ clock slew, port skew         76 ps, 47 ps        71.0 ps, 69 ps
 workload power (typical)      61.5 mW             60.6 mW
 static IR drop                0.097%              0.087%
 longest scan chain            991                 992
-mutants caught, all / control 28 / 18             28 / 19
+mutants, all / control        28 / 18             28 / 19
 ============================  ==================  ==================
 
 Mutants are of 30 and 20, caught by the engine's and the top's benches together
