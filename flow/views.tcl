@@ -21,4 +21,8 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
+# Fillers add to the area that the model gives the block but not to its timing. They go first, so
+# that the view is the same whether the database holds them or not: clean-signoff-5's engine was
+# written once without them and once with them, and only the area differed.
+remove_fillers
 write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
