@@ -52,7 +52,15 @@ failed DRC:
 Every marker lay in a gap between cells with no filler: the second pass takes
 the fillers out before it looks for work, and its early exit wrote the
 database without them. The early exit now places them again (commit
-``163c9f5``), and the change stage ran again in the same checkout.
+``163c9f5``), and the change stage ran again in the same checkout. Its second
+pass again found nothing to change, and placed 60,494 fillers.
+
+The engine's timing views written after that differed from the first ones in
+one line, the block's area (1,719,759 against 1,230,375 um2), since the model
+counts the fillers. The top's stages hash those views, and its route was
+running on the first ones. The view session now removes the fillers before it
+writes the model (commit ``e277827``); the views written again equal the first
+ones byte for byte, and so does the abstract.
 
 ============================  ==================  ==================
 Engine                        release 1.0         clean-signoff-5

@@ -50,10 +50,13 @@ each stage from the changed one on running again:
   `e068a8f`: no buffer removal once the router holds routes).
 - The engine's change stage wrote the engine without fillers when its second
   pass found nothing to change, and sign-off's DRC failed (NW.b and pSD.b in
-  4,280 gaps); the engine's other 29 checks passed (commit `163c9f5`).
+  4,280 gaps); the engine's other 29 checks passed (commit `163c9f5`). The
+  engine's timing views now leave the fillers out of the block's area (commit
+  `e277827`), so the views written after the fix are byte for byte those the
+  top was placed on, and the top's stages did not run again.
 
-When this was written the engine's change stage was running again with that
-fix and the top was in its route stage, so the engine's sign-off and
+When this was written the engine's sign-off was running again on the mended
+engine and the top was in its route stage, so the engine's sign-off and
 everything of the top on this build are open. The targets table gives release
 1.0's figure beside the figures of clean-signoff-5's engine, which the filler
 fix does not move.
