@@ -62,6 +62,10 @@ running on the first ones. The view session now removes the fillers before it
 writes the model (commit ``e277827``); the views written again equal the first
 ones byte for byte, and so does the abstract.
 
+``signoff run signoff/wcc_engine.toml --record`` on the mended engine gave
+SIGNOFF PASS with 30 checks passing, ``lock`` judged and passing and DRC clean
+(33 min, 6 threads); it wrote the engine's row of runs/signoff.csv.
+
 ============================  ==================  ==================
 Engine                        release 1.0         clean-signoff-5
 ============================  ==================  ==================

@@ -55,11 +55,12 @@ each stage from the changed one on running again:
   `e277827`), so the views written after the fix are byte for byte those the
   top was placed on, and the top's stages did not run again.
 
-When this was written the engine's sign-off was running again on the mended
-engine and the top was in its route stage, so the engine's sign-off and
-everything of the top on this build are open. The targets table gives release
-1.0's figure beside the figures of clean-signoff-5's engine, which the filler
-fix does not move.
+The mended engine is signed off: `signoff run --record` gave SIGNOFF PASS with
+30 checks passing, `lock` judged and passing, and its row of runs/signoff.csv
+renewed (the filler fix moved none of its figures). When this was written the
+top was in its route stage (16 violations left after the first detailed
+route's stubborn-tile iterations), so everything of the top on this build is
+open. The targets table gives release 1.0's figure beside clean-signoff-5's.
 
 ## Targets and measured results
 
@@ -68,7 +69,7 @@ commit and runs/signoff.csv the recorded sign-off figures. Release 1.0 is
 commit `384dc72`, and its figures come from engine-signoff-7, top-signoff-11
 and clean-release-1, which gave the same databases. The second column is the
 build clean-signoff-5 of the head's RTL; its engine figures come from the
-engine's first sign-off run of that build (all checks but DRC passed). The margins of the
+engine's sign-off run of that build. The margins of the
 hand-off (transition, load, flat setup and hold, each level's setup) are
 checked by `make margins`; release 1.0 did not meet them at the top.
 
@@ -76,12 +77,12 @@ checked by `make margins`; release 1.0 did not meet them at the top.
 |---|---|---|---|---|
 | Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | 4,195 cycles (bench) | met |
 | Engine tile period | at most 4,300 cycles | 4,194 cycles (`python3 model/check_model.py`) | 4,194 cycles | met |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 29 checks pass, DRC failed on missing fillers (fixed in `163c9f5`, run again: open) | open |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `lock` judged and passing, `record` renewed with `--record` | met |
 | Engine setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.381 ns | +0.083 ns (signoff passes; the hand-off margin is missed by 17 ps) | missed |
 | Engine hold, routed, fast corner | not negative | +0.057 ns | +0.092 ns | met |
 | Engine slew, capacitance, fanout | kit limits | within limits | within limits (worst SRAM read output 37.5 of 64 fF) | met |
 | Engine clock slew, port register skew | at most 150 ps, 0.5 ns | 76 ps, 47 ps | 71.0 ps, 69 ps | met |
-| Engine DRC, LVS, antennas | clean | clean | LVS and antennas clean; DRC failed (NW.b 3,971, pSD.b 309: no fillers), fixed in `163c9f5`, open | open |
+| Engine DRC, LVS, antennas | clean | clean | clean (after the filler fix of `163c9f5`) | met |
 | Engine static IR drop | at most 1.5% | 0.097% | 0.087% | met |
 | Engine netlist against RTL, equivalence | equal | equal (427 of 18,862 compare points rest on random runs, as the check notes) | equal (435 of 18,880 compare points rest on random runs, as the check notes) | met |
 | Engine power, workload (typical) | none | 61.5 mW | 60.6 mW | |
@@ -166,12 +167,11 @@ Open, or listed as a weakness:
 - The top region starts at 50.9%, not 52% (signoff/pending). The SRAM columns
   fill the region that the outline goal allows, and three floorplans at 52%
   failed in global routing or placement (runs/top_floorplan_3.rst).
-- clean-signoff-5, the head's build, is not finished: the engine's change
-  stage runs again with the filler fix and the top is in its route stage. The
-  engine's sign-off, the top's sign-off, every own check that needs the routed
+- clean-signoff-5, the head's build, is not finished: its engine is signed
+  off and its top is in its route stage. The top's sign-off, every own check that needs the routed
   top (flat timing, bus registers, idle power, scan flush of the top, views,
-  margins) and the renewal of runs/signoff.csv with `--record` are open. The
-  record of release 1.0 no longer fits the head: the engine's bench moved
+  margins) and the renewal of the top's row of runs/signoff.csv with
+  `--record` are open. The engine's row is renewed; its bench moved
   `bench_steady_from_ns` by 3% (longer `TABLE` writes) and its setup moved.
 - The engine of clean-signoff-5 misses the hand-off setup margin: +0.083 ns
   against +0.10 ns, on a spectrum multiply path (`u_spectrum_mul.common_high`)
