@@ -210,6 +210,22 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
   each corner's capacitance scaled as sign-off scales it) and reads the SPEF
   files back, since extraction inside the stage's own session left wires that
   the detailed router refused (DRT-1010, non-orthogonal wire);
+- removes, in the engine's first pass (``eco_remove_chains``,
+  ``flow/remove_chains.tcl``), chains of series repair buffers: a
+  ``rebuffer*`` cell that is its input net's only load and drives one load,
+  in runs of two or more, where the chain's driver and its last load stand
+  within 60 um of each other. Clean-signoff-5's engine signed off at
+  +0.083 ns on ``u_spectrum_mul.common_high[10]``, whose path ran through 24
+  such buffers (2.6 ns) inside a box of 21 by 23 um; 549 of its 2,013 repair
+  buffers drove only another one. On that routed engine the step removed 403
+  buffers in 67 chains (trial engine-eco-chains-1, SIGNOFF PASS at
+  +0.139 ns);
+- gives each driver on a path under 0.2 ns of setup slack (functional mode,
+  slow corner) whose output ramps slower than 0.5 ns the same change as a
+  driver over a limit (``eco_setup_drivers``, engine only): after the chains
+  were gone, an ``sg13g2_xor2_1``, which has one size only, drove 72 fF to
+  ``u_spectrum_mul.common_high[22]`` with a 0.94 ns ramp. With both steps the
+  trial engine-eco-chains-2 signed off at +0.216 ns setup and +0.100 ns hold;
 - gives each driver of a net over the slew or capacitance limit the next
   stronger cell of its kind, and a driver that has none (``sg13g2_o21ai_1``)
   one ``sg13g2_buf_4`` beside it that drives all its loads. The limits are
@@ -226,7 +242,9 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
   ended with no pin over 1.88 ns and no net over the antenna ratio. Those
   pins are now routed at wider spacing (section Global routing);
 - sizes cells for setup to ``eco_setup_margin`` (0.25 ns at the top; the
-  engine has none) in the functional mode at the slow corner, with the test
+  engine has none: on clean-signoff-5's routed engine ``repair_timing``
+  crashed on the first cell it sized, in the global router's callback, and
+  sized two cells for 8 ps once ``global_route -start_incremental`` had run) in the functional mode at the slow corner, with the test
   controls held low and the scan ports left out, since the flow's mode times
   them against a 4.3 ns budget that sign-off does not use (-1.1 ns there).
   Only sizing: no buffer, clone or pin swap, so every net keeps its pins and

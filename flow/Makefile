@@ -92,7 +92,7 @@ build/$(1)/route.sha: build/$(1)/global_route.odb flow/route.tcl flow/antenna_ro
 build/$(1)/route.odb: build/$(1)/route.sha
 	$$(call run_stage,$(1),route,$$(OPENROAD) flow/route.tcl)
 
-build/$(1)/eco.sha: build/$(1)/route.odb flow/eco.tcl flow/extract.tcl flow/repair.tcl flow/antenna_round.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS)
+build/$(1)/eco.sha: build/$(1)/route.odb flow/eco.tcl flow/remove_chains.tcl flow/extract.tcl flow/repair.tcl flow/antenna_round.tcl $$(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_BLOCKS)
 	$$(call stage_stamp,finishing)
 build/$(1)/eco.odb: build/$(1)/eco.sha
 	$$(call run_stage,$(1),eco,ECO_PASS=1 $$(OPENROAD) flow/eco.tcl)

@@ -107,6 +107,11 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+# series repair buffers that only add delay go first (flow/remove_chains.tcl)
+if {$pass == 1 && [info exists eco_remove_chains]} {
+  source flow/remove_chains.tcl
+  remove_chains {*}$eco_remove_chains
+}
 # A tie whose net is over the antenna ratio moves beside its loads, and its net is routed again. The
 # top's ties are split by load before global placement (flow/ties.tcl), and the placer can leave
 # one on the far side of the SRAM whose pin it ties: after trial top-route-18 the tie of blend SRAM
@@ -201,6 +206,33 @@ foreach line [split $violations "\n"] {
       dict set drivers [[$iterm getInst] getName] 1
     }
   }
+}
+# The drivers of slow ramps on paths under the setup margin, in the functional mode at the slow
+# corner, are changed the same way (a stronger cell, or a buffer after a cell that has none): after
+# the chains were removed, clean-signoff-5's engine still missed its margin where an sg13g2_xor2_1,
+# which comes in one size only, drove 72 fF to u_spectrum_mul.common_high[22] with a 0.94 ns ramp.
+if {$pass == 1 && [info exists eco_setup_drivers]} {
+  lassign $eco_setup_drivers setup_margin ramp
+  set held [concat [get_ports {test_mode scan_en}] [get_pins -quiet {u_engine*/test_mode u_engine*/scan_en}]]
+  set_case_analysis 0 $held
+  set setup_drivers 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $setup_margin -corner slow] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set pin_name [get_full_name $pin]
+      set slash [string last / $pin_name]
+      if {$slash < 0 || [get_property $pin direction] ne "output"} continue
+      if {[get_property $pin slew_max] < $ramp} continue
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $drivers [$inst getName]]} continue
+      dict set drivers [$inst getName] 1
+      incr setup_drivers
+      puts "change stage: [get_full_name $pin] ramps in [format %.3f [get_property $pin slew_max]] ns on a path of slack [format %.3f [get_property $path_end slack]] ns"
+    }
+  }
+  puts "change stage: $setup_drivers drivers of slow ramps on paths under the setup margin"
+  unset_case_analysis $held
 }
 # output ports whose hold slack in this level's view is under eco_output_hold_margin, each read
 # before any change; the output budget's reference is the mean clock arrival, which the level's

@@ -107,6 +107,15 @@ set eco_cap_margin 25
 # the hand-off keeps 0.05 ns in flat timing, which read an engine path 12 ps below the engine's own
 # sign-off (+0.015 against +0.027 ns, pass_wdata[18] into tile SRAM A)
 set eco_hold_margin 0.08
+# series repair buffers whose chain's driver and last load stand within this reach (um) are
+# removed in the change stage's first pass, chains of this many cells and more (flow/remove_chains.tcl)
+set eco_remove_chains {60.0 2}
+# drivers on paths under this setup margin (ns) whose output ramps slower than this (ns) take a
+# stronger cell or a buffer in the change stage's first pass. On clean-signoff-5's routed engine the
+# two steps removed 403 buffers in 67 chains and buffered two one-size gates, and sign-off's setup
+# went from +0.083 to +0.216 ns, hold from +0.092 to +0.100 ns (trial engine-eco-chains-2; the
+# chains alone gave +0.139 ns in engine-eco-chains-1)
+set eco_setup_drivers {0.2 0.5}
 # an antenna net whose pins span more than this (um2) goes to the diode rounds rather than being
 # routed again above Metal2 over its whole span (flow/eco.tcl)
 set eco_reroute_span 50000
