@@ -228,8 +228,8 @@ columns, 28.2 um apart, the west one at the west edge of the core and the east
 one 4.8 um short of engine 0, two deep along the north and south edges. Every SRAM in the north half has its pins to the south, and
 every SRAM in the south half to the north. The inner SRAMs face the band
 between the halves, and the edge SRAMs face a 60 um pin channel behind the
-inner ones, which holds their read capture registers and input drivers in the
-20 um left between the keep-outs:
+inner ones, which holds their read capture registers in the 20 um left between
+the keep-outs:
 
 ====================  =============  ===========  ======  ==================
 ``g_sram`` index      Column         Orientation  Pins    Place
@@ -260,8 +260,17 @@ SRAMs, and the capture paths missed setup by 3.1 ns after global routing.
 
 The cell that alone drives an SRAM input (the 64 write data multiplexers, the
 address, write and enable registers and the read enable inverter, 76 per SRAM
-and 608 in all) is fixed the same way, in the nearest free row on its SRAM's
-pin side. Ties and the clock gate serve many pins and are left to the flow.
+and 608 in all) is fixed the same way for global placement. An inner SRAM's
+drivers stand in the nearest free rows on its pin side, in the band. An edge
+SRAM's drivers stand in front of the inner SRAM, in the band too, at their
+pins' x, so that one output net per pin crosses the inner SRAM: beside their
+pins, in the channel, both data inputs of each write data multiplexer crossed
+it, and 229 nets crossed inner SRAM 1 in clean-signoff-5, whose detailed
+route ended with 19 shorts over SRAMs 1 and 3 (runs/clean_signoff_5.rst).
+Upright routes over an SRAM have TopMetal1 alone, about 190 free tracks over
+the 784.5 um of an SRAM beside the core grid's straps; with the edge drivers in
+front, 143 nets cross each inner SRAM on the placed database. Ties and the
+clock gate serve many pins and are left to the flow.
 Left to the placer in clean-release-2, 28 write data multiplexers of inner SRAM
 3 stood in the pin channel of edge SRAM 2, on the far side of SRAM 3 from their
 own pins: their nets could cross SRAM 3 only on TopMetal1, the first global

@@ -61,8 +61,12 @@ proc antenna_round_keep_guides {} {
       # reach the nearest pin of another cell on the net, unless one lies inside the box already
       set best {}
       set best_distance -1
+      # only a pin that stood before the repair has guides to reach: a diode whose box reached only
+      # another new diode would leave an island of guides. clean-signoff-5's top stopped in its
+      # first round (139 diodes on 73 nets) with DRT-0218, a guide not connected on net7342; the
+      # failed stage kept no database, so whether this was that net's case is not known
       foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} continue
+        if {[$other getInst] eq $inst || ![dict exists $places [[$other getInst] getName]]} continue
         set ob [[$other getInst] getBBox]
         set cx [expr {([$ob xMin] + [$ob xMax]) / 2}]
         set cy [expr {([$ob yMin] + [$ob yMax]) / 2}]

@@ -10,6 +10,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \
   -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
+# the first detailed route is kept: in clean-signoff-5 the top's first antenna round stopped at its
+# guides (DRT-0218, a guide not connected to net7342) after a first detailed route of 2 h 35 min,
+# whose routes the failed stage then took with it
+write_db $out/route_first.odb
+
 # antennas the router left get diodes and another detailed route, three rounds at most. A level
 # with hardened blocks (the top) keeps every net's guides through each round (flow/antenna_round.tcl:
 # with the guides that the repair routes again, its detailed route stalled). The engine, whose

@@ -104,7 +104,33 @@ puts "read captures placed: $captures, farthest [format %.1f [expr {$farthest / 
 # releases it): fixed beside a fixed capture, it left no room when the route stage's repair upsized
 # the capture in place, and legalization could move neither (DPL-0033, nine overlaps at the south
 # edge srams in trial top-grt-16).
+# The inner sram between an sram's pin and the core's middle, if any, and the point just in front of
+# it on the band's side: there the edge srams' drivers stand. In clean-signoff-5 they stood in the
+# channel behind the inner srams, beside their pins, and the write data muxes' two data inputs
+# crossed the inner srams where one output would have: 229 nets crossed sram 1, whose 785 um offer
+# about 190 free TopMetal1 tracks beside the core grid's straps, and the detailed route ended with
+# Metal5 and TopMetal1 shorts over the inner srams after 64 iterations.
+set core_box [$block getCoreArea]
+set core_middle [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+set front_gap [expr {round(3.0 * $dbu)}]
+proc front_of_inner_sram {macro pin_x pin_y} {
+  global block srams_placed core_middle front_gap
+  set target_y $pin_y
+  foreach other $srams_placed {
+    set inst [$block findInst $other]
+    if {$inst eq $macro} continue
+    set b [$inst getBBox]
+    if {$pin_x < [$b xMin] || $pin_x > [$b xMax]} continue
+    if {$pin_y > $core_middle && [$b yMax] <= $pin_y && [$b yMin] > $core_middle} {
+      set target_y [expr {min($target_y, [$b yMin] - $front_gap)}]
+    } elseif {$pin_y < $core_middle && [$b yMin] >= $pin_y && [$b yMax] < $core_middle} {
+      set target_y [expr {max($target_y, [$b yMax] + $front_gap)}]
+    }
+  }
+  return [list $pin_x $target_y]
+}
 set drivers 0
+set edge_drivers 0
 set farthest 0
 foreach sram $srams_placed {
   set macro [$block findInst $sram]
@@ -131,9 +157,15 @@ foreach sram $srams_placed {
         || [$driver getPlacementStatus] eq "FIRM"} continue
     set master [[$driver getMaster] getName]
     if {[string match *tie* $master] || [string match *lgcp* $master]} continue
-    set farthest [expr {max($farthest, [place_capture $driver $pin_x $pin_y])}]
+    # an edge sram's pins face the channel behind the inner sram: its driver stands in front of the
+    # inner sram instead, so that its one output net crosses that sram, not each of its input nets
+    lassign [front_of_inner_sram $macro $pin_x $pin_y] target_x target_y
+    if {$target_y != $pin_y} {
+      incr edge_drivers
+    }
+    set farthest [expr {max($farthest, [place_capture $driver $target_x $target_y])}]
     odb::dbBoolProperty_create $driver sram_input_driver 1
     incr drivers
   }
 }
-puts "sram input drivers placed: $drivers, farthest [format %.1f [expr {$farthest / double($dbu)}]] um from its pin"
+puts "sram input drivers placed: $drivers ($edge_drivers in front of an inner sram), farthest [format %.1f [expr {$farthest / double($dbu)}]] um from its pin"
