@@ -295,12 +295,32 @@ clean-release-4        5d09b03   both        clean build   +0.392               
                                                                                                       1 short, 73 antenna nets; first
                                                                                                       antenna round at 10 violations
                                                                                                       after 53 iterations (07:47)
+clean-signoff-5        e277827   both        clean build   +0.083     0         +0.092     0          RTL of 9dddfd6, lock beside:
+                                                                                                      engine SIGNOFF PASS (30
+                                                                                                      checks, --record); top: 19
+                                                                                                      shorts over SRAMs 1 and 3
+                                                                                                      after 64 iterations, then
+                                                                                                      DRT-0218 in the first antenna
+                                                                                                      round
+engine-eco-chains-1    8cf9acb   wcc_engine  change        +0.139     0         +0.092     0          clean-signoff-5's routes,
+                                             stage,                                                   chain step only: 403 buffers
+                                             sign-off                                                 in 67 chains; SIGNOFF PASS, 30
+                                                                                                      checks
+engine-eco-chains-2    8cf9acb   wcc_engine  change        +0.216     0         +0.100     0          same routes, both steps: 2
+                                             stage,                                                   slow drivers buffered too;
+                                             sign-off                                                 SIGNOFF PASS, 30 checks, not
+                                                                                                      recorded
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
 
 - clean_signoff_5.rst: the head's RTL laid out again, the engine's global
-  route that stalled and the change stage that left out the fillers.
+  route that stalled and the change stage that left out the fillers, the
+  top's route stage that stopped with shorts over the inner SRAMs, and the
+  crossing count behind them.
+- engine_eco_chains.rst: the engine's worst path through 24 series repair
+  buffers, and the change stage that removes such chains and buffers slow
+  one-size drivers, run on clean-signoff-5's routes.
 - table_reset_1.rst: the TABLE write lost or half written against a core
   reset, the repair and the reset sweep that reads each entry back.
 - rounding_1.rst: the rounding offset at each tile's first pixel, ties to even

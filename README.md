@@ -40,27 +40,32 @@ commit `abddc13`, and of clean-signoff-4.
 Release 1.1 is not made. The head repairs three faults of release 1.0's RTL
 found by tests at the block's ports (RTL freeze, below): a `TABLE` write lost
 in all four engines, or written into another entry, when a core reset met it,
-and an offset of about +512 at pixel (0, 0) of every tile. Its build,
+and an offset of about +512 at pixel (0, 0) of every tile. Its first build,
 clean-signoff-5, is `make -j2 signoff JOBS=8 SIGNOFF_FLAGS=--record` on a clean
 checkout of commit `9dddfd6` with the lock beside it, started at 16:56 on
-2026-12-26. Two flow faults stopped it and were mended in the same checkout,
-each stage from the changed one on running again:
+2026-12-26 and brought forward to the flow of commit `e277827` after two flow
+faults (runs/clean_signoff_5.rst):
 
-- The engine's global route stalled in its first setup repair (commit
-  `e068a8f`: no buffer removal once the router holds routes).
-- The engine's change stage wrote the engine without fillers when its second
-  pass found nothing to change, and sign-off's DRC failed (NW.b and pSD.b in
-  4,280 gaps); the engine's other 29 checks passed (commit `163c9f5`). The
-  engine's timing views now leave the fillers out of the block's area (commit
-  `e277827`), so the views written after the fix are byte for byte those the
-  top was placed on, and the top's stages did not run again.
+- Its engine is signed off: SIGNOFF PASS with 30 checks passing, `lock`
+  judged and passing, and its row of runs/signoff.csv renewed. Its setup
+  slack, +0.083 ns, misses the hand-off margin of +0.10 ns.
+- Its top did not finish. The first detailed route ran all 64 iterations and
+  left 19 shorts over inner blend SRAMs 1 and 3, and the first antenna round
+  then stopped (DRT-0218). Nothing of the top after global routing is signed
+  off, and the top's row of runs/signoff.csv is release 1.0's.
 
-The mended engine is signed off: `signoff run --record` gave SIGNOFF PASS with
-30 checks passing, `lock` judged and passing, and its row of runs/signoff.csv
-renewed (the filler fix moved none of its figures). When this was written the
-top was in its route stage (16 violations left after the first detailed
-route's stubborn-tile iterations), so everything of the top on this build is
-open. The targets table gives release 1.0's figure beside clean-signoff-5's.
+The head then changes the flow at both levels, so a new build is needed:
+
+- Engine (commit `8cf9acb`): the change stage removes chains of series
+  repair buffers and buffers slow one-size drivers on near-critical paths. On
+  clean-signoff-5's routed engine this gave SIGNOFF PASS with +0.216 ns setup
+  and +0.100 ns hold (trial engine-eco-chains-2, runs/engine_eco_chains.rst).
+- Top (commit `fba07e6`): the edge blend SRAMs' input drivers stand in front
+  of the inner SRAM, so that 143 nets cross each inner SRAM on the placed
+  database instead of 210; the route stage keeps its first detailed route
+  before any antenna round; the antenna round's new guides reach only pins
+  that stood before it. Only placement and global routing of this top have
+  run when this was written.
 
 ## Targets and measured results
 
@@ -68,17 +73,18 @@ Every figure names the run that made it; runs/README.rst gives each run's
 commit and runs/signoff.csv the recorded sign-off figures. Release 1.0 is
 commit `384dc72`, and its figures come from engine-signoff-7, top-signoff-11
 and clean-release-1, which gave the same databases. The second column is the
-build clean-signoff-5 of the head's RTL; its engine figures come from the
-engine's sign-off run of that build. The margins of the
+build clean-signoff-5 of the head's RTL on the flow of commit `e277827`; its
+engine figures come from the engine's sign-off run of that build, and its top
+stopped in the route stage. The head's flow has not finished a build. The margins of the
 hand-off (transition, load, flat setup and hold, each level's setup) are
 checked by `make margins`; release 1.0 did not meet them at the top.
 
-| Target | Limit | Release 1.0 | clean-signoff-5 (head) | Status |
+| Target | Limit | Release 1.0 | clean-signoff-5 (head's RTL) | Status |
 |---|---|---|---|---|
 | Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | 4,195 cycles (bench) | met |
 | Engine tile period | at most 4,300 cycles | 4,194 cycles (`python3 model/check_model.py`) | 4,194 cycles | met |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `lock` judged and passing, `record` renewed with `--record` | met |
-| Engine setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.381 ns | +0.083 ns (signoff passes; the hand-off margin is missed by 17 ps) | missed |
+| Engine setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.381 ns | +0.083 ns (sign-off passes; the hand-off margin is missed by 17 ps); +0.216 ns in trial engine-eco-chains-2, the head's change stage on the same routes | missed in the build, met in the trial |
 | Engine hold, routed, fast corner | not negative | +0.057 ns | +0.092 ns | met |
 | Engine slew, capacitance, fanout | kit limits | within limits | within limits (worst SRAM read output 37.5 of 64 fF) | met |
 | Engine clock slew, port register skew | at most 150 ps, 0.5 ns | 76 ps, 47 ps | 71.0 ps, 69 ps | met |
@@ -87,30 +93,30 @@ checked by `make margins`; release 1.0 did not meet them at the top.
 | Engine netlist against RTL, equivalence | equal | equal (427 of 18,862 compare points rest on random runs, as the check notes) | equal (435 of 18,880 compare points rest on random runs, as the check notes) | met |
 | Engine power, workload (typical) | none | 61.5 mW | 60.6 mW | |
 | Engine bench, coverage, mutants (engine draw, top's bench) | sign-off bars | lines 98.8%, branches 97.8%, 26 of 30 mutants | lines 98.8%, branches 97.4%, 28 of 30 mutants with both benches (runs/mutants_3.rst) | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | not run yet | open |
-| Top setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.111 ns (functional), +3.842 ns (shift) | not run yet | open |
-| Top hold, routed, fast corner | not negative | +0.086 ns | not run yet | open |
-| Top slew, capacitance, fanout | kit limits | within limits (worst capacitance 282.7 fF of 300) | not run yet | open |
-| Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | frozen passes: 5 cells resized, 53 added, 185 nets routed again | not run yet | open |
-| Top clocks | port register skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | not run yet | open |
-| Top DRC, LVS, antennas | clean | clean | not run yet | open |
-| Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs) | not run yet | open |
-| Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | not run yet | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | not reached: the route stage stopped | open |
+| Top setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.111 ns (functional), +3.842 ns (shift) | not reached: the route stage stopped | open |
+| Top hold, routed, fast corner | not negative | +0.086 ns | not reached: the route stage stopped | open |
+| Top slew, capacitance, fanout | kit limits | within limits (worst capacitance 282.7 fF of 300) | not reached: the route stage stopped | open |
+| Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | frozen passes: 5 cells resized, 53 added, 185 nets routed again | not reached: the route stage stopped | open |
+| Top clocks | port register skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | not reached: the route stage stopped | open |
+| Top DRC, LVS, antennas | clean | clean | not reached: the route stage stopped | open |
+| Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs) | not reached: the route stage stopped | open |
+| Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | not reached: the route stage stopped | open |
 | Top bench, coverage, mutants | sign-off bars | top draw 93.3% | lines 98.8%, branches 98.4%, 29 of 30 mutants, 17 of 20 in control logic (`.ci/run` at `9dddfd6`) | met |
-| Hand-off transition, slow corner | at most 2.0 ns at every pin | top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns | not run yet | open |
-| Hand-off load, slow corner | at most 80% of each driver's capacitance limit | top 95.4%, engine 96.9% (tile SRAM A's read data) | not run yet | open |
-| Flat setup, slow corner, both modes | at least +0.10 ns | +0.009 ns (functional), +0.504 ns (shift) | not run yet | open |
-| Flat hold, fast corner | at least +0.05 ns | +0.054 ns | not run yet | open |
-| Starting utilization | 52% | engine 53.0%, top 50.9% | engine 53.2%, top not run yet | top missed (pending) |
+| Hand-off transition, slow corner | at most 2.0 ns at every pin | top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns | not reached: the route stage stopped | open |
+| Hand-off load, slow corner | at most 80% of each driver's capacitance limit | top 95.4%, engine 96.9% (tile SRAM A's read data) | not reached: the route stage stopped | open |
+| Flat setup, slow corner, both modes | at least +0.10 ns | +0.009 ns (functional), +0.504 ns (shift) | not reached: the route stage stopped | open |
+| Flat hold, fast corner | at least +0.05 ns | +0.054 ns | not reached: the route stage stopped | open |
+| Starting utilization | 52% | engine 53.0%, top 50.9% | engine 53.2%, top not reached | top missed (pending) |
 | Outline | at most 10,440,000 um2 (goal) | 6,444 x 1,620 um, 10,439,280 um2 | the same | met |
-| Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | engine 992 (scan flush of the routed engine passes); top not run yet | met |
-| Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | not run yet | open |
-| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | not run yet | open |
-| Idle power | at most 15% of workload | 2.85%; fails with the engines' root gates stuck open | not run yet | open |
-| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | engine's six chains pass; top: not run yet | open |
+| Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | engine 992 (scan flush of the routed engine passes); top not reached | met |
+| Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | not reached: the route stage stopped | open |
+| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | not reached: the route stage stopped | open |
+| Idle power | at most 15% of workload | 2.85%; fails with the engines' root gates stuck open | not reached: the route stage stopped | open |
+| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | engine's six chains pass; top not reached | open |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed (`make xcheck`) | passes on the head's RTL in CI (`make xcheck`) | met |
-| Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas; views equal flat timing within 1 ps; fails with an engine SPEF missing | not run yet | open |
-| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | not run yet | open |
+| Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas; views equal flat timing within 1 ps; fails with an engine SPEF missing | not reached: the route stage stopped | open |
+| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | not reached: the route stage stopped | open |
 
 ## RTL freeze
 
@@ -167,28 +173,42 @@ Open, or listed as a weakness:
 - The top region starts at 50.9%, not 52% (signoff/pending). The SRAM columns
   fill the region that the outline goal allows, and three floorplans at 52%
   failed in global routing or placement (runs/top_floorplan_3.rst).
-- clean-signoff-5, the head's build, is not finished: its engine is signed
-  off and its top is in its route stage. The top's sign-off, every own check that needs the routed
-  top (flat timing, bus registers, idle power, scan flush of the top, views,
-  margins) and the renewal of the top's row of runs/signoff.csv with
-  `--record` are open. The engine's row is renewed; its bench moved
-  `bench_steady_from_ns` by 3% (longer `TABLE` writes) and its setup moved.
-- The engine of clean-signoff-5 misses the hand-off setup margin: +0.083 ns
-  against +0.10 ns, on a spectrum multiply path (`u_spectrum_mul.common_high`)
-  that global routing left at -1.0 ns estimated once its setup repair removed
-  no buffer. The engine's change stage sizes no cell for setup (the engine sets
-  no `eco_setup_margin`, the top does); giving it one would change the engine's
-  timing views and start the top again, so it was not tried on this build.
+- No build of the head's RTL has a signed-off top. clean-signoff-5's top
+  stopped in its route stage: 19 shorts over inner blend SRAMs 1 and 3 after
+  the first detailed route's 64 iterations, then DRT-0218 (a guide not
+  connected, on net7342) in the first antenna round, which took the routes
+  with it. The top's sign-off, every own check that needs the routed top
+  (flat timing, bus registers, idle power, scan flush of the top, views,
+  margins) and the renewal of the top's row of runs/signoff.csv are open. The
+  cause found for the shorts is the number of nets crossing an inner SRAM
+  (229 over SRAM 1, about 190 free upright tracks on TopMetal1), and the
+  head's placement of the edge SRAMs' drivers lowers it to 143; top-route-17
+  and top-route-18 had clean first detailed routes with the old placement, so
+  the count is a measure of the shortage, not a proof of its cure. Why
+  net7342's guides were not connected could not be read, since no database
+  was left; the head's antenna round reaches only pins that stood before it,
+  which removes one way it can happen.
+- The head's flow has not finished a build at either level: the engine's
+  change stage (chain removal, slow drivers) ran as a trial on
+  clean-signoff-5's routes only, and the top's driver placement through
+  global placement only (runs/engine_eco_chains.rst, runs/clean_signoff_5.rst).
+- clean-signoff-5's engine misses the hand-off setup margin: +0.083 ns against
+  +0.10 ns. Its worst path ran through 24 series repair buffers (2.6 ns) that
+  the route stage's setup repair strung and left; the head's change stage
+  removes such chains. The setup sizing that the top's change stage does
+  crashed on the engine's routed database (signal 11 in the global router's
+  callback) and, once it ran, gained 8 ps, so the engine sets no
+  `eco_setup_margin`.
 - The top's clock slew at the registers is close to its limit: 148 ps of
   150 ps (typical corner) in trial top-signoff-12, at
   `u_collect.credits_left[0]`, the one register that the clock tree put on a
   trunk net of the collector's gated clock (`clknet_4_0_0_collect_clk`, whose
-  leaf buffers see 213 ps there). Release 1.0 had 87 ps. clean-signoff-5's
-  top clock tree has not been measured yet.
+  leaf buffers see 213 ps there). Release 1.0 had 87 ps. No routed top of
+  the head's RTL has been measured.
 - Flat hold joins each top with the engine it was built on. Trial margins-4
   (engine-signoff-8's engine, no hold repair) failed flat hold at
   +0.015 ns; with engine-eco-3's hold-repaired netlist it read +0.063 ns.
-  clean-signoff-5 places its top on its own hold-repaired engine's views.
+  A build of the head places its top on its own hold-repaired engine's views.
 - Release 1.0 misses the hand-off margins that the project now checks
   (`make margins`): at the top a dispatcher select gate at 2.49 ns and 267 fF,
   95.4% of a limit at worst, and flat functional setup +0.009 ns; in the engine
