@@ -310,6 +310,10 @@ engine-eco-chains-2    8cf9acb   wcc_engine  change        +0.216     0         
                                              stage,                                                   slow drivers buffered too;
                                              sign-off                                                 SIGNOFF PASS, 30 checks, not
                                                                                                       recorded
+bus-registers-5        9dddfd6   flat        placement                                                clean-signoff-5's placed
+                                                                                                      netlists: 2 cycles each way,
+                                                                                                      736 of 736 serve one engine, 8
+                                                                                                      of 8 table rows
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:

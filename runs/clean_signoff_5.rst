@@ -184,3 +184,18 @@ output net per pin crosses; the captures of the edge SRAMs' read data stay
 beside their pins. That takes the crossings a third below the free tracks.
 Global routing does not see the shortage (no overflow with 229 crossings), so
 the detailed route is the judge, and it has not run on the trial.
+
+Checks on the placed netlists
+-----------------------------
+
+With the top stopped, two of the top's own checks ran on what the build has
+of the head's RTL, in its checkout:
+
+- ``make bus-registers FLAT_STAGE=place`` on the placed top and engine
+  netlists: every forward and return bit of all four engines takes 2 cycles,
+  as the bus plan gives; 736 of 736 bus registers serve one engine; 8 of 8
+  rows of the bus table match the traced paths; 774 of 774 bus registers on
+  ``clk``; and the count fails with a station bypassed, a station shared by
+  two engines and a wrong table row, as it must.
+- ``make dispatch-equiv``: the dispatcher against its frozen RTL, 666 of 666
+  compare points proved, and the check fails with a wrong select copy.

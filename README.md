@@ -111,7 +111,7 @@ checked by `make margins`; release 1.0 did not meet them at the top.
 | Outline | at most 10,440,000 um2 (goal) | 6,444 x 1,620 um, 10,439,280 um2 | the same | met |
 | Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | engine 992 (scan flush of the routed engine passes); top not reached | met |
 | Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | not reached: the route stage stopped | open |
-| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | not reached: the route stage stopped | open |
+| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match (`make bus-registers FLAT_STAGE=place` on clean-signoff-5's placed netlists) | met on the placed netlists |
 | Idle power | at most 15% of workload | 2.85%; fails with the engines' root gates stuck open | not reached: the route stage stopped | open |
 | Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | engine's six chains pass; top not reached | open |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed (`make xcheck`) | passes on the head's RTL in CI (`make xcheck`) | met |
