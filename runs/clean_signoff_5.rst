@@ -188,7 +188,7 @@ the detailed route is the judge, and it has not run on the trial.
 Checks on the placed netlists
 -----------------------------
 
-With the top stopped, two of the top's own checks ran on what the build has
+With the top stopped, three of the top's own checks ran on what the build has
 of the head's RTL, in its checkout:
 
 - ``make bus-registers FLAT_STAGE=place`` on the placed top and engine
@@ -199,3 +199,6 @@ of the head's RTL, in its checkout:
   two engines and a wrong table row, as it must.
 - ``make dispatch-equiv``: the dispatcher against its frozen RTL, 666 of 666
   compare points proved, and the check fails with a wrong select copy.
+- ``make scan-flush-top JOBS=4`` on the same placed netlists: all 31 chains
+  of the top with its four placed engines (29,715 flip-flops, longest 992)
+  shift through in 2,048 cycles.

@@ -113,7 +113,7 @@ checked by `make margins`; release 1.0 did not meet them at the top.
 | Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | not reached: the route stage stopped | open |
 | Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match (`make bus-registers FLAT_STAGE=place` on clean-signoff-5's placed netlists) | met on the placed netlists |
 | Idle power | at most 15% of workload | 2.85%; fails with the engines' root gates stuck open | not reached: the route stage stopped | open |
-| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | engine's six chains pass; top not reached | open |
+| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | engine's six chains pass; the placed top's 31 chains with its four placed engines pass (`make scan-flush-top` on clean-signoff-5's placed netlists); routed top not reached | open |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed (`make xcheck`) | passes on the head's RTL in CI (`make xcheck`) | met |
 | Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas; views equal flat timing within 1 ps; fails with an engine SPEF missing | not reached: the route stage stopped | open |
 | `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | not reached: the route stage stopped | open |
