@@ -147,7 +147,12 @@ flat-timing: build/wcc/final.v build/wcc/final_slow.spef build/wcc/final_fast.sp
 	@if python3 scripts/flat_timing.py --out build/flat/no_spef --engine-spef build/flat/none.spef > build/flat/no_spef.log 2>&1; then \
 	  echo "flat timing passed without the engine SPEF"; exit 1; fi
 	@grep -q '^missing build/flat/none.spef' build/flat/no_spef.log || { tail -5 build/flat/no_spef.log; exit 1; }
-	@echo "flat timing fails a tighter clock and a missing SPEF, as it must"
+	@sed '/^set_max_delay $$reset_bound/d' flow/wcc/constraints.sdc > build/flat/no_reset_bound.sdc
+	@if python3 scripts/flat_timing.py --out build/flat/no_reset_bound --sdc build/flat/no_reset_bound.sdc --modes func --corners slow --threads $(JOBS) > build/flat/no_reset_bound.log 2>&1; then \
+	  echo "flat timing passed without the resets' max delay"; exit 1; fi
+	@grep -q '^  [0-9]* unconstrained endpoints$$' build/flat/no_reset_bound.log && grep -q '^flat timing FAIL' build/flat/no_reset_bound.log || \
+	  { echo "flat timing failed without the resets' max delay for another reason"; tail -5 build/flat/no_reset_bound.log; exit 1; }
+	@echo "flat timing fails a tighter clock, a missing SPEF and the resets' max delay removed, as it must"
 
 # slew and capacitance margins of the engine, the top on the engine's view and the flat netlist at the
 # slow corner, and the setup and hold margins of flat timing's summary and both sign-off reports, which

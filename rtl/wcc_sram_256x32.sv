@@ -12,7 +12,7 @@ module wcc_sram_256x32 (
   // its setup window. They must therefore stay still from the middle of a cycle to its end.
   logic [9:0] control;
   logic [9:0] control_mid;
-  logic       primed;
+  logic       primed = 1'b0;  // low until the first falling edge, whatever a simulator starts at
 
   assign control = {en, we, addr};
 

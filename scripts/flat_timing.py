@@ -179,6 +179,7 @@ def parse_session(text, mode, arguments, result):
     registers = {}
     controls = {}
     clocks = {}
+    bounded = []
     done = False
     for line in text.splitlines():
         if line.startswith("Error") or "[ERROR" in line:
@@ -212,6 +213,8 @@ def parse_session(text, mode, arguments, result):
                 else:
                     figures[key] = int(words[2])
                     figures[key + "_unloaded"] = int(words[3])
+            elif key == "bounded" and len(words) == 4:
+                bounded.append((words[2], float(words[3])))
             elif key == "engine_registers" and len(words) == 5:
                 registers[words[2]] = (int(words[3]), int(words[4]))
             elif key == "engine_control" and len(words) >= 4:
@@ -222,7 +225,8 @@ def parse_session(text, mode, arguments, result):
                 raise ValueError
         except (IndexError, ValueError):
             problems.append(f"unparsed line: {line.strip()}")
-    result.update(figures=figures, warnings=warnings, clocks=clocks, registers=registers, controls=controls)
+    result.update(figures=figures, warnings=warnings, clocks=clocks, registers=registers, controls=controls,
+                  bounded=bounded)
 
     missing = [key for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "setup_violations",
                                "hold_violations", "unconstrained", "unannotated", "partially_unannotated")
@@ -302,6 +306,8 @@ def summary(results, arguments, input_problems):
         if result["warnings"]:
             distinct = sorted(set(re.sub(r"^(Warning \d+: )\S+ line \d+, ", r"\1", text) for text in result["warnings"]))
             lines.append(f"  {len(result['warnings'])} warnings, for example: {distinct[0]}")
+        for name, slack in result.get("bounded", []):
+            lines.append(f"  bounded by a max delay, not by a clock: {name} ({slack:+.3f} ns)")
         for problem in result["problems"]:
             lines.append(f"  {problem}")
         lines.append(f"  log {result['log']}")

@@ -82,18 +82,31 @@ set stream [open $out/unconstrained.rpt]
 set stated 0
 set listed 0
 set unread 0
+set names {}
 foreach line [split [read $stream] \n] {
   if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> stated]} {
     continue
   }
-  if {[regexp {^  \S+$} $line]} {
+  if {[regexp {^  (\S+)$} $line -> name]} {
     incr listed
+    lappend names $name
   } elseif {$line ne ""} {
     incr unread
   }
 }
 close $stream
-puts "flat unconstrained [expr {$stated == $listed && !$unread ? $listed : "unread"}]"
+# check_setup lists an endpoint that only a max delay from an unclocked input bounds (the data pin
+# of a reset synchronizer's first stage, which samples rst_n), though the timer times the path
+# against that bound; such an endpoint counts as bounded when a timed path reaches it
+set bounded 0
+foreach name $names {
+  set paths [find_timing_paths -path_delay max -to [get_pins -quiet $name]]
+  if {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e10} {
+    puts "flat bounded $name [format %.3f [get_property [lindex $paths 0] slack]]"
+    incr bounded
+  }
+}
+puts "flat unconstrained [expr {$stated == $listed && !$unread ? $listed - $bounded : "unread"}]"
 
 # a driver whose net has no load needs no parasitics (the ignored bus inputs, the tree's dummy loads)
 proc has_load {name} {
