@@ -314,6 +314,24 @@ bus-registers-5        9dddfd6   flat        placement                          
                                                                                                       netlists: 2 cycles each way,
                                                                                                       736 of 736 serve one engine, 8
                                                                                                       of 8 table rows
+top-grt-18             fba07e6   wcc         global route  +0.033     0         -0.008     0          head's top flow on
+                                                                                                      clean-signoff-5's engine: 142
+                                                                                                      to 152 nets cross each inner
+                                                                                                      SRAM (was 167 to 229);
+                                                                                                      TopMetal1 demand 19,548 (was
+                                                                                                      28,603)
+top-route-19           fba07e6   wcc         routed                                        0 DRC      first detailed route clean
+                                                                                                      after 7 iterations; antenna
+                                                                                                      rounds 219, 16, 6 diodes, each
+                                                                                                      ending at 0; 36 min
+top-signoff-13         b739093   wcc         routed,       +0.357     0         +0.091     0 DRC      trial, scratch folder: 28
+                                             sign-off                                                 passed incl. DRC, LVS; failed
+                                                                                                      gatesim (assertion start
+                                                                                                      value; 24 of 24 after
+                                                                                                      b739093), levels (RTL file
+                                                                                                      edited mid-run), record (1.0's
+                                                                                                      row); flat func slow -0.085
+                                                                                                      (engine paths)
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:
@@ -322,6 +340,9 @@ Records:
   route that stalled and the change stage that left out the fillers, the
   top's route stage that stopped with shorts over the inner SRAMs, and the
   crossing count behind them.
+- top_signoff_13.rst: the head's top flow on clean-signoff-5's engine, routed
+  clean with the edge SRAMs' drivers in front of the inner SRAMs, its sign-off
+  run, the gate-level assertion fix and flat timing.
 - engine_eco_chains.rst: the engine's worst path through 24 series repair
   buffers, and the change stage that removes such chains and buffers slow
   one-size drivers, run on clean-signoff-5's routes.

@@ -64,8 +64,20 @@ The head then changes the flow at both levels, so a new build is needed:
   of the inner SRAM, so that 143 nets cross each inner SRAM on the placed
   database instead of 210; the route stage keeps its first detailed route
   before any antenna round; the antenna round's new guides reach only pins
-  that stood before it. Only placement and global routing of this top have
-  run when this was written.
+  that stood before it. On clean-signoff-5's engine this top routed clean
+  (trial top-route-19: first detailed route clean after 7 iterations, three
+  antenna rounds each ending at 0, 36 min), and its sign-off run
+  (top-signoff-13) passed 28 items, DRC and LVS among them; gate-level
+  simulation failed on a start value in the table SRAM's assertion, and
+  `levels` and `record` failed for reasons of the trial itself
+  (runs/top_signoff_13.rst).
+- RTL and flat timing (commit `b739093`): the table SRAM assertion's flag
+  starts low, and gate-level simulation then passed 24 of 24 on that top;
+  flat timing counts a reset synchronizer's first stage as bounded by the
+  resets' max delay.
+
+A build of the head at both levels (clean-signoff-6) was started and has not
+finished; no figure here comes from it.
 
 ## Targets and measured results
 
@@ -93,20 +105,20 @@ checked by `make margins`; release 1.0 did not meet them at the top.
 | Engine netlist against RTL, equivalence | equal | equal (427 of 18,862 compare points rest on random runs, as the check notes) | equal (435 of 18,880 compare points rest on random runs, as the check notes) | met |
 | Engine power, workload (typical) | none | 61.5 mW | 60.6 mW | |
 | Engine bench, coverage, mutants (engine draw, top's bench) | sign-off bars | lines 98.8%, branches 97.8%, 26 of 30 mutants | lines 98.8%, branches 97.4%, 28 of 30 mutants with both benches (runs/mutants_3.rst) | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | not reached: the route stage stopped | open |
-| Top setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.111 ns (functional), +3.842 ns (shift) | not reached: the route stage stopped | open |
-| Top hold, routed, fast corner | not negative | +0.086 ns | not reached: the route stage stopped | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | route stage stopped; trial top-signoff-13 (head's top flow, clean-signoff-5's engine): SIGNOFF FAIL, 28 passed, gatesim, levels and record failed (runs/top_signoff_13.rst) | open |
+| Top setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.111 ns (functional), +3.842 ns (shift) | route stage stopped; trial top-signoff-13: +0.357 ns (functional), +3.204 ns (shift) | open |
+| Top hold, routed, fast corner | not negative | +0.086 ns | route stage stopped; trial top-signoff-13: +0.091 ns | open |
 | Top slew, capacitance, fanout | kit limits | within limits (worst capacitance 282.7 fF of 300) | not reached: the route stage stopped | open |
 | Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | frozen passes: 5 cells resized, 53 added, 185 nets routed again | not reached: the route stage stopped | open |
 | Top clocks | port register skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | not reached: the route stage stopped | open |
-| Top DRC, LVS, antennas | clean | clean | not reached: the route stage stopped | open |
-| Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs) | not reached: the route stage stopped | open |
-| Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | not reached: the route stage stopped | open |
+| Top DRC, LVS, antennas | clean | clean | route stage stopped; trial top-signoff-13: DRC, LVS and antenna pass | open |
+| Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs) | route stage stopped; trial top-signoff-13: equal (70 of 21,305 compare points rest on random runs) | open |
+| Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | route stage stopped; trial top-signoff-13: gate-level runs failed on the assertion's start value and passed 24 of 24 after commit `b739093`; 277.8 mW; IR passes | open |
 | Top bench, coverage, mutants | sign-off bars | top draw 93.3% | lines 98.8%, branches 98.4%, 29 of 30 mutants, 17 of 20 in control logic (`.ci/run` at `9dddfd6`) | met |
 | Hand-off transition, slow corner | at most 2.0 ns at every pin | top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns | not reached: the route stage stopped | open |
 | Hand-off load, slow corner | at most 80% of each driver's capacitance limit | top 95.4%, engine 96.9% (tile SRAM A's read data) | not reached: the route stage stopped | open |
-| Flat setup, slow corner, both modes | at least +0.10 ns | +0.009 ns (functional), +0.504 ns (shift) | not reached: the route stage stopped | open |
-| Flat hold, fast corner | at least +0.05 ns | +0.054 ns | not reached: the route stage stopped | open |
+| Flat setup, slow corner, both modes | at least +0.10 ns | +0.009 ns (functional), +0.504 ns (shift) | route stage stopped; trial top-signoff-13's top with clean-signoff-5's engine: -0.085 ns functional (engine paths only), +1.221 ns shift | open |
+| Flat hold, fast corner | at least +0.05 ns | +0.054 ns | route stage stopped; trial top-signoff-13: +0.076 ns | open |
 | Starting utilization | 52% | engine 53.0%, top 50.9% | engine 53.2%, top not reached | top missed (pending) |
 | Outline | at most 10,440,000 um2 (goal) | 6,444 x 1,620 um, 10,439,280 um2 | the same | met |
 | Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | engine 992 (scan flush of the routed engine passes); top not reached | met |
@@ -173,7 +185,10 @@ Open, or listed as a weakness:
 - The top region starts at 50.9%, not 52% (signoff/pending). The SRAM columns
   fill the region that the outline goal allows, and three floorplans at 52%
   failed in global routing or placement (runs/top_floorplan_3.rst).
-- No build of the head's RTL has a signed-off top. clean-signoff-5's top
+- No build of the head's RTL has a signed-off top; the nearest is trial
+  top-signoff-13 (the head's top flow on clean-signoff-5's engine, not a
+  clean build), whose flat functional setup is -0.085 ns at the slow corner
+  on the engine paths that the head's engine change stage removes. clean-signoff-5's top
   stopped in its route stage: 19 shorts over inner blend SRAMs 1 and 3 after
   the first detailed route's 64 iterations, then DRT-0218 (a guide not
   connected, on net7342) in the first antenna round, which took the routes
