@@ -140,6 +140,7 @@ a report, a review finding or a failing test, and is listed here.
 | The dispatcher keeps one copy of its table and pixel select registers per engine (`table_ready`, `table_entry`, `pixel_select`), each loaded with the next value of the shared decision, so that each engine's forward port registers take their selects from logic of their own. Bus latency, tile period and throughput are unchanged. | The worst functional setup path of release 1.0 (runs/worst_paths_1.rst) ran from `u_dispatch.pixel_valid` through the shared table decision and four `sg13g2_buf_1` fanout buffers to one `sg13g2_nand2_1` that drove 267 fF across the port registers of all four engines, at 2.48 ns of transition. | `make dispatch-equiv` proves the dispatcher equivalent to the frozen one by induction (666 of 666 compare points) and fails on a wrong copy; bench, coverage and mutants of the top pass (same five survivors); the bus register count passes on the placed netlists of clean-release-2 (736 of 736 bus registers serve one engine, 8 of 8 table rows); sign-off's equivalence of the routed top against the changed RTL passed in development trial top-signoff-12 (run again with synth.v) and has not run on a release build yet |
 | The core reset is taken at a `clk` edge on both edges (`wcc_reset_sync` with `SYNC_ASSERT`), in the top and in each engine; the stream handshakes still close as soon as `rst_n` falls, through a reset chain of their own. `wcc_regs` answers a `TABLE` write at the edge that loads its entry into the engines' port registers (state `SETTLE`, two cycles after the dispatcher sends it), and its acknowledge has no core reset. The bridge sees the running flag two `hclk` cycles after the acknowledge and lets a seen acknowledge end the access first. Bus latency, tile period and throughput are unchanged; a `TABLE` write takes two `clk` cycles longer. | A `TABLE` write answered OKAY was lost in all four engines when a core reset followed the answer by two to four cycles, and a reset falling shortly before the write edge could move the table SRAM's controls inside its setup window (runs/table_reset_1.rst). | the top bench's `core_reset` run sweeps a reset over 84 `TABLE_0` writes and reads each entry back through a tile; it fails on the RTL before (5 writes answered OKAY and lost), and an assertion at the table SRAM wrapper fails there too; all 12 runs, coverage and mutants of both levels pass on the changed RTL, and the engine's own bench gained a reset timed to a free pulse |
 | Every FFT stage rounds ties to even, and so does the FFT exit above `FFT_WIDTH` 16: the half-up constant stays in the adder, a tie flag (dropped bits all zero) is registered beside the sum, and the result's LSB is cleared on a tie. The specification, the model and the generated cases changed with it. | Pixel (0, 0) of every tile came out about 512 above its input on I and Q, and column 0 about 40, because halving a + b rounded every tie up (runs/rounding_1.rst). | `make model-check` compares the model with the exact transform under the identity filter and fails on the old rounding ((0, 0) +513.6 against an rms of 12.8 at `FFT_WIDTH` 16) and passes on the new (+2.6 against 15.5); benches, coverage and mutants of both levels pass on the regenerated cases |
+| The table SRAM wrapper's assertion flag (`primed` in `wcc_sram_256x32`) starts low. Verification logic only: synthesis removes it. | Sign-off's gate-level runs of the top start registers at random values, and all 24 failed at the first clock edge in the assertion, which compared against an unwritten sample (trial top-signoff-13). | both levels' synthesis netlists are byte for byte those of clean-signoff-5; `signoff run --only gatesim` on that top passed 24 of 24; the assertion still fails the top bench's `core_reset` run on the RTL before the reset repair |
 
 | Level | Standard cells at synthesis | Cell area after scan | Row area | Starting utilization | Outline |
 |---|---|---|---|---|---|
