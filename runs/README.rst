@@ -332,6 +332,12 @@ top-signoff-13         b739093   wcc         routed,       +0.357     0         
                                                                                                       edited mid-run), record (1.0's
                                                                                                       row); flat func slow -0.085
                                                                                                       (engine paths)
+clean-signoff-6        fba07e6   both        clean build   +0.216     0         +0.100     0          lock beside, --record; engine
+                                                                                                      stages to global route kept
+                                                                                                      from clean-signoff-5 by
+                                                                                                      content stamps: engine SIGNOFF
+                                                                                                      PASS, 30 checks; top
+                                                                                                      unfinished
 =====================  ========  ==========  ============  =========  ========  =========  =========  ==============================
 
 Records:

@@ -22,16 +22,16 @@ wcc_engine,bench_idle_from_ns,320065
 wcc_engine,bench_idle_to_ns,337085
 wcc_engine,bench_steady_from_ns,214149
 wcc_engine,bench_steady_to_ns,311972
-wcc_engine,cell_area_um2,879872
+wcc_engine,cell_area_um2,876085
 wcc_engine,core_area_um2,1.80093e+06
 wcc_engine,die_area_um2,1.85906e+06
 wcc_engine,excepted_endpoints,1026
 wcc_engine,exceptions,9
-wcc_engine,hold_slack_ns,0.092019
+wcc_engine,hold_slack_ns,0.100124
 wcc_engine,max_delays_ns,5.5
 wcc_engine,period_ns,8.51
-wcc_engine,power_mw,60.6128
-wcc_engine,setup_slack_ns,0.083052
+wcc_engine,power_mw,60.5749
+wcc_engine,setup_slack_ns,0.216307
 wcc_engine,synth_cells,39442
 wcc_engine,timed_endpoints,25298
-wcc_engine,wire_length_um,2.59826e+06
+wcc_engine,wire_length_um,2.59273e+06

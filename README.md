@@ -76,8 +76,17 @@ The head then changes the flow at both levels, so a new build is needed:
   flat timing counts a reset synchronizer's first stage as bounded by the
   resets' max delay.
 
-A build of the head at both levels (clean-signoff-6) was started and has not
-finished; no figure here comes from it.
+A build of the head's flow at both levels, clean-signoff-6, is `make -j2
+signoff JOBS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit
+`fba07e6` with the lock beside it, into a build folder seeded with
+clean-signoff-5's engine stages, of which the content stamps kept those up to
+global routing (the route stage and all after it ran again). Its engine is
+signed off: SIGNOFF PASS, 30 checks, `lock` judged and passing, setup
++0.216 ns and hold +0.100 ns, the figures of trial engine-eco-chains-2, and
+its row of runs/signoff.csv is renewed. Its top was in global routing when
+this was written; nothing of the top comes from it. Commit `b739093` changes
+only a verification line of the RTL, which leaves both synthesis netlists the
+same, and the flat timing script.
 
 ## Targets and measured results
 
@@ -96,8 +105,8 @@ checked by `make margins`; release 1.0 did not meet them at the top.
 | Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | 4,195 cycles (bench) | met |
 | Engine tile period | at most 4,300 cycles | 4,194 cycles (`python3 model/check_model.py`) | 4,194 cycles | met |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `lock` judged and passing, `record` renewed with `--record` | met |
-| Engine setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.381 ns | +0.083 ns (sign-off passes; the hand-off margin is missed by 17 ps); +0.216 ns in trial engine-eco-chains-2, the head's change stage on the same routes | missed in the build, met in the trial |
-| Engine hold, routed, fast corner | not negative | +0.057 ns | +0.092 ns | met |
+| Engine setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.381 ns | +0.083 ns (sign-off passes; the hand-off margin is missed by 17 ps); +0.216 ns in clean-signoff-6's engine (the head's change stage, SIGNOFF PASS, recorded) | met in clean-signoff-6 |
+| Engine hold, routed, fast corner | not negative | +0.057 ns | +0.092 ns; +0.100 ns in clean-signoff-6 | met |
 | Engine slew, capacitance, fanout | kit limits | within limits | within limits (worst SRAM read output 37.5 of 64 fF) | met |
 | Engine clock slew, port register skew | at most 150 ps, 0.5 ns | 76 ps, 47 ps | 71.0 ps, 69 ps | met |
 | Engine DRC, LVS, antennas | clean | clean | clean (after the filler fix of `163c9f5`) | met |
@@ -204,12 +213,12 @@ Open, or listed as a weakness:
   net7342's guides were not connected could not be read, since no database
   was left; the head's antenna round reaches only pins that stood before it,
   which removes one way it can happen.
-- The head's flow has not finished a build at either level: the engine's
-  change stage (chain removal, slow drivers) ran as a trial on
-  clean-signoff-5's routes only, and the top's driver placement through
-  global placement only (runs/engine_eco_chains.rst, runs/clean_signoff_5.rst).
-- clean-signoff-5's engine misses the hand-off setup margin: +0.083 ns against
-  +0.10 ns. Its worst path ran through 24 series repair buffers (2.6 ns) that
+- The head's flow has finished a build of the engine only (clean-signoff-6);
+  its top routed clean and passed 28 sign-off items only as a trial on
+  clean-signoff-5's engine (runs/top_signoff_13.rst).
+- clean-signoff-5's engine missed the hand-off setup margin: +0.083 ns against
+  +0.10 ns; clean-signoff-6's engine, on the head's flow, meets it
+  (+0.216 ns). Its worst path ran through 24 series repair buffers (2.6 ns) that
   the route stage's setup repair strung and left; the head's change stage
   removes such chains. The setup sizing that the top's change stage does
   crashed on the engine's routed database (signal 11 in the global router's
