@@ -42,6 +42,9 @@ module wcc_regs (
   state_t      state;
   logic        req_seen;
   logic        armed;
+  logic [1:0]  settle_req;
+  logic        settled;
+  logic        stale;
   logic        abandoned;
   logic        settle_count;
   logic        answer;
@@ -81,7 +84,23 @@ module wcc_regs (
     .q     (req_seen)
   );
 
-  // running once the request has been seen low since reset
+  // The request synchronizer resets to busy, so it holds the bridge's own level from the third
+  // edge after the release; the core arms then whatever that level is.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_req <= 2'b00;
+    end else begin
+      settle_req <= {settle_req[0], 1'b1};
+    end
+  end
+
+  assign settled = settle_req[1];
+
+  // A request already up when the core arms was raised before it: it is refused with an ERROR
+  // answer, or keeps the answer given before the reset, and the core waits for it to fall.
+  assign stale = (state == READY) && !armed && settled && req_seen;
+
+  // running from the arming edge on
   assign core_running = armed;
 
   // address decode on the word address
@@ -144,11 +163,15 @@ module wcc_regs (
       case (state)
         READY: begin
           abandoned <= 1'b0;
-          if (!req_seen) begin
+          if (armed) begin
+            if (req_seen) begin
+              state <= EXECUTE;
+            end
+          end else if (settled) begin
             armed <= 1'b1;
-          end
-          if (armed && req_seen) begin
-            state <= EXECUTE;
+            if (req_seen) begin
+              state <= ANSWER;
+            end
           end
         end
 
@@ -210,7 +233,8 @@ module wcc_regs (
 
   // The acknowledge has no core reset, so that an answer given before a core reset reaches the
   // bridge whatever the reset does next. It falls once the request is seen low.
-  assign answer = ((state == EXECUTE) && !(hit_table && cmd_write) && req_seen)
+  assign answer = (stale && !ack)
+                  || ((state == EXECUTE) && !(hit_table && cmd_write) && req_seen)
                   || ((state == TABLE) && tab_ack && !tab_ok && req_seen && !abandoned)
                   || ((state == SETTLE) && !settle_count && req_seen && !abandoned);
 
@@ -229,6 +253,10 @@ module wcc_regs (
       cmd_write <= req_write;
       cmd_addr <= req_addr;
       cmd_wdata <= req_wdata;
+    end
+    if (stale && !ack) begin
+      ack_error <= 1'b1;
+      ack_rdata <= '0;
     end
     if (state == EXECUTE) begin
       ack_error <= refused;

@@ -199,6 +199,8 @@ module wcc_tb;
   logic ahb_in_data;
   int ahb_data_edges;
   int waits_of_last;
+  real ahb_addr_end_ns;
+  real addr_end_of_last;
   int ahb_accesses;
   logic overlap_request;
   logic overlap_done;
@@ -467,6 +469,7 @@ module wcc_tb;
           if (ahb_cmd_select && ahb_cmd_trans[1]) begin
             ahb_in_data = 1'b1;
             ahb_data_edges = 0;
+            ahb_addr_end_ns = $realtime - HCLK_PERIOD / 2.0;
             ahb_state = 3;
           end
           else begin
@@ -514,8 +517,10 @@ module wcc_tb;
     ahb_cmd_error = 1'b0;
     ahb_cmd_aborted = 1'b0;
     ahb_cmd_done = 1'b0;
+    ahb_addr_end_ns = -1.0;
     ahb_cmd_valid = 1'b1;
     wait (ahb_cmd_done);
+    addr_end_of_last = ahb_addr_end_ns;
     ahb_cmd_valid = 1'b0;
     read_data = ahb_cmd_rdata;
     error = ahb_cmd_error;
@@ -1521,6 +1526,156 @@ module wcc_tb;
              count, answered_ok, answered_error);
   endtask
 
+  // First access after a core reset, with the block idle (Interface, First access after a core
+  // reset). Core reset k stays low for 3 + k % 7 clk cycles. A write to a QUAD term has its address
+  // phase end from four hclk cycles before the rise of rst_n to four after, in steps of 8/(count-1)
+  // hclk cycles, and reads of the same term follow back to back. Every access whose address phase
+  // ends more than five clk and five hclk cycles after the rise must be performed. An ERROR write
+  // leaves the reset value, and every read answered after the rise gives the same value. With
+  // fabric set, hresetn falls one hclk cycle before rst_n and rises 2 to 10 ns after it, and rst_n
+  // stays low for 7 to 9 clk cycles: the bridge raises its first request after a fabric reset only
+  // once its acknowledge synchronizer has seen the acknowledge low, and only a core reset that long
+  // can still hold the core when that request rises.
+  task automatic first_access_sweep(input int count, input logic fabric);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [31:0] settled_value;
+    logic write_error;
+    logic write_aborted;
+    logic error;
+    logic aborted;
+    logic have_value;
+    logic after_release;
+    real bound_ns;
+    real offset_ns;
+    real end_ns;
+    real rise_ns;
+    real fall_ns;
+    real fabric_end_ns;
+    real since_rise;
+    real latest_refused;
+    real write_end;
+    int hold;
+    int write_waits;
+    int late_refused;
+    int window_refused;
+    int writes_performed;
+    int writes_refused;
+    int writes_untaken;
+    int reads;
+    string label;
+    address = QUAD_BASE + 12'h068;
+    bound_ns = 5.0 * period_ns + 5.0 * HCLK_PERIOD;
+    label = fabric ? "core and fabric reset" : "core reset";
+    late_refused = 0;
+    window_refused = 0;
+    writes_performed = 0;
+    writes_refused = 0;
+    writes_untaken = 0;
+    reads = 0;
+    latest_refused = -1.0e9;
+    ahb_acquire();
+    for (int k = 0; k < count; k++) begin
+      hold = fabric ? 7 + k % 3 : 3 + k % 7;
+      offset_ns = HCLK_PERIOD * (-4.0 + 8.0 * real'(k) / real'(count - 1));
+      value = 32'h5A00_0000 | (32'(fabric) << 16) | 32'(k);
+      repeat (2) @(posedge hclk);
+      // the write's address phase ends at the hclk edge ten cycles from this one
+      end_ns = $realtime + 10.0 * HCLK_PERIOD;
+      rise_ns = end_ns - offset_ns;
+      fall_ns = rise_ns - real'(hold) * period_ns;
+      fabric_end_ns = fall_ns + 2.0 + 2.0 * real'(k % 5);
+      fork
+        begin
+          if (fabric) begin
+            #(fall_ns - HCLK_PERIOD - $realtime);
+            hresetn = 1'b0;
+          end
+          #(fall_ns - $realtime);
+          rst_n = 1'b0;
+          if (fabric) begin
+            #(fabric_end_ns - $realtime);
+            hresetn = 1'b1;
+          end
+          #(rise_ns - $realtime);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (9) @(posedge hclk);
+          #1.0;
+          ahb_access(1'b1, address, value, 3'd2, 2'b10, read_data, write_error, write_aborted);
+          write_waits = waits_of_last;
+          write_end = addr_end_of_last;
+        end
+      join
+      if (!write_aborted && (write_end < end_ns - 0.01 || write_end > end_ns + 0.01))
+        fail($sformatf("%s %0d: the write's address phase ended at %0.1f ns, planned %0.1f ns", label, k, write_end, end_ns));
+
+      // reads back to back until well past the bound
+      have_value = 1'b0;
+      settled_value = 32'h0;
+      do begin
+        ahb_access(1'b0, address, 32'h0, 3'd2, 2'b10, read_data, error, aborted);
+        reads++;
+        since_rise = addr_end_of_last - rise_ns;
+        after_release = !fabric || (addr_end_of_last > fabric_end_ns + 3.0 * HCLK_PERIOD);
+        if (aborted) begin
+          if (after_release) fail($sformatf("%s %0d: a read %0.1f ns after the rise was abandoned", label, k, since_rise));
+        end
+        else if (error) begin
+          if (since_rise > bound_ns) begin
+            late_refused++;
+            if (since_rise > latest_refused) latest_refused = since_rise;
+            fail($sformatf("%s %0d (%0d clk cycles, write %0.2f hclk cycles from the rise): a read whose address phase ended %0.1f ns after the rise got ERROR, bound %0.1f ns",
+                           label, k, hold, offset_ns / HCLK_PERIOD, since_rise, bound_ns));
+          end
+          else if (since_rise > 0.0) window_refused++;
+        end
+        else if (since_rise > 0.0) begin
+          if (have_value && read_data != settled_value)
+            fail($sformatf("%s %0d: a read %0.1f ns after the rise gives %08h, an earlier one %08h", label, k, since_rise, read_data, settled_value));
+          have_value = 1'b1;
+          settled_value = read_data;
+        end
+      end while (addr_end_of_last - rise_ns < bound_ns + 5.0 * HCLK_PERIOD || aborted);
+      if (!have_value) fail($sformatf("%s %0d: no read after the rise was answered OKAY", label, k));
+
+      // the write's outcome
+      since_rise = write_end - rise_ns;
+      if (write_aborted) begin
+        if (!fabric) fail($sformatf("%s %0d: the write was abandoned without a fabric reset", label, k));
+        else if (settled_value != 32'h0 && settled_value != value) fail($sformatf("%s %0d: abandoned write, the term reads %08h", label, k, settled_value));
+      end
+      else if (write_error) begin
+        writes_refused++;
+        if (since_rise > bound_ns) begin
+          late_refused++;
+          if (since_rise > latest_refused) latest_refused = since_rise;
+          fail($sformatf("%s %0d: the write whose address phase ended %0.1f ns after the rise got ERROR, bound %0.1f ns", label, k, since_rise, bound_ns));
+        end
+        if (settled_value != 32'h0) fail($sformatf("%s %0d: the write answered ERROR left %08h in place", label, k, settled_value));
+      end
+      else if (fabric && write_waits == 0) begin
+        writes_untaken++;
+        if (settled_value != 32'h0) fail($sformatf("%s %0d: a write not taken by the bridge left %08h in place", label, k, settled_value));
+      end
+      else begin
+        writes_performed++;
+        // OKAY before the rise may come from a write that the core performed before it took the
+        // reset, which then cleared it; OKAY for a later address phase must be in place
+        if (settled_value != value && (since_rise > 0.0 || settled_value != 32'h0))
+          fail($sformatf("%s %0d: the write whose address phase ended %0.1f ns after the rise got OKAY, the term reads %08h",
+                         label, k, since_rise, settled_value));
+      end
+      repeat (4) @(posedge hclk);
+    end
+    ahb_release();
+    $display("first access after a %s: %0d resets, writes %0d OKAY, %0d ERROR, %0d not taken; %0d reads; %0d accesses inside the window got ERROR, %0d after the bound (latest %0.1f ns after the rise, bound %0.1f ns)",
+             label, count, writes_performed, writes_refused, writes_untaken, reads, window_refused, late_refused,
+             late_refused > 0 ? latest_refused : 0.0, bound_ns);
+  endtask
+
   task automatic run_core_reset();
     string second;
     second = case_name == "" ? "short" : case_name;
@@ -1570,6 +1725,10 @@ module wcc_tb;
     play();
     finish_case(1'b1);
     skip_table_writes = 1'b0;
+
+    // the block is idle: first accesses after core resets, alone and with a fabric reset
+    first_access_sweep(48, 1'b0);
+    first_access_sweep(48, 1'b1);
   endtask
 
   task automatic run_fabric_reset();
