@@ -158,24 +158,26 @@ Core reset alone (``rst_n`` low)
   registers and counters take their reset values, the band tags become
   invalid. The tables keep their content. The input packet in flight is
   forgotten, so the next beat taken starts a packet (specification, Input
-  framing). ``s_axis_tready`` and ``m_axis_tvalid`` fall as soon as
-  ``rst_n`` falls and stay low until the core is running again. The bridge
-  learns of the reset four to five ``hclk`` cycles after the core has taken
-  it. An access that starts while the bridge sees the core in reset, or that
-  still waits for the core when the bridge sees the reset, gets ERROR and has
-  no effect. An access that the core answered before it took the reset ends
-  with that answer, and a register write it performed is cleared by the
-  reset. An access whose request the core had not yet taken when a short
-  reset ended is performed after the reset and gets OKAY. An ERROR answer
-  never leaves a write in place, and a ``TABLE`` write answered OKAY is in
-  all four engines' tables.
+  framing). ``s_axis_tready`` and ``m_axis_tvalid`` fall as soon as ``rst_n``
+  falls and stay low until the core is running again. The bridge learns of the
+  reset four to five ``hclk`` cycles after the core has taken it. An access
+  that starts while the bridge sees the core in reset, or that still waits for
+  the core when the bridge sees the reset, gets ERROR and has no effect. An
+  access that the core answered before it took the reset ends with that
+  answer, and a register write it performed is cleared by the reset. A request
+  that reaches the core after the core has armed again is performed and gets
+  OKAY, even while the bridge still sees the reset. A request that is already
+  up when the core arms was raised before it: the core answers it ERROR, with
+  no effect, unless it had answered it before it took the reset, and waits for
+  it to fall. An ERROR answer never leaves a write in place, and a ``TABLE``
+  write answered OKAY is in all four engines' tables.
 
 First access after a core reset
-  The core arms at the fifth ``clk`` edge after ``rst_n`` rises, and the
-  bridge sees it running again at most five ``clk`` and five ``hclk`` cycles
-  after ``rst_n`` rises. An access that starts in that window gets either
-  ERROR (no effect) or OKAY (performed); the order is free. Every access
-  whose address phase ends later is performed.
+  The core arms at the fifth ``clk`` edge after ``rst_n`` rises, whether or
+  not a request is up then, and the bridge sees it running again at most five
+  ``clk`` and five ``hclk`` cycles after ``rst_n`` rises. An access that
+  starts in that window gets either ERROR (no effect) or OKAY (performed); the
+  order is free. Every access whose address phase ends later is performed.
 
 Fabric reset alone (``hresetn`` low)
   The bridge is cleared and ``ahb_hreadyout`` is high. The fabric reset ends

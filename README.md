@@ -150,6 +150,7 @@ a report, a review finding or a failing test, and is listed here.
 | The core reset is taken at a `clk` edge on both edges (`wcc_reset_sync` with `SYNC_ASSERT`), in the top and in each engine; the stream handshakes still close as soon as `rst_n` falls, through a reset chain of their own. `wcc_regs` answers a `TABLE` write at the edge that loads its entry into the engines' port registers (state `SETTLE`, two cycles after the dispatcher sends it), and its acknowledge has no core reset. The bridge sees the running flag two `hclk` cycles after the acknowledge and lets a seen acknowledge end the access first. Bus latency, tile period and throughput are unchanged; a `TABLE` write takes two `clk` cycles longer. | A `TABLE` write answered OKAY was lost in all four engines when a core reset followed the answer by two to four cycles, and a reset falling shortly before the write edge could move the table SRAM's controls inside its setup window (runs/table_reset_1.rst). | the top bench's `core_reset` run sweeps a reset over 84 `TABLE_0` writes and reads each entry back through a tile; it fails on the RTL before (5 writes answered OKAY and lost), and an assertion at the table SRAM wrapper fails there too; all 12 runs, coverage and mutants of both levels pass on the changed RTL, and the engine's own bench gained a reset timed to a free pulse |
 | Every FFT stage rounds ties to even, and so does the FFT exit above `FFT_WIDTH` 16: the half-up constant stays in the adder, a tie flag (dropped bits all zero) is registered beside the sum, and the result's LSB is cleared on a tie. The specification, the model and the generated cases changed with it. | Pixel (0, 0) of every tile came out about 512 above its input on I and Q, and column 0 about 40, because halving a + b rounded every tie up (runs/rounding_1.rst). | `make model-check` compares the model with the exact transform under the identity filter and fails on the old rounding ((0, 0) +513.6 against an rms of 12.8 at `FFT_WIDTH` 16) and passes on the new (+2.6 against 15.5); benches, coverage and mutants of both levels pass on the regenerated cases |
 | The table SRAM wrapper's assertion flag (`primed` in `wcc_sram_256x32`) starts low. Verification logic only: synthesis removes it. | Sign-off's gate-level runs of the top start registers at random values, and all 24 failed at the first clock edge in the assertion, which compared against an unwritten sample (trial top-signoff-13). | both levels' synthesis netlists are byte for byte those of clean-signoff-5; `signoff run --only gatesim` on that top passed 24 of 24; the assertion still fails the top bench's `core_reset` run on the RTL before the reset repair |
+| `wcc_regs` arms at the fifth `clk` edge after `rst_n` rises whether or not a request is up then (two settle flip-flops, `settle_req`, tell when the request synchronizer holds the bridge's own level). A request already up at that edge was raised before the core armed: it is answered ERROR with no effect, or keeps the answer given before the reset if the acknowledge is still high, and the core waits for it to fall. The bridge is unchanged. Bus latency, tile period and throughput are unchanged. | Accesses were refused up to 178 ns after `rst_n` rose, against the Interface's bound of five `clk` and five `hclk` cycles (142.6 ns): the core armed only after it had seen the request low, so a request that the bridge raised into the core's reset, on a running flag seen four `hclk` edges late or restarted by a fabric reset, kept the core unarmed until the bridge gave it up (runs/first_access_1.rst). | the top bench's `core_reset` run sweeps a write and back-to-back reads over 48 core resets of 3 to 9 `clk` cycles and 48 with a fabric reset that ends while `rst_n` is low; it fails on the RTL before (12 and 3 accesses after the bound answered ERROR, the latest 178.3 ns after the rise) and passes after; all 12 runs, coverage (lines 98.8%, branches 98.4%) and mutants (29 of 30, 17 of 20 in control logic, the same four survivors) of the top pass, and the four-state run passes (`make xcheck`) |
 
 | Level | Standard cells at synthesis | Cell area after scan | Row area | Starting utilization | Outline |
 |---|---|---|---|---|---|
