@@ -8,7 +8,15 @@
 # diode to its nearest pin besides, so the router only joins the diodes. Sourced with the level's
 # settings; the caller fills and routes afterwards.
 proc antenna_round_keep_guides {} {
-  global antenna_margin
+  global antenna_margin hard_blocks
+  # Where the level has hardened blocks (the top), a diode's box reaches the nearest pin's own shape.
+  # It reached the centre of the pin's cell before, which for an SRAM or engine pin lies up to 280 um
+  # inside the macro: in the first antenna round of clean-signoff-7's top (275 diodes on 88 nets),
+  # twelve Metal1 and Metal2 boxes of 127 to 282 um ran into the blend SRAMs, and the detailed route
+  # after it was killed at 49 GB of memory while it read the guides (whether those boxes alone took
+  # it is not known). The engine keeps the cell centres with which its change stage's rounds were
+  # signed off (clean-signoff-6).
+  set reach_pin_shape [llength $hard_blocks]
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   # the guides and the cells before the repair
@@ -67,7 +75,11 @@ proc antenna_round_keep_guides {} {
       # failed stage kept no database, so whether this was that net's case is not known
       foreach other [$net getITerms] {
         if {[$other getInst] eq $inst || ![dict exists $places [[$other getInst] getName]]} continue
-        set ob [[$other getInst] getBBox]
+        if {$reach_pin_shape} {
+          set ob [$other getBBox]
+        } else {
+          set ob [[$other getInst] getBBox]
+        }
         set cx [expr {([$ob xMin] + [$ob xMax]) / 2}]
         set cy [expr {([$ob yMin] + [$ob yMax]) / 2}]
         set distance [expr {abs($cx - ($x0 + $x1) / 2) + abs($cy - ($y0 + $y1) / 2)}]
