@@ -1,22 +1,22 @@
 name,figure,value
 wcc,bench_four_tile_cycles,4195
-wcc,bench_idle_from_ns,313325
-wcc,bench_idle_to_ns,330345
-wcc,bench_steady_from_ns,207409
-wcc,bench_steady_to_ns,305232
-wcc,cell_area_um2,760223
+wcc,bench_idle_from_ns,320065
+wcc,bench_idle_to_ns,337085
+wcc,bench_steady_from_ns,214149
+wcc,bench_steady_to_ns,311972
+wcc,cell_area_um2,762193
 wcc,core_area_um2,1.02471e+07
 wcc,die_area_um2,1.04393e+07
-wcc,excepted_endpoints,5968
+wcc,excepted_endpoints,6220
 wcc,exceptions,19
-wcc,hold_slack_ns,0.085738
+wcc,hold_slack_ns,0.111254
 wcc,max_delays_ns,8.51
 wcc,period_ns,8.51
-wcc,power_mw,282.143
-wcc,setup_slack_ns,0.111251
-wcc,synth_cells,24240
-wcc,timed_endpoints,30313
-wcc,wire_length_um,2.99027e+06
+wcc,power_mw,277.409
+wcc,setup_slack_ns,0.367837
+wcc,synth_cells,24332
+wcc,timed_endpoints,30437
+wcc,wire_length_um,2.99111e+06
 wcc_engine,bench_four_tile_cycles,4195
 wcc_engine,bench_idle_from_ns,320065
 wcc_engine,bench_idle_to_ns,337085

@@ -11,16 +11,16 @@ clock of 117.5 MHz (8.51 ns).
 
 ![Routed top](runs/wcc_final.png)
 
-The routed top of release 1.0 (run clean-release-1, whose databases equal
-those of top-signoff-11 and clean-signoff-4), drawn without its supply nets by
-`make images IMAGE_STAGE=final`: from west to east the top region, whose eight
-blend SRAMs lie flat along the north and south edges with the logic band
-between them, then the four engine abstracts with a 40 um channel after each
-of the first three and the 40 um east strip. The thin lines at mid-height over
-the engines are the engine clock branches on TopMetal2.
+The routed top of the head's build clean-signoff-7 (runs/clean_signoff_7.rst),
+drawn without its supply nets by `make images IMAGE_STAGE=final`: from west to
+east the top region, whose eight blend SRAMs lie flat along the north and
+south edges with the logic band between them, then the four engine abstracts
+with a 40 um channel after each of the first three and the 40 um east strip.
+The thin lines at mid-height over the engines are the engine clock branches on
+TopMetal2.
 
 runs/wcc_engine_final.png (`build/wcc_engine/final_units.png` of the same
-target) shows the routed engine of the same run, with its standard cells
+target) shows the routed engine of the same build, with its standard cells
 coloured by unit and without its power grid and routing. The FFT takes the
 west part of the logic area between the tile SRAMs. The phase unit is placed
 east of it under the table SRAM, the interpolation along the east edge and the
@@ -33,60 +33,47 @@ commit (run clean-release-1) ran to its end in 172 min with SIGNOFF PASS at
 both levels: the engine with 30 checks passing and the top with 31, each within
 2% of the record in runs/signoff.csv. Every own script of that build passed.
 `signoff run --release` on each level of the same build gave SIGNOFF PASS too
-(engine 18 min, top 16 min). Its databases are bit for bit those of
-engine-signoff-7 and top-signoff-11, the recorded sign-off runs of the flow of
-commit `abddc13`, and of clean-signoff-4.
+(engine 18 min, top 16 min).
 
-Release 1.1 is not made. The head repairs three faults of release 1.0's RTL
+Release 1.1 is not made. The head repairs four faults of release 1.0's RTL,
 found by tests at the block's ports (RTL freeze, below): a `TABLE` write lost
-in all four engines, or written into another entry, when a core reset met it,
-and an offset of about +512 at pixel (0, 0) of every tile. Its first build,
-clean-signoff-5, is `make -j2 signoff JOBS=8 SIGNOFF_FLAGS=--record` on a clean
-checkout of commit `9dddfd6` with the lock beside it, started at 16:56 on
-2026-12-26 and brought forward to the flow of commit `e277827` after two flow
-faults (runs/clean_signoff_5.rst):
+in all four engines, or written into another entry, when a core reset met it;
+an offset of about +512 at pixel (0, 0) of every tile; and accesses refused
+for up to 178 ns after a core reset, beyond the Interface's bound of 142.6 ns.
 
-- Its engine is signed off: SIGNOFF PASS with 30 checks passing, `lock`
-  judged and passing, and its row of runs/signoff.csv renewed. Its setup
-  slack, +0.083 ns, misses the hand-off margin of +0.10 ns.
-- Its top did not finish. The first detailed route ran all 64 iterations and
-  left 19 shorts over inner blend SRAMs 1 and 3, and the first antenna round
-  then stopped (DRT-0218). Nothing of the top after global routing is signed
-  off, and the top's row of runs/signoff.csv is release 1.0's.
+The head's build is clean-signoff-7: `make -j2 signoff JOBS=8
+SIGNOFF_FLAGS=--record` in the clean checkout of clean-signoff-6 with the lock
+beside it, brought forward to commit `c8b71db` and then to `efc9ed0`, in
+clean-signoff-6's build folder (runs/clean_signoff_7.rst). The engine's RTL is
+unchanged since clean-signoff-6, so the content stamps kept its stages; the
+stamps of its route and change stages were renewed by hand for the one flow
+file that `efc9ed0` changes, whose changed branch only the top takes. Its
+figures hold for the head: the commits after `efc9ed0` change documents and
+run records only.
 
-The head then changes the flow at both levels, so a new build is needed:
+- Both levels are signed off: SIGNOFF PASS at the engine (30 checks) and at
+  the top (31 checks, `levels` reading the engine's PASS), each with `lock`
+  judged and passing and its rows of runs/signoff.csv renewed with
+  `--record`. Engine setup +0.216 ns and hold +0.100 ns; top setup +0.368 ns
+  (functional) and +3.402 ns (shift), hold +0.111 ns.
+- The top's route stage needed a fix of the flow (`efc9ed0`): its first
+  antenna round's detailed route was killed at 49 GB of memory, and the guide
+  boxes of the top's antenna rounds now reach the nearest pin's own shape
+  instead of its cell's centre, which lay up to 280 um inside an SRAM.
+- Own checks of the build: flat timing, the bus register count, dispatcher
+  equivalence, idle power, the hand-off views with their read check and the
+  scan flush of the routed top pass (the figures are in the table below).
+  Two fail, and are open: the flat functional setup of +0.031 ns misses the
+  hand-off margin of +0.10 ns, on a path inside each engine that the engine's
+  sign-off reads at +0.216 ns with the platform's Liberty; and the floorplan
+  check of the routed engine finds `scan_in[0]` loaded by a hold delay cell
+  instead of its port buffer alone.
 
-- Engine (commit `8cf9acb`): the change stage removes chains of series
-  repair buffers and buffers slow one-size drivers on near-critical paths. On
-  clean-signoff-5's routed engine this gave SIGNOFF PASS with +0.216 ns setup
-  and +0.100 ns hold (trial engine-eco-chains-2, runs/engine_eco_chains.rst).
-- Top (commit `fba07e6`): the edge blend SRAMs' input drivers stand in front
-  of the inner SRAM, so that 143 nets cross each inner SRAM on the placed
-  database instead of 210; the route stage keeps its first detailed route
-  before any antenna round; the antenna round's new guides reach only pins
-  that stood before it. On clean-signoff-5's engine this top routed clean
-  (trial top-route-19: first detailed route clean after 7 iterations, three
-  antenna rounds each ending at 0, 36 min), and its sign-off run
-  (top-signoff-13) passed 28 items, DRC and LVS among them; gate-level
-  simulation failed on a start value in the table SRAM's assertion, and
-  `levels` and `record` failed for reasons of the trial itself
-  (runs/top_signoff_13.rst).
-- RTL and flat timing (commit `b739093`): the table SRAM assertion's flag
-  starts low, and gate-level simulation then passed 24 of 24 on that top;
-  flat timing counts a reset synchronizer's first stage as bounded by the
-  resets' max delay.
-
-A build of the head's flow at both levels, clean-signoff-6, is `make -j2
-signoff JOBS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit
-`fba07e6` with the lock beside it, into a build folder seeded with
-clean-signoff-5's engine stages, of which the content stamps kept those up to
-global routing (the route stage and all after it ran again). Its engine is
-signed off: SIGNOFF PASS, 30 checks, `lock` judged and passing, setup
-+0.216 ns and hold +0.100 ns, the figures of trial engine-eco-chains-2, and
-its row of runs/signoff.csv is renewed. Its top was in global routing when
-this was written; nothing of the top comes from it. Commit `b739093` changes
-only a verification line of the RTL, which leaves both synthesis netlists the
-same, and the flat timing script.
+Earlier builds of the head's RTL: clean-signoff-5 signed off its engine at
++0.083 ns setup, and its top stopped in the route stage with shorts over the
+inner blend SRAMs (runs/clean_signoff_5.rst); clean-signoff-6 signed off the
+engine of the head's flow, and its top was not finished before the first
+access repair changed the top's RTL.
 
 ## Targets and measured results
 
@@ -94,50 +81,49 @@ Every figure names the run that made it; runs/README.rst gives each run's
 commit and runs/signoff.csv the recorded sign-off figures. Release 1.0 is
 commit `384dc72`, and its figures come from engine-signoff-7, top-signoff-11
 and clean-release-1, which gave the same databases. The second column is the
-build clean-signoff-5 of the head's RTL on the flow of commit `e277827`; its
-engine figures come from the engine's sign-off run of that build, and its top
-stopped in the route stage. The head's flow has not finished a build. The margins of the
-hand-off (transition, load, flat setup and hold, each level's setup) are
-checked by `make margins`; release 1.0 did not meet them at the top.
+head's build clean-signoff-7 (commit `efc9ed0`, runs/clean_signoff_7.rst):
+its sign-off runs of both levels and the own checks run on its databases. The
+margins of the hand-off (transition, load, flat setup and hold, each level's
+setup) are checked by `make margins`.
 
-| Target | Limit | Release 1.0 | clean-signoff-5 (head's RTL) | Status |
+| Target | Limit | Release 1.0 | clean-signoff-7 (head) | Status |
 |---|---|---|---|---|
-| Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | 4,195 cycles (bench) | met |
+| Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | 4,195 cycles (bench, both sign-off runs) | met |
 | Engine tile period | at most 4,300 cycles | 4,194 cycles (`python3 model/check_model.py`) | 4,194 cycles | met |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `lock` judged and passing, `record` renewed with `--record` | met |
-| Engine setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.381 ns | +0.083 ns (sign-off passes; the hand-off margin is missed by 17 ps); +0.216 ns in clean-signoff-6's engine (the head's change stage, SIGNOFF PASS, recorded) | met in clean-signoff-6 |
-| Engine hold, routed, fast corner | not negative | +0.057 ns | +0.092 ns; +0.100 ns in clean-signoff-6 | met |
-| Engine slew, capacitance, fanout | kit limits | within limits | within limits (worst SRAM read output 37.5 of 64 fF) | met |
-| Engine clock slew, port register skew | at most 150 ps, 0.5 ns | 76 ps, 47 ps | 71.0 ps, 69 ps | met |
-| Engine DRC, LVS, antennas | clean | clean | clean (after the filler fix of `163c9f5`) | met |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `lock` judged and passing, `record` renewed with `--record` (the same databases and figures as clean-signoff-6) | met |
+| Engine setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.381 ns | +0.216 ns | met |
+| Engine hold, routed, fast corner | not negative | +0.057 ns | +0.100 ns | met |
+| Engine slew, capacitance, fanout | kit limits | within limits | within limits (worst SRAM read output 36.6 of 64 fF) | met |
+| Engine clock slew, port register skew | at most 150 ps, 0.5 ns | 76 ps, 47 ps | 71.0 ps, 69.6 ps | met |
+| Engine DRC, LVS, antennas | clean | clean | clean | met |
 | Engine static IR drop | at most 1.5% | 0.097% | 0.087% | met |
-| Engine netlist against RTL, equivalence | equal | equal (427 of 18,862 compare points rest on random runs, as the check notes) | equal (435 of 18,880 compare points rest on random runs, as the check notes) | met |
-| Engine power, workload (typical) | none | 61.5 mW | 60.6 mW | |
-| Engine bench, coverage, mutants (engine draw, top's bench) | sign-off bars | lines 98.8%, branches 97.8%, 26 of 30 mutants | lines 98.8%, branches 97.4%, 28 of 30 mutants with both benches (runs/mutants_3.rst) | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | route stage stopped; trial top-signoff-13 (head's top flow, clean-signoff-5's engine): SIGNOFF FAIL, 28 passed, gatesim, levels and record failed (runs/top_signoff_13.rst) | open |
-| Top setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.111 ns (functional), +3.842 ns (shift) | route stage stopped; trial top-signoff-13: +0.357 ns (functional), +3.204 ns (shift) | open |
-| Top hold, routed, fast corner | not negative | +0.086 ns | route stage stopped; trial top-signoff-13: +0.091 ns | open |
-| Top slew, capacitance, fanout | kit limits | within limits (worst capacitance 282.7 fF of 300) | not reached: the route stage stopped | open |
-| Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | frozen passes: 5 cells resized, 53 added, 185 nets routed again | not reached: the route stage stopped | open |
-| Top clocks | port register skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | not reached: the route stage stopped | open |
-| Top DRC, LVS, antennas | clean | clean | route stage stopped; trial top-signoff-13: DRC, LVS and antenna pass | open |
-| Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs) | route stage stopped; trial top-signoff-13: equal (70 of 21,305 compare points rest on random runs) | open |
-| Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | route stage stopped; trial top-signoff-13: gate-level runs failed on the assertion's start value and passed 24 of 24 after commit `b739093`; 277.8 mW; IR passes | open |
-| Top bench, coverage, mutants | sign-off bars | top draw 93.3% | lines 98.8%, branches 98.4%, 29 of 30 mutants, 17 of 20 in control logic (`.ci/run` at `9dddfd6`) | met |
-| Hand-off transition, slow corner | at most 2.0 ns at every pin | top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns | not reached: the route stage stopped | open |
-| Hand-off load, slow corner | at most 80% of each driver's capacitance limit | top 95.4%, engine 96.9% (tile SRAM A's read data) | not reached: the route stage stopped | open |
-| Flat setup, slow corner, both modes | at least +0.10 ns | +0.009 ns (functional), +0.504 ns (shift) | route stage stopped; trial top-signoff-13's top with clean-signoff-5's engine: -0.085 ns functional (engine paths only), +1.221 ns shift | open |
-| Flat hold, fast corner | at least +0.05 ns | +0.054 ns | route stage stopped; trial top-signoff-13: +0.076 ns | open |
-| Starting utilization | 52% | engine 53.0%, top 50.9% | engine 53.2%, top not reached | top missed (pending) |
+| Engine netlist against RTL, equivalence | equal | equal (427 of 18,862 compare points rest on random runs, as the check notes) | equal (437 of 18,880 compare points rest on random runs, as the check notes) | met |
+| Engine power, workload (typical) | none | 61.5 mW | 60.6 mW |  |
+| Engine bench, coverage, mutants (engine draw, top's bench) | sign-off bars | lines 98.8%, branches 97.8%, 26 of 30 mutants | lines 100%, branches 100%, 28 of 30 mutants, 19 of 20 in control logic with both benches (the engine's sign-off run) | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | SIGNOFF PASS, 31 checks, `lock` judged and passing, `levels` reading the engine's PASS, `record` renewed with `--record` | met |
+| Top setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.111 ns (functional), +3.842 ns (shift) | +0.368 ns (functional), +3.402 ns (shift) | met |
+| Top hold, routed, fast corner | not negative | +0.086 ns | +0.111 ns | met |
+| Top slew, capacitance, fanout | kit limits | within limits (worst capacitance 282.7 fF of 300) | within limits (worst slew 0.545 ns of 0.595 ns at blend SRAM 6's `A_DIN[32]`) | met |
+| Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | frozen passes: 5 cells resized, 53 added, 185 nets routed again | frozen passes: 48 cells resized, 56 added, 881 nets routed again | met |
+| Top clocks | port register skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | 0.169 ns, 96.8 ps (at `u_blend.sram_source[6]`) | met |
+| Top DRC, LVS, antennas | clean | clean | clean | met |
+| Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs) | equal (70 of 21,311 compare points rest on random runs) | met |
+| Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | pass, 24 of 24 runs; 277.4 mW; 0.112% | met |
+| Top bench, coverage, mutants | sign-off bars | top draw 93.3% | lines 98.8%, branches 98.4%, 29 of 30 mutants, 17 of 20 in control logic | met |
+| Hand-off transition, slow corner | at most 2.0 ns at every pin | top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns | top 1.818 ns, engine 1.389 ns, flat 1.818 ns (runs/margins_5.txt) | met |
+| Hand-off load, slow corner | at most 80% of each driver's capacitance limit | top 95.4%, engine 96.9% (tile SRAM A's read data) | top 74.9%, engine 72.9% (224.6 and 218.6 of 300 fF) | met |
+| Flat setup, slow corner, both modes | at least +0.10 ns | +0.009 ns (functional), +0.504 ns (shift) | +0.031 ns (functional), +1.101 ns (shift) (`make flat-timing`); the functional path lies inside each engine (`u_phase.column_step[1][1]` to `column_step[0][30]`), which the engine's sign-off reads at +0.216 ns with the platform's Liberty | missed (functional) |
+| Flat hold, fast corner | at least +0.05 ns | +0.054 ns | +0.069 ns | met |
+| Starting utilization | 52% | engine 53.0%, top 50.9% | engine 53.2%, top 51.1% | top missed (pending) |
 | Outline | at most 10,440,000 um2 (goal) | 6,444 x 1,620 um, 10,439,280 um2 | the same | met |
-| Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | engine 992 (scan flush of the routed engine passes); top not reached | met |
-| Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | not reached: the route stage stopped | open |
-| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match (`make bus-registers FLAT_STAGE=place` on clean-signoff-5's placed netlists) | met on the placed netlists |
-| Idle power | at most 15% of workload | 2.85%; fails with the engines' root gates stuck open | not reached: the route stage stopped | open |
-| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | engine's six chains pass; the placed top's 31 chains with its four placed engines pass (`make scan-flush-top` on clean-signoff-5's placed netlists); routed top not reached | open |
-| Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed (`make xcheck`) | passes on the head's RTL in CI (`make xcheck`) | met |
-| Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas; views equal flat timing within 1 ps; fails with an engine SPEF missing | not reached: the route stage stopped | open |
-| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | not reached: the route stage stopped | open |
+| Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | engine 992, top 969; the floorplan check of the routed engine counts six chains of 991 and 992 | met |
+| Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | the top's three stages and the engine's floorplan and placement pass; the routed engine fails: `scan_in[0]`'s only load is the hold delay cell `hold14663` (`sg13g2_dlygate4sd3_1`) that the change stage's hold repair put ahead of the port buffer (sign-off's `port_buffers` item, which counts a delay cell, passes) | missed (engine `scan_in[0]`) |
+| Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match (`make bus-registers` on the routed netlists) | met |
+| Idle power | at most 15% of workload | 2.85%; fails with the engines' root gates stuck open | 2.89%; fails with the engines' root gates stuck open | met |
+| Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | all 31 chains of the routed top with its four routed engines (29,717 flip-flops), and the routed engine's six | met |
+| Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed (`make xcheck`) | passes on the head's RTL (`make xcheck`) | met |
+| Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas; views equal flat timing within 1 ps; fails with an engine SPEF missing | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; views equal flat timing within 1 ps; fails with an engine SPEF missing | met |
+| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | not in one run: the first make stopped in the top's route stage (killed at 49 GB of memory); the second ran the flow to GDS and the engine's sign-off, and the top's sign-off run and the own checks were started by hand with the target's commands, beside each other | open |
 
 ## RTL freeze
 
@@ -150,7 +136,7 @@ a report, a review finding or a failing test, and is listed here.
 | The core reset is taken at a `clk` edge on both edges (`wcc_reset_sync` with `SYNC_ASSERT`), in the top and in each engine; the stream handshakes still close as soon as `rst_n` falls, through a reset chain of their own. `wcc_regs` answers a `TABLE` write at the edge that loads its entry into the engines' port registers (state `SETTLE`, two cycles after the dispatcher sends it), and its acknowledge has no core reset. The bridge sees the running flag two `hclk` cycles after the acknowledge and lets a seen acknowledge end the access first. Bus latency, tile period and throughput are unchanged; a `TABLE` write takes two `clk` cycles longer. | A `TABLE` write answered OKAY was lost in all four engines when a core reset followed the answer by two to four cycles, and a reset falling shortly before the write edge could move the table SRAM's controls inside its setup window (runs/table_reset_1.rst). | the top bench's `core_reset` run sweeps a reset over 84 `TABLE_0` writes and reads each entry back through a tile; it fails on the RTL before (5 writes answered OKAY and lost), and an assertion at the table SRAM wrapper fails there too; all 12 runs, coverage and mutants of both levels pass on the changed RTL, and the engine's own bench gained a reset timed to a free pulse |
 | Every FFT stage rounds ties to even, and so does the FFT exit above `FFT_WIDTH` 16: the half-up constant stays in the adder, a tie flag (dropped bits all zero) is registered beside the sum, and the result's LSB is cleared on a tie. The specification, the model and the generated cases changed with it. | Pixel (0, 0) of every tile came out about 512 above its input on I and Q, and column 0 about 40, because halving a + b rounded every tie up (runs/rounding_1.rst). | `make model-check` compares the model with the exact transform under the identity filter and fails on the old rounding ((0, 0) +513.6 against an rms of 12.8 at `FFT_WIDTH` 16) and passes on the new (+2.6 against 15.5); benches, coverage and mutants of both levels pass on the regenerated cases |
 | The table SRAM wrapper's assertion flag (`primed` in `wcc_sram_256x32`) starts low. Verification logic only: synthesis removes it. | Sign-off's gate-level runs of the top start registers at random values, and all 24 failed at the first clock edge in the assertion, which compared against an unwritten sample (trial top-signoff-13). | both levels' synthesis netlists are byte for byte those of clean-signoff-5; `signoff run --only gatesim` on that top passed 24 of 24; the assertion still fails the top bench's `core_reset` run on the RTL before the reset repair |
-| `wcc_regs` arms at the fifth `clk` edge after `rst_n` rises whether or not a request is up then (two settle flip-flops, `settle_req`, tell when the request synchronizer holds the bridge's own level). A request already up at that edge was raised before the core armed: it is answered ERROR with no effect, or keeps the answer given before the reset if the acknowledge is still high, and the core waits for it to fall. The bridge is unchanged. Bus latency, tile period and throughput are unchanged. | Accesses were refused up to 178 ns after `rst_n` rose, against the Interface's bound of five `clk` and five `hclk` cycles (142.6 ns): the core armed only after it had seen the request low, so a request that the bridge raised into the core's reset, on a running flag seen four `hclk` edges late or restarted by a fabric reset, kept the core unarmed until the bridge gave it up (runs/first_access_1.rst). | the top bench's `core_reset` run sweeps a write and back-to-back reads over 48 core resets of 3 to 9 `clk` cycles and 48 with a fabric reset that ends while `rst_n` is low; it fails on the RTL before (12 and 3 accesses after the bound answered ERROR, the latest 178.3 ns after the rise) and passes after; all 12 runs, coverage (lines 98.8%, branches 98.4%) and mutants (29 of 30, 17 of 20 in control logic, the same four survivors) of the top pass, and the four-state run passes (`make xcheck`) |
+| `wcc_regs` arms at the fifth `clk` edge after `rst_n` rises whether or not a request is up then (two settle flip-flops, `settle_req`, tell when the request synchronizer holds the bridge's own level). A request already up at that edge was raised before the core armed: it is answered ERROR with no effect, or keeps the answer given before the reset if the acknowledge is still high, and the core waits for it to fall. The bridge is unchanged. Bus latency, tile period and throughput are unchanged. | Accesses were refused up to 178 ns after `rst_n` rose, against the Interface's bound of five `clk` and five `hclk` cycles (142.6 ns): the core armed only after it had seen the request low, so a request that the bridge raised into the core's reset, on a running flag seen four `hclk` edges late or restarted by a fabric reset, kept the core unarmed until the bridge gave it up (runs/first_access_1.rst). | the top bench's `core_reset` run sweeps a write and back-to-back reads over 48 core resets of 3 to 9 `clk` cycles and 48 with a fabric reset that ends while `rst_n` is low; it fails on the RTL before (12 and 3 accesses after the bound answered ERROR, the latest 178.3 ns after the rise) and passes after; all 12 runs, coverage (lines 98.8%, branches 98.4%) and mutants (29 of 30, 17 of 20 in control logic, the same four survivors) of the top pass, and the four-state run passes (`make xcheck`); in clean-signoff-7 sign-off's equivalence of the routed top against this RTL and its 24 gate-level runs pass, and so do the bus register count and the dispatcher's equivalence |
 
 | Level | Standard cells at synthesis | Cell area after scan | Row area | Starting utilization | Outline |
 |---|---|---|---|---|---|
@@ -188,63 +174,52 @@ at any time of a core reset, with the core reset taken at clock edges (the
 top's bench reads 84 writes back through tiles, an assertion guards the table
 SRAM's controls, and `make clear-paths` times the clear's path to the SRAM);
 the FFT rounds ties to even, and `make model-check` holds pixel (0, 0) and
-column 0 to the rounding noise. Each level's thread count is pinned in
-flow/Makefile, and two builds of the same flow gave identical databases.
+column 0 to the rounding noise; the core arms after a core reset whether or
+not a request is up, so every access whose address phase ends more than five
+`clk` and five `hclk` cycles after `rst_n` rises is performed (the top's bench
+sweeps 96 resets). Both levels of the head are laid out and signed off at the
+targets in clean-signoff-7, with the own checks listed in the table. Each
+level's thread count is pinned in flow/Makefile, and two builds of the same
+flow gave identical databases.
 
 Open, or listed as a weakness:
 
-- The top region starts at 50.9%, not 52% (signoff/pending). The SRAM columns
-  fill the region that the outline goal allows, and three floorplans at 52%
-  failed in global routing or placement (runs/top_floorplan_3.rst).
-- No build of the head's RTL has a signed-off top; the nearest is trial
-  top-signoff-13 (the head's top flow on clean-signoff-5's engine, not a
-  clean build), whose flat functional setup is -0.085 ns at the slow corner
-  on the engine paths that the head's engine change stage removes. clean-signoff-5's top
-  stopped in its route stage: 19 shorts over inner blend SRAMs 1 and 3 after
-  the first detailed route's 64 iterations, then DRT-0218 (a guide not
-  connected, on net7342) in the first antenna round, which took the routes
-  with it. The top's sign-off, every own check that needs the routed top
-  (flat timing, bus registers, idle power, scan flush of the top, views,
-  margins) and the renewal of the top's row of runs/signoff.csv are open. The
-  cause found for the shorts is the number of nets crossing an inner SRAM
-  (229 over SRAM 1, about 190 free upright tracks on TopMetal1), and the
-  head's placement of the edge SRAMs' drivers lowers it to 143; top-route-17
-  and top-route-18 had clean first detailed routes with the old placement, so
-  the count is a measure of the shortage, not a proof of its cure. Why
-  net7342's guides were not connected could not be read, since no database
-  was left; the head's antenna round reaches only pins that stood before it,
-  which removes one way it can happen.
-- The head's flow has finished a build of the engine only (clean-signoff-6);
-  its top routed clean and passed 28 sign-off items only as a trial on
-  clean-signoff-5's engine (runs/top_signoff_13.rst).
-- clean-signoff-5's engine missed the hand-off setup margin: +0.083 ns against
-  +0.10 ns; clean-signoff-6's engine, on the head's flow, meets it
-  (+0.216 ns). Its worst path ran through 24 series repair buffers (2.6 ns) that
-  the route stage's setup repair strung and left; the head's change stage
-  removes such chains. The setup sizing that the top's change stage does
-  crashed on the engine's routed database (signal 11 in the global router's
-  callback) and, once it ran, gained 8 ps, so the engine sets no
-  `eco_setup_margin`.
-- The top's clock slew at the registers is close to its limit: 148 ps of
-  150 ps (typical corner) in trial top-signoff-12, at
-  `u_collect.credits_left[0]`, the one register that the clock tree put on a
-  trunk net of the collector's gated clock (`clknet_4_0_0_collect_clk`, whose
-  leaf buffers see 213 ps there). Release 1.0 had 87 ps. No routed top of
-  the head's RTL has been measured.
-- Flat hold joins each top with the engine it was built on. Trial margins-4
-  (engine-signoff-8's engine, no hold repair) failed flat hold at
-  +0.015 ns; with engine-eco-3's hold-repaired netlist it read +0.063 ns.
-  A build of the head places its top on its own hold-repaired engine's views.
+- The top region starts at 51.1% in clean-signoff-7, not 52%
+  (signoff/pending). The SRAM columns fill the region that the outline goal
+  allows, and three floorplans at 52% failed in global routing or placement
+  (runs/top_floorplan_3.rst).
+- Flat functional setup at the slow corner is +0.031 ns in clean-signoff-7,
+  against the hand-off margin of +0.10 ns (`make margins` fails on it). The
+  path (`u_phase.column_step[1][1]` to `column_step[0][30]`) lies inside each
+  engine. The engine's sign-off reads it at +0.216 ns with the OpenROAD flow
+  scripts' platform Liberty; flat timing reads the kit's Liberty, which is
+  slower. The engine's change stage repairs to the flow's Liberty, which is
+  the kit's, at a margin that this path missed after routing.
+- The floorplan check of clean-signoff-7's routed engine fails on one port:
+  `scan_in[0]` has the hold delay cell `hold14663` (`sg13g2_dlygate4sd3_1`)
+  as its only load, which the engine's change stage put ahead of the port
+  buffer `input6305` when it repaired hold on the scan input. The top's change
+  stage puts such cells after the port buffer; the engine's does not. Sign-off's
+  `port_buffers` item, which counts a delay cell as a buffer, passes. `make
+  check-levels` stops at that failure, so the top's three stages were checked
+  with the same script by hand (all clean).
+- `make signoff` did not run to its end in one run: the first make stopped in
+  the top's route stage (the antenna round killed at 49 GB of memory), and in
+  the second the top's sign-off run and the own checks after it were started
+  by hand with the target's commands, beside each other, to save time.
+- The engine's route and change stages of clean-signoff-7 are clean-signoff-6's
+  (runs/clean_signoff_7.rst): a clean build of `efc9ed0` runs them again, and
+  that it gives the same engine has not been run.
+- The top's clock slew at the registers is 96.8 ps of 150 ps in
+  clean-signoff-7 (release 1.0: 87 ps; 148 ps in trial top-signoff-12).
 - Release 1.0 misses the hand-off margins that the project now checks
   (`make margins`): at the top a dispatcher select gate at 2.49 ns and 267 fF,
   95.4% of a limit at worst, and flat functional setup +0.009 ns; in the engine
   tile SRAM A's read data at 96.9% (runs/margins_1.rst, runs/margins_2.rst).
-  The head's engine meets both (1.738 ns and 74.6% on engine-signoff-8, a
-  development build whose change stage ran its second pass by hand on the
-  first pass of the same code; runs/margins_3.txt). With the change stage's
-  hold repair the engine's hold slack was +0.093 ns in clean-release-4 and
-  is +0.092 ns in clean-signoff-5 (release 1.0: +0.057 ns); the margins run
-  of clean-signoff-5 comes after its top.
+  clean-signoff-7 meets the transition and load margins at both levels and
+  flat (1.818 ns and 74.9% at worst), flat hold (+0.069 ns) and each level's
+  sign-off setup margin, and misses flat functional setup (+0.031 ns, above;
+  runs/margins_5.txt).
 - Surviving mutants (runs/mutants_3.rst, commit `9dddfd6`). Engine 2, 11
   and 90 and the top's 2, 92, 107 and 109 survive, each with a written reason
   why no test at the engine's or the block's ports within the documents sees
@@ -312,6 +287,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make cases` | regenerates tests/cases/ and tests/engine/ from the model |
 | `make dispatch-equiv` | the dispatcher proved equivalent to the frozen RTL's by induction, and once with a wrong select copy, which must fail |
 
-`make ci` took 21 minutes on a clean clone of commit `a902676` (run as `.ci/run`
-with an empty HOME, beside other jobs on the machine). `build/` is the build
+`make ci` took 32 minutes on a clean clone of commit `ef153e5` (run as `.ci/run`
+with an empty HOME and a bare environment, at a lower priority beside the
+layout runs of clean-signoff-7). `build/` is the build
 folder; on a work machine it can be a link to a folder outside the checkout.
