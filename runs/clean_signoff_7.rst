@@ -23,8 +23,12 @@ What ran again and what was kept
   not run again: the hash of that file in their two stamps
   (``build/wcc_engine/route.sha``, ``build/wcc_engine/eco.sha``) was renewed
   by hand, with the stamps' dates kept. A clean build of ``efc9ed0`` runs
-  those two stages again; that they give the same engine rests on the pinned
-  thread count and on the unchanged branch, and was not run.
+  those two stages again. Run engine-repeat-1 did so: in a clean clone of
+  commit ``9608f51`` (the flow of ``efc9ed0``), from clean-signoff-6's engine
+  stages up to global routing, ``make build/wcc_engine/eco.odb`` ran the route
+  stage (54 min) and both passes of the change stage, and ``route.odb``,
+  ``eco_1.odb`` and ``eco.odb`` are equal byte for byte to the databases of
+  clean-signoff-7.
 - The engine's sign-off ran twice more (the ``signoff`` target runs it each
   time): SIGNOFF PASS, 30 checks, the same figures as clean-signoff-6
   (setup +0.216 ns, hold +0.100 ns), and its row of runs/signoff.csv is

@@ -47,9 +47,10 @@ beside it, brought forward to commit `c8b71db` and then to `efc9ed0`, in
 clean-signoff-6's build folder (runs/clean_signoff_7.rst). The engine's RTL is
 unchanged since clean-signoff-6, so the content stamps kept its stages; the
 stamps of its route and change stages were renewed by hand for the one flow
-file that `efc9ed0` changes, whose changed branch only the top takes. Its
-figures hold for the head: the commits after `efc9ed0` change documents and
-run records only.
+file that `efc9ed0` changes, whose changed branch only the top takes; run
+engine-repeat-1 ran those two stages again on that flow and gave the same
+databases byte for byte. Its figures hold for the head: the commits after
+`efc9ed0` change documents and run records only.
 
 - Both levels are signed off: SIGNOFF PASS at the engine (30 checks) and at
   the top (31 checks, `levels` reading the engine's PASS), each with `lock`
@@ -207,9 +208,6 @@ Open, or listed as a weakness:
   the top's route stage (the antenna round killed at 49 GB of memory), and in
   the second the top's sign-off run and the own checks after it were started
   by hand with the target's commands, beside each other, to save time.
-- The engine's route and change stages of clean-signoff-7 are clean-signoff-6's
-  (runs/clean_signoff_7.rst): a clean build of `efc9ed0` runs them again, and
-  that it gives the same engine has not been run.
 - The top's clock slew at the registers is 96.8 ps of 150 ps in
   clean-signoff-7 (release 1.0: 87 ps; 148 ps in trial top-signoff-12).
 - Release 1.0 misses the hand-off margins that the project now checks
