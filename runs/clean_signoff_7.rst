@@ -26,7 +26,7 @@ What ran again and what was kept
   those two stages again. Run engine-repeat-1 did so: in a clean clone of
   commit ``9608f51`` (the flow of ``efc9ed0``), from clean-signoff-6's engine
   stages up to global routing, ``make build/wcc_engine/eco.odb`` ran the route
-  stage (54 min) and both passes of the change stage, and ``route.odb``,
+  stage (43 min) and both passes of the change stage (21 min), and ``route.odb``,
   ``eco_1.odb`` and ``eco.odb`` are equal byte for byte to the databases of
   clean-signoff-7.
 - The engine's sign-off ran twice more (the ``signoff`` target runs it each
