@@ -426,9 +426,21 @@ if {$pass == 1 && [info exists eco_hold_margin]} {
   set_case_analysis 0 $held
   puts "change stage: functional mode, hold before repair"
   report_worst_slack -min -digits 3
+  # Input port nets are held, as in the hold stage (flow/hold.tcl), so that a delay cell goes behind
+  # the port buffer and the pin keeps the buffer as its only load: without this, the repair put
+  # hold14663 (sg13g2_dlygate4sd3_1) between the engine's scan_in[0] and its port buffer after the
+  # route of clean-signoff-7, and the floorplan check of the routed engine failed.
+  set port_nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL"} {
+      lappend port_nets [get_nets [string map {\\ {}} [[$bterm getNet] getName]]]
+    }
+  }
+  set_dont_touch $port_nets
   set count_before [llength [$block getInsts]]
   repair_timing -hold -hold_margin $eco_hold_margin
   puts "change stage: [expr {[llength [$block getInsts]] - $count_before}] cells added for hold"
+  unset_dont_touch $port_nets
   report_worst_slack -min -digits 3
   report_worst_slack -max -digits 3
   unset_case_analysis $held

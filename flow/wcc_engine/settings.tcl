@@ -108,8 +108,12 @@ set eco_cap_margin 25
 # sign-off (+0.015 against +0.027 ns, pass_wdata[18] into tile SRAM A)
 set eco_hold_margin 0.08
 # series repair buffers whose chain's driver and last load stand within this reach (um) are
-# removed in the change stage's first pass, chains of this many cells and more (flow/remove_chains.tcl)
-set eco_remove_chains {60.0 2}
+# removed in the change stage's first pass, chains of this many cells and more (flow/remove_chains.tcl).
+# A single series buffer adds delay just as a chain does: clean-signoff-7's engine kept 92 of them,
+# and flat timing's worst functional path (u_phase.column_step[1][1] to column_step[0][30], +0.031 ns
+# at the slow corner against the hand-off's +0.10 ns) ran through two (rebuffer13894 and
+# rebuffer14396, 0.21 ns), where chains of two and more had gone.
+set eco_remove_chains {60.0 1}
 # drivers on paths under this setup margin (ns) whose output ramps slower than this (ns) take a
 # stronger cell or a buffer in the change stage's first pass. On clean-signoff-5's routed engine the
 # two steps removed 403 buffers in 67 chains and buffered two one-size gates, and sign-off's setup
