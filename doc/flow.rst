@@ -213,13 +213,17 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
 - removes, in the engine's first pass (``eco_remove_chains``,
   ``flow/remove_chains.tcl``), chains of series repair buffers: a
   ``rebuffer*`` cell that is its input net's only load and drives one load,
-  in runs of two or more, where the chain's driver and its last load stand
+  alone or in a run, where the chain's driver and its last load stand
   within 60 um of each other. Clean-signoff-5's engine signed off at
   +0.083 ns on ``u_spectrum_mul.common_high[10]``, whose path ran through 24
   such buffers (2.6 ns) inside a box of 21 by 23 um; 549 of its 2,013 repair
   buffers drove only another one. On that routed engine the step removed 403
   buffers in 67 chains (trial engine-eco-chains-1, SIGNOFF PASS at
-  +0.139 ns);
+  +0.139 ns). Runs of two and more went first; clean-signoff-7's routed
+  engine kept 92 single series buffers within that reach, and flat timing's
+  worst functional path at the slow corner, ``u_phase.column_step[1][1]`` to
+  ``column_step[0][30]`` at +0.031 ns against the hand-off's +0.10 ns, ran
+  through two of them (0.21 ns), so single ones go as well;
 - gives each driver on a path under 0.2 ns of setup slack (functional mode,
   slow corner) whose output ramps slower than 0.5 ns the same change as a
   driver over a limit (``eco_setup_drivers``, engine only): after the chains
@@ -268,7 +272,10 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
   from -0.248 to +0.190 ns, and flat setup went from -0.248 to +0.193 ns;
 - repairs hold to ``eco_hold_margin`` (0.08 ns at both levels) in the
   functional mode at the fast corner with delay cells
-  (``repair_timing -hold``). The engine's own sign-off kept +0.027 ns after
+  (``repair_timing -hold``), with the input port nets held as in the hold
+  stage, so that a delay cell goes behind a port buffer (unheld, the repair
+  put one between the engine's ``scan_in[0]`` and its buffer after the route
+  of clean-signoff-7). The engine's own sign-off kept +0.027 ns after
   its change stage (engine-signoff-8), and flat timing read +0.015 ns on the
   same engine path (``pass_wdata[18]`` into tile SRAM A of engine 0), against
   the hand-off's +0.05 ns. In trial top-eco-7 it added 11 cells (-0.057 to
@@ -412,9 +419,10 @@ Ports and block edges
 Each level buffers every port that switches with one ``sg13g2_buf_4`` beside
 its pin at placement (``flow/LEVEL/port_buffers.tcl``). The clock ports keep
 their root gates instead, and the AHB inputs that the design never reads have
-no load to buffer. Hold repair leaves the input port nets alone, so its delay
-cells go behind the port buffers and every input pin keeps one buffer as its
-only load (antenna diodes aside). Before, 44 ``fwd_w0`` pins of the engine and
+no load to buffer. Hold repair, in the hold stage and in the change stage,
+leaves the input port nets alone, so its delay cells go behind the port
+buffers and every input pin keeps one buffer as its only load (antenna diodes
+aside). Before, 44 ``fwd_w0`` pins of the engine and
 58 stream and scan inputs of the top met a delay cell first. The floorplan
 check holds the rule from placement on (``make check-levels`` at every stage of
 both routed levels).
