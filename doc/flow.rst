@@ -223,7 +223,9 @@ found one fanout buffer at 325.1 fF against 300 fF, and the stage made it an
   engine kept 92 single series buffers within that reach, and flat timing's
   worst functional path at the slow corner, ``u_phase.column_step[1][1]`` to
   ``column_step[0][30]`` at +0.031 ns against the hand-off's +0.10 ns, ran
-  through two of them (0.21 ns), so single ones go as well;
+  through two of them (0.21 ns), so single ones go as well. In
+  clean-signoff-8 the step removed 495 buffers in 159 chains, and flat
+  functional setup went to +0.136 ns (engine sign-off +0.330 ns);
 - gives each driver on a path under 0.2 ns of setup slack (functional mode,
   slow corner) whose output ramps slower than 0.5 ns the same change as a
   driver over a limit (``eco_setup_drivers``, engine only): after the chains

@@ -11,7 +11,7 @@ clock of 117.5 MHz (8.51 ns).
 
 ![Routed top](runs/wcc_final.png)
 
-The routed top of the head's build clean-signoff-7 (runs/clean_signoff_7.rst),
+The routed top of the head's build clean-signoff-8 (runs/clean_signoff_8.rst),
 drawn without its supply nets by `make images IMAGE_STAGE=final`: from west to
 east the top region, whose eight blend SRAMs lie flat along the north and
 south edges with the logic band between them, then the four engine abstracts
@@ -41,40 +41,38 @@ in all four engines, or written into another entry, when a core reset met it;
 an offset of about +512 at pixel (0, 0) of every tile; and accesses refused
 for up to 178 ns after a core reset, beyond the Interface's bound of 142.6 ns.
 
-The head's build is clean-signoff-7: `make -j2 signoff JOBS=8
-SIGNOFF_FLAGS=--record` in the clean checkout of clean-signoff-6 with the lock
-beside it, brought forward to commit `c8b71db` and then to `efc9ed0`, in
-clean-signoff-6's build folder (runs/clean_signoff_7.rst). The engine's RTL is
-unchanged since clean-signoff-6, so the content stamps kept its stages; the
-stamps of its route and change stages were renewed by hand for the one flow
-file that `efc9ed0` changes, whose changed branch only the top takes; run
-engine-repeat-1 ran those two stages again on that flow and gave the same
-databases byte for byte. Its figures hold for the head: the commits after
-`efc9ed0` change documents and run records only.
+The head's build is clean-signoff-8: `make -j2 signoff JOBS=8
+SIGNOFF_FLAGS=--record` in the clean checkout of clean-signoff-7 with the lock
+beside it, brought forward to commit `fd7a3d8`, in clean-signoff-7's build
+folder, which ran to its end in one run of 3 h 8 min (runs/clean_signoff_8.rst).
+Commit `fd7a3d8` changes the change stage after routing: its hold repair
+holds the input port nets, as the hold stage does, and the engine's stage
+removes single series repair buffers as well as runs of them. The engine
+therefore ran again from its change stage and the top from its scan stage;
+the stages before were clean-signoff-7's, kept by their content stamps. Its
+figures hold for the head: the commits after `fd7a3d8` change documents and
+run records only.
 
 - Both levels are signed off: SIGNOFF PASS at the engine (30 checks) and at
   the top (31 checks, `levels` reading the engine's PASS), each with `lock`
   judged and passing and its rows of runs/signoff.csv renewed with
-  `--record`. Engine setup +0.216 ns and hold +0.100 ns; top setup +0.368 ns
-  (functional) and +3.402 ns (shift), hold +0.111 ns.
-- The top's route stage needed a fix of the flow (`efc9ed0`): its first
-  antenna round's detailed route was killed at 49 GB of memory, and the guide
-  boxes of the top's antenna rounds now reach the nearest pin's own shape
-  instead of its cell's centre, which lay up to 280 um inside an SRAM.
-- Own checks of the build: flat timing, the bus register count, dispatcher
-  equivalence, idle power, the hand-off views with their read check and the
-  scan flush of the routed top pass (the figures are in the table below).
-  Two fail, and are open: the flat functional setup of +0.031 ns misses the
-  hand-off margin of +0.10 ns, on a path inside each engine that the engine's
-  sign-off reads at +0.216 ns with the platform's Liberty; and the floorplan
-  check of the routed engine finds `scan_in[0]` loaded by a hold delay cell
-  instead of its port buffer alone.
+  `--record`. Engine setup +0.330 ns and hold +0.091 ns; top setup +0.377 ns
+  (functional) and +3.403 ns (shift), hold +0.113 ns.
+- Every own check of the `signoff` target passed on the build: flat timing
+  (functional setup +0.136 ns at the slow corner), the bus register count,
+  dispatcher equivalence, idle power (2.89%), the floorplan check of all
+  three stages of both levels (`make check-levels`: every input port has one
+  buffer as its only load), the hand-off views with their read check, the
+  scan flush of the routed engine and of the routed top, and the hand-off
+  margins (`make margins`, runs/margins_6.txt).
 
 Earlier builds of the head's RTL: clean-signoff-5 signed off its engine at
 +0.083 ns setup, and its top stopped in the route stage with shorts over the
 inner blend SRAMs (runs/clean_signoff_5.rst); clean-signoff-6 signed off the
 engine of the head's flow, and its top was not finished before the first
-access repair changed the top's RTL.
+access repair changed the top's RTL; clean-signoff-7 signed off both levels on
+the flow of `efc9ed0`, with the routed engine's `scan_in[0]` behind a hold
+delay cell and flat functional setup at +0.031 ns (runs/clean_signoff_7.rst).
 
 ## Targets and measured results
 
@@ -82,49 +80,49 @@ Every figure names the run that made it; runs/README.rst gives each run's
 commit and runs/signoff.csv the recorded sign-off figures. Release 1.0 is
 commit `384dc72`, and its figures come from engine-signoff-7, top-signoff-11
 and clean-release-1, which gave the same databases. The second column is the
-head's build clean-signoff-7 (commit `efc9ed0`, runs/clean_signoff_7.rst):
+head's build clean-signoff-8 (commit `fd7a3d8`, runs/clean_signoff_8.rst):
 its sign-off runs of both levels and the own checks run on its databases. The
 margins of the hand-off (transition, load, flat setup and hold, each level's
 setup) are checked by `make margins`.
 
-| Target | Limit | Release 1.0 | clean-signoff-7 (head) | Status |
+| Target | Limit | Release 1.0 | clean-signoff-8 (head) | Status |
 |---|---|---|---|---|
 | Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | 4,195 cycles (bench, both sign-off runs) | met |
 | Engine tile period | at most 4,300 cycles | 4,194 cycles (`python3 model/check_model.py`) | 4,194 cycles | met |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `lock` judged and passing, `record` renewed with `--record` (the same databases and figures as clean-signoff-6) | met |
-| Engine setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.381 ns | +0.216 ns | met |
-| Engine hold, routed, fast corner | not negative | +0.057 ns | +0.100 ns | met |
-| Engine slew, capacitance, fanout | kit limits | within limits | within limits (worst SRAM read output 36.6 of 64 fF) | met |
-| Engine clock slew, port register skew | at most 150 ps, 0.5 ns | 76 ps, 47 ps | 71.0 ps, 69.6 ps | met |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `lock` judged and passing, `record` renewed with `--record` | met |
+| Engine setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.381 ns | +0.330 ns | met |
+| Engine hold, routed, fast corner | not negative | +0.057 ns | +0.091 ns | met |
+| Engine slew, capacitance, fanout | kit limits | within limits | within limits (worst SRAM read output 37.4 of 64 fF) | met |
+| Engine clock slew, port register skew | at most 150 ps, 0.5 ns | 76 ps, 47 ps | 71.0 ps, 69.1 ps | met |
 | Engine DRC, LVS, antennas | clean | clean | clean | met |
 | Engine static IR drop | at most 1.5% | 0.097% | 0.087% | met |
-| Engine netlist against RTL, equivalence | equal | equal (427 of 18,862 compare points rest on random runs, as the check notes) | equal (437 of 18,880 compare points rest on random runs, as the check notes) | met |
+| Engine netlist against RTL, equivalence | equal | equal (427 of 18,862 compare points rest on random runs, as the check notes) | equal (436 of 18,880 compare points rest on random runs, as the check notes) | met |
 | Engine power, workload (typical) | none | 61.5 mW | 60.6 mW |  |
 | Engine bench, coverage, mutants (engine draw, top's bench) | sign-off bars | lines 98.8%, branches 97.8%, 26 of 30 mutants | lines 100%, branches 100%, 28 of 30 mutants, 19 of 20 in control logic with both benches (the engine's sign-off run) | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | SIGNOFF PASS, 31 checks, `lock` judged and passing, `levels` reading the engine's PASS, `record` renewed with `--record` | met |
-| Top setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.111 ns (functional), +3.842 ns (shift) | +0.368 ns (functional), +3.402 ns (shift) | met |
-| Top hold, routed, fast corner | not negative | +0.086 ns | +0.111 ns | met |
+| Top setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.111 ns (functional), +3.842 ns (shift) | +0.377 ns (functional), +3.403 ns (shift) | met |
+| Top hold, routed, fast corner | not negative | +0.086 ns | +0.113 ns | met |
 | Top slew, capacitance, fanout | kit limits | within limits (worst capacitance 282.7 fF of 300) | within limits (worst slew 0.545 ns of 0.595 ns at blend SRAM 6's `A_DIN[32]`) | met |
-| Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | frozen passes: 5 cells resized, 53 added, 185 nets routed again | frozen passes: 48 cells resized, 56 added, 881 nets routed again | met |
-| Top clocks | port register skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | 0.169 ns, 96.8 ps (at `u_blend.sram_source[6]`) | met |
+| Top change stage against the routed database | only sizes and buffers; ports, outline, clock tree kept | frozen passes: 5 cells resized, 53 added, 185 nets routed again | frozen passes: 49 cells resized, 55 added, 904 nets routed again | met |
+| Top clocks | port register skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | 0.188 ns, 96.8 ps (at `u_blend.sram_source[6]`) | met |
 | Top DRC, LVS, antennas | clean | clean | clean | met |
 | Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs) | equal (70 of 21,311 compare points rest on random runs) | met |
 | Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | pass, 24 of 24 runs; 277.4 mW; 0.112% | met |
 | Top bench, coverage, mutants | sign-off bars | top draw 93.3% | lines 98.8%, branches 98.4%, 29 of 30 mutants, 17 of 20 in control logic | met |
-| Hand-off transition, slow corner | at most 2.0 ns at every pin | top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns | top 1.818 ns, engine 1.389 ns, flat 1.818 ns (runs/margins_5.txt) | met |
-| Hand-off load, slow corner | at most 80% of each driver's capacitance limit | top 95.4%, engine 96.9% (tile SRAM A's read data) | top 74.9%, engine 72.9% (224.6 and 218.6 of 300 fF) | met |
-| Flat setup, slow corner, both modes | at least +0.10 ns | +0.009 ns (functional), +0.504 ns (shift) | +0.031 ns (functional), +1.101 ns (shift) (`make flat-timing`); the functional path lies inside each engine (`u_phase.column_step[1][1]` to `column_step[0][30]`), which the engine's sign-off reads at +0.216 ns with the platform's Liberty | missed (functional) |
-| Flat hold, fast corner | at least +0.05 ns | +0.054 ns | +0.069 ns | met |
+| Hand-off transition, slow corner | at most 2.0 ns at every pin | top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns | top 1.829 ns, engine 1.390 ns, flat 1.829 ns (runs/margins_6.txt) | met |
+| Hand-off load, slow corner | at most 80% of each driver's capacitance limit | top 95.4%, engine 96.9% (tile SRAM A's read data) | top 74.9%, engine 72.9% (224.6 and 218.7 of 300 fF) | met |
+| Flat setup, slow corner, both modes | at least +0.10 ns | +0.009 ns (functional), +0.504 ns (shift) | +0.136 ns (functional, inside each engine at `u_phase.phi[0][30]`), +1.103 ns (shift) (`make flat-timing`) | met |
+| Flat hold, fast corner | at least +0.05 ns | +0.054 ns | +0.068 ns | met |
 | Starting utilization | 52% | engine 53.0%, top 50.9% | engine 53.2%, top 51.1% | top missed (pending) |
 | Outline | at most 10,440,000 um2 (goal) | 6,444 x 1,620 um, 10,439,280 um2 | the same | met |
 | Scan chain length | at most 1,000 flip-flops | engine 991, top 966 | engine 992, top 969; the floorplan check of the routed engine counts six chains of 991 and 992 | met |
-| Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | the top's three stages and the engine's floorplan and placement pass; the routed engine fails: `scan_in[0]`'s only load is the hold delay cell `hold14663` (`sg13g2_dlygate4sd3_1`) that the change stage's hold repair put ahead of the port buffer (sign-off's `port_buffers` item, which counts a delay cell, passes) | missed (engine `scan_in[0]`) |
+| Port buffers | one buffer at every switching input and output | every input pin of both levels has one buffer as its only load | every input pin of both levels has one buffer as its only load at floorplan, placement and the routed database (`make check-levels`) | met |
 | Bus latency and stations | at most 4 cycles each way, equal; the bus plan's table | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match | 2 cycles each way on every bit of all four engines; 736 of 736 bus registers serve one engine; 8 of 8 table rows match (`make bus-registers` on the routed netlists) | met |
 | Idle power | at most 15% of workload | 2.85%; fails with the engines' root gates stuck open | 2.89%; fails with the engines' root gates stuck open | met |
 | Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | all 31 chains of the routed top with its four routed engines (29,717 flip-flops), and the routed engine's six | met |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed (`make xcheck`) | passes on the head's RTL (`make xcheck`) | met |
 | Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas; views equal flat timing within 1 ps; fails with an engine SPEF missing | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; views equal flat timing within 1 ps; fails with an engine SPEF missing | met |
-| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | not in one run: the first make stopped in the top's route stage (killed at 49 GB of memory); the second ran the flow to GDS and the engine's sign-off, and the top's sign-off run and the own checks were started by hand with the target's commands, beside each other | open |
+| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | ran to its end in one run of 3 h 8 min with SIGNOFF PASS at both levels and every own check passing, in a clean checkout with the lock beside it but in clean-signoff-7's build folder (the engine from its change stage, the top from its scan stage); a run from an empty build folder has not been made on the head's flow | met in a kept build folder |
 
 ## RTL freeze
 
@@ -179,45 +177,33 @@ column 0 to the rounding noise; the core arms after a core reset whether or
 not a request is up, so every access whose address phase ends more than five
 `clk` and five `hclk` cycles after `rst_n` rises is performed (the top's bench
 sweeps 96 resets). Both levels of the head are laid out and signed off at the
-targets in clean-signoff-7, with the own checks listed in the table. Each
+targets in clean-signoff-8, by one run of `make signoff`, with every own check
+listed in the table passing; the change stage's hold repair leaves the input
+port nets alone, and the engine's change stage removes single series repair
+buffers too, which took flat functional setup from +0.031 to +0.136 ns. Each
 level's thread count is pinned in flow/Makefile, and two builds of the same
 flow gave identical databases.
 
 Open, or listed as a weakness:
 
-- The top region starts at 51.1% in clean-signoff-7, not 52%
+- The top region starts at 51.1% in clean-signoff-8, not 52%
   (signoff/pending). The SRAM columns fill the region that the outline goal
   allows, and three floorplans at 52% failed in global routing or placement
   (runs/top_floorplan_3.rst).
-- Flat functional setup at the slow corner is +0.031 ns in clean-signoff-7,
-  against the hand-off margin of +0.10 ns (`make margins` fails on it). The
-  path (`u_phase.column_step[1][1]` to `column_step[0][30]`) lies inside each
-  engine. The engine's sign-off reads it at +0.216 ns with the OpenROAD flow
-  scripts' platform Liberty; flat timing reads the kit's Liberty, which is
-  slower. The engine's change stage repairs to the flow's Liberty, which is
-  the kit's, at a margin that this path missed after routing.
-- The floorplan check of clean-signoff-7's routed engine fails on one port:
-  `scan_in[0]` has the hold delay cell `hold14663` (`sg13g2_dlygate4sd3_1`)
-  as its only load, which the engine's change stage put ahead of the port
-  buffer `input6305` when it repaired hold on the scan input. The top's change
-  stage puts such cells after the port buffer; the engine's does not. Sign-off's
-  `port_buffers` item, which counts a delay cell as a buffer, passes. `make
-  check-levels` stops at that failure, so the top's three stages were checked
-  with the same script by hand (all clean).
-- `make signoff` did not run to its end in one run: the first make stopped in
-  the top's route stage (the antenna round killed at 49 GB of memory), and in
-  the second the top's sign-off run and the own checks after it were started
-  by hand with the target's commands, beside each other, to save time.
+- `make signoff` ran to its end in one run for clean-signoff-8, but in
+  clean-signoff-7's build folder, where the content stamps kept the engine's
+  stages up to routing and the top's synthesis. A run from an empty build
+  folder has not been made on the head's flow; the last one, clean-release-1,
+  was on release 1.0's.
 - The top's clock slew at the registers is 96.8 ps of 150 ps in
-  clean-signoff-7 (release 1.0: 87 ps; 148 ps in trial top-signoff-12).
+  clean-signoff-8 (release 1.0: 87 ps; 148 ps in trial top-signoff-12).
 - Release 1.0 misses the hand-off margins that the project now checks
   (`make margins`): at the top a dispatcher select gate at 2.49 ns and 267 fF,
   95.4% of a limit at worst, and flat functional setup +0.009 ns; in the engine
   tile SRAM A's read data at 96.9% (runs/margins_1.rst, runs/margins_2.rst).
-  clean-signoff-7 meets the transition and load margins at both levels and
-  flat (1.818 ns and 74.9% at worst), flat hold (+0.069 ns) and each level's
-  sign-off setup margin, and misses flat functional setup (+0.031 ns, above;
-  runs/margins_5.txt).
+  clean-signoff-8 meets every margin: transition and load at both levels and
+  flat (1.829 ns and 74.9% at worst), flat setup (+0.136 ns functional) and
+  hold (+0.068 ns), and each level's sign-off setup (runs/margins_6.txt).
 - Surviving mutants (runs/mutants_3.rst, commit `9dddfd6`). Engine 2, 11
   and 90 and the top's 2, 92, 107 and 109 survive, each with a written reason
   why no test at the engine's or the block's ports within the documents sees
