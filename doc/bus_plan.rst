@@ -99,6 +99,7 @@ so a table entry among those words is written at the next edge. The words still
 in the top's registers are lost. A ``TABLE`` write is answered at the edge at
 which its entry enters the engines' port registers, so an entry that is lost
 was never answered OKAY.
+
 Buses
 -----
 
