@@ -176,9 +176,10 @@ the FFT rounds ties to even, and `make model-check` holds pixel (0, 0) and
 column 0 to the rounding noise; the core arms after a core reset whether or
 not a request is up, so every access whose address phase ends more than five
 `clk` and five `hclk` cycles after `rst_n` rises is performed (the top's bench
-sweeps 96 resets). Both levels of the head are laid out and signed off at the
-targets in clean-signoff-8, by one run of `make signoff`, with every own check
-listed in the table passing; the change stage's hold repair leaves the input
+sweeps 96 resets). Both levels of the head are laid out and signed off in
+clean-signoff-8, by one run of `make signoff`, with every target met but the
+top's starting utilization (below) and every own check listed in the table
+passing; the change stage's hold repair leaves the input
 port nets alone, and the engine's change stage removes single series repair
 buffers too, which took flat functional setup from +0.031 to +0.136 ns. Each
 level's thread count is pinned in flow/Makefile, and two builds of the same
@@ -271,6 +272,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make cases` | regenerates tests/cases/ and tests/engine/ from the model |
 | `make dispatch-equiv` | the dispatcher proved equivalent to the frozen RTL's by induction, and once with a wrong select copy, which must fail |
 
-`make ci` took 26 minutes on a clean clone of commit `27a1d2a` (run as `.ci/run`
+`make ci` took 28 minutes on a clean clone of commit `576018a` (run as `.ci/run`
 with an empty HOME and a bare environment, alone on the machine). `build/` is the build
 folder; on a work machine it can be a link to a folder outside the checkout.
