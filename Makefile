@@ -52,10 +52,11 @@ scan-flush-top: build/wcc/place.v build/wcc_engine/place.v
 # each part runs whatever the others gave, and the target fails at the end if any part failed
 # SIGNOFF_FLAGS=--release applies the release bars in the same runs
 SIGNOFF_FLAGS ?=
-signoff-engine: build/wcc_engine/final.gds
+signoff-engine: build/wcc_engine/final.gds build/wcc_engine/final_slow.spef build/wcc_engine/final_fast.spef
 	@mkdir -p build/flush
 	@status=0; \
 	python3 scripts/scan_flush.py --top wcc_engine --netlist build/wcc_engine/final.v --out build/flush/wcc_engine_final --threads $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory clear-paths || { echo "clear-paths failed"; status=1; }; \
 	signoff run signoff/wcc_engine.toml $(SIGNOFF_FLAGS) -j $(JOBS) --out build/signoff/wcc_engine || status=1; \
 	exit $$status
 

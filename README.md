@@ -257,8 +257,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 |---|---|
 | `make ci` | the test command: model checks, the benches with coverage and mutants through `signoff` (the engine's with its own bench as well), the engine flow through placement with its checks, `signoff --early` on both levels, the floorplan check and the engine's scan flush and the four-state run |
 | `make wcc-place ENGINE_VIEW_STAGE=place` | the top through placement, on the placed engine's views |
-| `make signoff-engine` | the engine to GDS, its scan flush and a full `signoff` run |
-| `make signoff` | both levels to GDS, the scan flushes, a full `signoff` run of each (with `SIGNOFF_FLAGS=--release`, under the release bars), the bus register count, flat timing, the idle power ratio, the hand-off views with their read check and the slew, capacitance and slack margins |
+| `make signoff-engine` | the engine to GDS, its scan flush, its clear paths to the table SRAM (`make clear-paths`) and a full `signoff` run |
+| `make signoff` | both levels to GDS, the scan flushes, the engine's clear paths to its table SRAM, a full `signoff` run of each (with `SIGNOFF_FLAGS=--release`, under the release bars), the bus register count, flat timing, the idle power ratio, the hand-off views with their read check and the slew, capacitance and slack margins |
 | `make bus-registers FLAT_STAGE=place` | the register count along every bus of the flat netlist, each row of the bus plan's bus table held to the traced paths, and once each with a station bypassed, a station shared by two engines and a wrong table row, which must fail |
 | `make flat-timing` | flat timing of both routed levels in both modes at the slow and fast corners, and three times on bad inputs (a tighter clock, a missing SPEF, the resets' max delay removed), which must fail; an endpoint that only a max delay from an unclocked input bounds (a reset synchronizer's first stage) counts as bounded; each session also writes, unjudged, its 300 worst endpoints per path group, the worst slack through each group of ports and the worst paths into the forward port registers |
 | `make margins` | slew and capacitance margins of the routed engine, the top on the engine's timing view and the flat netlist at the slow corner, and the setup and hold margins of flat timing's summary and of both levels' sign-off reports, which must exist already, after runs with a transition limit of 0.5 ns, with the engine's view missing and with the slack reports missing, which must all fail |
