@@ -141,3 +141,48 @@ In the order of the ``signoff-top`` target, on the build's databases:
   29,717 flip-flops, pass;
 - ``make margins``: MARGINS PASS (runs/margins_6.txt): transition 1.829 ns
   and load 74.9% at worst, flat functional setup +0.136 ns against +0.10 ns.
+
+Clear paths of the table SRAM
+-----------------------------
+
+Timing arcs through clear pins are off in sign-off, so neither the engine's
+sign-off run nor flat timing times the path that a core reset takes from the
+engine's reset synchronizer (``u_reset_sync.released``) through the clear
+pins of the forward port register controls and the transfer sequencer to the
+table SRAM's pins. ``make clear-paths`` times it with those arcs on, one
+corner a session (runs/table_reset_1.rst). From commit ``70106cd`` on,
+``make signoff`` runs it in its engine part, beside the engine's scan flush
+and sign-off run.
+
+Run clean-signoff-8-rerun: ``make -j2 signoff JOBS=8`` at commit ``70106cd``
+in this build's folder, with the same checkout brought forward, the lock beside
+it, an empty ``HOME`` and a bare environment, started at 14:04 and ended at
+15:52 on 2026-12-27, after 1 h 47 min. No flow stage ran: every content stamp
+was unchanged, so the databases are those above. Clear paths on the delivered engine
+(``final.v`` with ``final_slow.spef`` and ``final_fast.spef``, the kit's
+Liberty, the engine's functional constraints with 5% OCV):
+
+======  ===================================  ===================================
+Corner  Hold                                 Setup
+======  ===================================  ===================================
+slow    +3.447 ns at ``A_REN``               +0.723 ns at ``A_ADDR[6]``
+fast    +1.159 ns at ``A_REN``               +5.385 ns at ``A_ADDR[6]``
+======  ===================================  ===================================
+
+The endpoints are pins of ``u_table.u_macro``. The hold path runs from the
+synchronizer through the reset tree to the clear pin of ``fwd_valid`` and on
+to the macro's read enable; the setup path through the clear of
+``u_xfer_seq.state[1]`` to the macro's address. The check fails, as it must,
+with a required margin of one clock period (8.51 ns) at the fast corner.
+
+The rest of the make gave this build's figures again. ``SIGNOFF PASS
+wcc_engine: 31 passed`` and ``SIGNOFF PASS wcc: 32 passed``: the one check
+more at each level is ``record``, judged against the rows that clean-signoff-8
+renewed and passing, with every figure of both reports equal to this build's
+but the RTL simulation time. Every own check passed with the figures above:
+the engine's scan flush, dispatcher equivalence, the bus register count, flat
+timing, idle power (2.89%), check-levels (the same utilizations), the views
+and their check, the top's scan flush and ``make margins``. Each of those
+that has runs on bad inputs (clear paths, dispatcher equivalence, bus
+registers, flat timing, idle power, the views check and margins) failed them,
+as it must.

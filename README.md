@@ -50,8 +50,13 @@ holds the input port nets, as the hold stage does, and the engine's stage
 removes single series repair buffers as well as runs of them. The engine
 therefore ran again from its change stage and the top from its scan stage;
 the stages before were clean-signoff-7's, kept by their content stamps. Its
-figures hold for the head: the commits after `fd7a3d8` change documents and
-run records only.
+figures hold for the head: of the commits after `fd7a3d8`, `70106cd` adds the
+engine's clear paths to the table SRAM (`make clear-paths`) to `make
+signoff`, and the others change documents and run records only. At `70106cd`
+the same make, without `--record`, ran again in that build folder
+(clean-signoff-8-rerun, 1 h 47 min): every stage was kept by its content stamp,
+both levels gave SIGNOFF PASS again with `record` judged against the rows of
+clean-signoff-8, and every own check passed, the clear paths among them.
 
 - Both levels are signed off: SIGNOFF PASS at the engine (30 checks) and at
   the top (31 checks, `levels` reading the engine's PASS), each with `lock`
@@ -64,7 +69,11 @@ run records only.
   three stages of both levels (`make check-levels`: every input port has one
   buffer as its only load), the hand-off views with their read check, the
   scan flush of the routed engine and of the routed top, and the hand-off
-  margins (`make margins`, runs/margins_6.txt).
+  margins (`make margins`, runs/margins_6.txt). The engine's clear paths
+  from its reset synchronizer to the table SRAM, run on the same databases in
+  clean-signoff-8-rerun, meet setup by +0.723 ns at the slow corner
+  (`u_table.u_macro/A_ADDR[6]`) and hold by +1.159 ns at the fast corner
+  (`u_table.u_macro/A_REN`).
 
 Earlier builds of the head's RTL: clean-signoff-5 signed off its engine at
 +0.083 ns setup, and its top stopped in the route stage with shorts over the
@@ -81,7 +90,8 @@ commit and runs/signoff.csv the recorded sign-off figures. Release 1.0 is
 commit `384dc72`, and its figures come from engine-signoff-7, top-signoff-11
 and clean-release-1, which gave the same databases. The second column is the
 head's build clean-signoff-8 (commit `fd7a3d8`, runs/clean_signoff_8.rst):
-its sign-off runs of both levels and the own checks run on its databases. The
+its sign-off runs of both levels and the own checks run on its databases, the
+clear paths from clean-signoff-8-rerun on the same databases. The
 margins of the hand-off (transition, load, flat setup and hold, each level's
 setup) are checked by `make margins`.
 
@@ -89,9 +99,10 @@ setup) are checked by `make margins`.
 |---|---|---|---|---|
 | Throughput, four tiles | at most 4,400 cycles | 4,195 cycles | 4,195 cycles (bench, both sign-off runs) | met |
 | Engine tile period | at most 4,300 cycles | 4,194 cycles (`python3 model/check_model.py`) | 4,194 cycles | met |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `lock` judged and passing, `record` renewed with `--record` | met |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `lock` judged and passing, `record` renewed with `--record`; 31 checks in clean-signoff-8-rerun, with `record` judged against that row | met |
 | Engine setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.381 ns | +0.330 ns | met |
 | Engine hold, routed, fast corner | not negative | +0.057 ns | +0.091 ns | met |
+| Engine clear paths, reset synchronizer to table SRAM, routed (`make clear-paths`) | setup at the slow corner and hold at the fast corner not negative, with extracted parasitics and 5% OCV | not checked (its core reset was not taken at a clock edge) | setup +0.723 ns at `u_table.u_macro/A_ADDR[6]`, hold +1.159 ns at `u_table.u_macro/A_REN`; fails with a margin of a whole period (clean-signoff-8-rerun) | met |
 | Engine slew, capacitance, fanout | kit limits | within limits | within limits (worst SRAM read output 37.4 of 64 fF) | met |
 | Engine clock slew, port register skew | at most 150 ps, 0.5 ns | 76 ps, 47 ps | 71.0 ps, 69.1 ps | met |
 | Engine DRC, LVS, antennas | clean | clean | clean | met |
@@ -99,7 +110,7 @@ setup) are checked by `make margins`.
 | Engine netlist against RTL, equivalence | equal | equal (427 of 18,862 compare points rest on random runs, as the check notes) | equal (436 of 18,880 compare points rest on random runs, as the check notes) | met |
 | Engine power, workload (typical) | none | 61.5 mW | 60.6 mW |  |
 | Engine bench, coverage, mutants (engine draw, top's bench) | sign-off bars | lines 98.8%, branches 97.8%, 26 of 30 mutants | lines 100%, branches 100%, 28 of 30 mutants, 19 of 20 in control logic with both benches (the engine's sign-off run) | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | SIGNOFF PASS, 31 checks, `lock` judged and passing, `levels` reading the engine's PASS, `record` renewed with `--record` | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (levels: engine PASS) | SIGNOFF PASS, 31 checks, `lock` judged and passing, `levels` reading the engine's PASS, `record` renewed with `--record`; 32 checks in clean-signoff-8-rerun, with `record` judged against that row | met |
 | Top setup, routed, slow corner | at least +0.10 ns (hand-off) | +0.111 ns (functional), +3.842 ns (shift) | +0.377 ns (functional), +3.403 ns (shift) | met |
 | Top hold, routed, fast corner | not negative | +0.086 ns | +0.113 ns | met |
 | Top slew, capacitance, fanout | kit limits | within limits (worst capacitance 282.7 fF of 300) | within limits (worst slew 0.545 ns of 0.595 ns at blend SRAM 6's `A_DIN[32]`) | met |
@@ -122,7 +133,7 @@ setup) are checked by `make margins`.
 | Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | all 31 chains of the routed top with its four routed engines (29,717 flip-flops), and the routed engine's six | met |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed (`make xcheck`) | passes on the head's RTL (`make xcheck`) | met |
 | Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas; views equal flat timing within 1 ps; fails with an engine SPEF missing | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; views equal flat timing within 1 ps; fails with an engine SPEF missing | met |
-| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | ran to its end in one run of 3 h 8 min with SIGNOFF PASS at both levels and every own check passing, in a clean checkout with the lock beside it but in clean-signoff-7's build folder (the engine from its change stage, the top from its scan stage); a run from an empty build folder has not been made on the head's flow | met in a kept build folder |
+| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | ran to its end in one run of 3 h 8 min with SIGNOFF PASS at both levels and every own check passing, in a clean checkout with the lock beside it but in clean-signoff-7's build folder (the engine from its change stage, the top from its scan stage); at `70106cd` it ran to its end again in the same folder with every stage kept (clean-signoff-8-rerun, 1 h 47 min, the clear paths included); a run from an empty build folder has not been made on the head's flow | met in a kept build folder |
 
 ## RTL freeze
 
