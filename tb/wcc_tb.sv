@@ -1676,6 +1676,26 @@ module wcc_tb;
              late_refused > 0 ? latest_refused : 0.0, bound_ns);
   endtask
 
+  // The row band still holds tile row 1 of columns 0 and 1 from short, tagged tr = 1, when a core
+  // reset falls on the idle block. The reset invalidates every band tag, so tile row 2 of the
+  // same columns in next_row must come out with no row band blended in, as the model gives it.
+  task automatic band_tag_reset();
+    if (loaded_case != "short") fail($sformatf("band tag check after case %s, expected short", loaded_case));
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(posedge clk);
+    repeat (6) @(posedge hclk);
+    $display("core reset: band tags after case %s", loaded_case);
+    load_case("next_row");
+    restart_accounting();
+    play_done = 1'b0;
+    play();
+    finish_case(1'b1);
+  endtask
+
   task automatic run_core_reset();
     string second;
     second = case_name == "" ? "short" : case_name;
@@ -1725,6 +1745,9 @@ module wcc_tb;
     play();
     finish_case(1'b1);
     skip_table_writes = 1'b0;
+
+    // band tags after a core reset
+    band_tag_reset();
 
     // the block is idle: first accesses after core resets, alone and with a fabric reset
     first_access_sweep(48, 1'b0);
