@@ -1676,9 +1676,10 @@ module wcc_tb;
              late_refused > 0 ? latest_refused : 0.0, bound_ns);
   endtask
 
-  // The row band still holds tile row 1 of columns 0 and 1 from short, tagged tr = 1, when a core
-  // reset falls on the idle block. The reset invalidates every band tag, so tile row 2 of the
-  // same columns in next_row must come out with no row band blended in, as the model gives it.
+  // Both bands still hold short's last tiles when a core reset falls on the idle block: the
+  // column band tile (1, 1), and the row band tile row 1 at tile columns 0 and 1. The reset
+  // invalidates every band tag, so in resume tile (2, 1) must come out with no band blended in
+  // and tile row 2 of columns 0 and 1 with no row band, as the model gives them.
   task automatic band_tag_reset();
     if (loaded_case != "short") fail($sformatf("band tag check after case %s, expected short", loaded_case));
     @(negedge clk);
@@ -1689,7 +1690,7 @@ module wcc_tb;
     repeat (5) @(posedge clk);
     repeat (6) @(posedge hclk);
     $display("core reset: band tags after case %s", loaded_case);
-    load_case("next_row");
+    load_case("resume");
     restart_accounting();
     play_done = 1'b0;
     play();
