@@ -52,8 +52,8 @@ therefore ran again from its change stage and the top from its scan stage;
 the stages before were clean-signoff-7's, kept by their content stamps. Its
 figures hold for the head: of the commits after `fd7a3d8`, `70106cd` adds the
 engine's clear paths to the table SRAM (`make clear-paths`) to `make
-signoff`, `30b295a` adds a step to the top bench's `core_reset` run, and the
-others change documents and run records only. At `70106cd`
+signoff`, `30b295a` and `5ed4f89` add a step to the top bench's `core_reset`
+run, and the others change documents and run records only. At `70106cd`
 the same make, without `--record`, ran again in that build folder
 (clean-signoff-8-rerun, 1 h 47 min): every stage was kept by its content stamp,
 both levels gave SIGNOFF PASS again with `record` judged against the rows of
@@ -76,14 +76,15 @@ clean-signoff-8, and every own check passed, the clear paths among them.
   (`u_table.u_macro/A_ADDR[6]`) and hold by +1.159 ns at the fast corner
   (`u_table.u_macro/A_REN`).
 - The top bench's `core_reset` run ends with a core reset after `short` and
-  the case `next_row` (tile row 2 of columns 0 and 1), which must leave with
-  no row band blended in, as the band tags are invalid after a core reset
-  (runs/band_tags_1.rst, commit `30b295a`). It fails with 384 mismatches when
-  the blend unit keeps its row tag valid bits over the reset. At `30b295a`
-  the bench, coverage and mutants of the top pass with the figures of the
-  targets table (`make bench-top`). The sign-off runs of clean-signoff-8 ran
-  the bench before this step, so its gate-level runs on the routed netlists
-  have not run with it.
+  the case `resume`, tile (2, 1) and then tile row 2 of columns 0 and 1, which
+  must leave with neither band of `short` blended in, as the band tags are
+  invalid after a core reset (runs/band_tags_1.rst, commit `5ed4f89`). It
+  fails with 384 mismatches when the blend unit keeps its row tag valid bits
+  over the reset, and with 192 when it keeps its column tag valid bit. At
+  `5ed4f89` the bench, coverage and mutants of the top pass with the figures
+  of the targets table (`make bench-top`). The sign-off runs of
+  clean-signoff-8 ran the bench before this step, so its gate-level runs on
+  the routed netlists have not run with it.
 
 Earlier builds of the head's RTL: clean-signoff-5 signed off its engine at
 +0.083 ns setup, and its top stopped in the route stage with shorts over the
@@ -129,7 +130,7 @@ setup) are checked by `make margins`.
 | Top DRC, LVS, antennas | clean | clean | clean | met |
 | Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs) | equal (70 of 21,311 compare points rest on random runs) | met |
 | Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | pass, 24 of 24 runs; 277.4 mW; 0.112% | met |
-| Top bench, coverage, mutants | sign-off bars | top draw 93.3% | lines 98.8%, branches 98.4%, 29 of 30 mutants, 17 of 20 in control logic; the same at `30b295a`, whose `core_reset` run also checks the band tags after a core reset (`make bench-top`, runs/band_tags_1.rst) | met |
+| Top bench, coverage, mutants | sign-off bars | top draw 93.3% | lines 98.8%, branches 98.4%, 29 of 30 mutants, 17 of 20 in control logic; the same at `5ed4f89`, whose `core_reset` run also checks the band tags after a core reset (`make bench-top`, runs/band_tags_1.rst) | met |
 | Hand-off transition, slow corner | at most 2.0 ns at every pin | top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns | top 1.829 ns, engine 1.390 ns, flat 1.829 ns (runs/margins_6.txt) | met |
 | Hand-off load, slow corner | at most 80% of each driver's capacitance limit | top 95.4%, engine 96.9% (tile SRAM A's read data) | top 74.9%, engine 72.9% (224.6 and 218.7 of 300 fF) | met |
 | Flat setup, slow corner, both modes | at least +0.10 ns | +0.009 ns (functional), +0.504 ns (shift) | +0.136 ns (functional, inside each engine at `u_phase.phi[0][30]`), +1.103 ns (shift) (`make flat-timing`) | met |
@@ -198,7 +199,7 @@ column 0 to the rounding noise; the core arms after a core reset whether or
 not a request is up, so every access whose address phase ends more than five
 `clk` and five `hclk` cycles after `rst_n` rises is performed (the top's bench
 sweeps 96 resets); the top's bench checks that a core reset leaves every band
-tag invalid, by a tile row that would match the tags kept from before it. Both levels of the head are laid out and signed off in
+tag invalid, by tiles that would match the tags kept from before it. Both levels of the head are laid out and signed off in
 clean-signoff-8, by one run of `make signoff`, with every target met but the
 top's starting utilization (below) and every own check listed in the table
 passing; the change stage's hold repair leaves the input
