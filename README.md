@@ -58,6 +58,14 @@ the same make, without `--record`, ran again in that build folder
 (clean-signoff-8-rerun, 1 h 47 min): every stage was kept by its content stamp,
 both levels gave SIGNOFF PASS again with `record` judged against the rows of
 clean-signoff-8, and every own check passed, the clear paths among them.
+clean-signoff-9 built both levels again from an empty build folder, by `make
+-j2 signoff JOBS=8` in a clean clone with the lock beside it, which was
+brought forward from `30b295a` to `39b7f71` during the engine's route stage
+(those commits change the top bench, its cases and documents only). It ran to
+its end in 4 h 7 min with SIGNOFF PASS at both levels (engine 31 checks, top
+32, `record` judged and passing), every recorded figure equal to
+clean-signoff-8's and every own check passing with the same figures
+(runs/clean_signoff_9.rst).
 
 - Both levels are signed off: SIGNOFF PASS at the engine (30 checks) and at
   the top (31 checks, `levels` reading the engine's PASS), each with `lock`
@@ -83,8 +91,9 @@ clean-signoff-8, and every own check passed, the clear paths among them.
   over the reset, and with 192 when it keeps its column tag valid bit. At
   `5ed4f89` the bench, coverage and mutants of the top pass with the figures
   of the targets table (`make bench-top`). The sign-off runs of
-  clean-signoff-8 ran the bench before this step, so its gate-level runs on
-  the routed netlists have not run with it.
+  clean-signoff-8 ran the bench before this step; those of clean-signoff-9
+  ran it, and the top's gate-level runs passed it on the synthesis and the
+  routed netlist.
 
 Earlier builds of the head's RTL: clean-signoff-5 signed off its engine at
 +0.083 ns setup, and its top stopped in the route stage with shorts over the
@@ -129,7 +138,7 @@ setup) are checked by `make margins`.
 | Top clocks | port register skew at most 0.5 ns, clock slew at most 150 ps | 0.257 ns, 87 ps | 0.188 ns, 96.8 ps (at `u_blend.sram_source[6]`) | met |
 | Top DRC, LVS, antennas | clean | clean | clean | met |
 | Top netlist against RTL, equivalence | equal | equal (70 of 21,251 compare points rest on random runs) | equal (70 of 21,311 compare points rest on random runs) | met |
-| Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | pass, 24 of 24 runs; 277.4 mW; 0.112% | met |
+| Top gate-level bench, workload power, IR drop | pass, none, at most 1.5% | pass; 282.1 mW; 0.087% | pass, 24 of 24 runs; 277.4 mW; 0.112%; 24 of 24 again in clean-signoff-9, with the `core_reset` run's band tag step | met |
 | Top bench, coverage, mutants | sign-off bars | top draw 93.3% | lines 98.8%, branches 98.4%, 29 of 30 mutants, 17 of 20 in control logic; the same at `5ed4f89`, whose `core_reset` run also checks the band tags after a core reset (`make bench-top`, runs/band_tags_1.rst) | met |
 | Hand-off transition, slow corner | at most 2.0 ns at every pin | top 2.493 ns (12 nets over, a dispatcher select gate), engine 1.790 ns | top 1.829 ns, engine 1.390 ns, flat 1.829 ns (runs/margins_6.txt) | met |
 | Hand-off load, slow corner | at most 80% of each driver's capacitance limit | top 95.4%, engine 96.9% (tile SRAM A's read data) | top 74.9%, engine 72.9% (224.6 and 218.7 of 300 fF) | met |
@@ -144,7 +153,7 @@ setup) are checked by `make margins`.
 | Scan flush, every chain | passes, fails on a cut chain | all 31 chains of the routed top with its four routed engines | all 31 chains of the routed top with its four routed engines (29,717 flip-flops), and the routed engine's six | met |
 | Four-state run, control outputs after reset | none unknown | none unknown in 3 reset orders; fails with a reset removed (`make xcheck`) | passes on the head's RTL (`make xcheck`) | met |
 | Hand-off views | built from the final databases and read back | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; engine LEF with antenna areas; views equal flat timing within 1 ps; fails with an engine SPEF missing | block GDS, LEF, Liberty at three corners, flat netlist, SDC and SPEF; views equal flat timing within 1 ps; fails with an engine SPEF missing | met |
-| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | ran to its end in one run of 3 h 8 min with SIGNOFF PASS at both levels and every own check passing, in a clean checkout with the lock beside it but in clean-signoff-7's build folder (the engine from its change stage, the top from its scan stage); at `70106cd` it ran to its end again in the same folder with every stage kept (clean-signoff-8-rerun, 1 h 47 min, the clear paths included); a run from an empty build folder has not been made on the head's flow | met in a kept build folder |
+| `make signoff` from a clean checkout, with the lock beside it | runs to its end | 172 min, SIGNOFF PASS at both levels (clean-release-1, without the lock beside it) | ran to its end in one run of 3 h 8 min with SIGNOFF PASS at both levels and every own check passing, in a clean checkout with the lock beside it but in clean-signoff-7's build folder (the engine from its change stage, the top from its scan stage); at `70106cd` it ran to its end again in the same folder with every stage kept (clean-signoff-8-rerun, 1 h 47 min, the clear paths included); from an empty build folder at `39b7f71` it ran to its end in 4 h 7 min with the same results (clean-signoff-9) | met |
 
 ## RTL freeze
 
@@ -200,7 +209,8 @@ not a request is up, so every access whose address phase ends more than five
 `clk` and five `hclk` cycles after `rst_n` rises is performed (the top's bench
 sweeps 96 resets); the top's bench checks that a core reset leaves every band
 tag invalid, by tiles that would match the tags kept from before it. Both levels of the head are laid out and signed off in
-clean-signoff-8, by one run of `make signoff`, with every target met but the
+clean-signoff-8, by one run of `make signoff`, and again from an empty build
+folder in clean-signoff-9, with every target met but the
 top's starting utilization (below) and every own check listed in the table
 passing; the change stage's hold repair leaves the input
 port nets alone, and the engine's change stage removes single series repair
@@ -214,11 +224,6 @@ Open, or listed as a weakness:
   (signoff/pending). The SRAM columns fill the region that the outline goal
   allows, and three floorplans at 52% failed in global routing or placement
   (runs/top_floorplan_3.rst).
-- `make signoff` ran to its end in one run for clean-signoff-8, but in
-  clean-signoff-7's build folder, where the content stamps kept the engine's
-  stages up to routing and the top's synthesis. A run from an empty build
-  folder has not been made on the head's flow; the last one, clean-release-1,
-  was on release 1.0's.
 - The top's clock slew at the registers is 96.8 ps of 150 ps in
   clean-signoff-8 (release 1.0: 87 ps; 148 ps in trial top-signoff-12).
 - Release 1.0 misses the hand-off margins that the project now checks
