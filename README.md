@@ -300,7 +300,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make cases` | regenerates tests/cases/ and tests/engine/ from the model |
 | `make dispatch-equiv` | the dispatcher proved equivalent to the frozen RTL's by induction, and once with a wrong select copy, which must fail |
 
-`make ci` took 22 minutes on a clean clone of commit `39b7f71` (run as `.ci/run`
-with an empty HOME and a bare environment, beside a `make signoff` build on the
-same machine). `build/` is the build
+`make ci` took 23 minutes on a clean clone of commit `72fbd84` (run as `.ci/run`
+with an empty HOME and a bare environment, alone on the machine). `build/` is the build
 folder; on a work machine it can be a link to a folder outside the checkout.
